@@ -1,0 +1,272 @@
+.. ===========================================================================
+.. interface.rst : Zaria-ULT ports, registers and protocols
+.. ===========================================================================
+
+=====================================
+Zaria-ULT interface specification
+=====================================
+
+1 Ports
+=======
+
+Every port is listed below. All ports but the register port and the transmit
+bus are timed on ``clk``. Inputs are sampled on the rising edge.
+
+.. table:: Ports
+
+   ==================  ===  =====  ========  ===============================================
+   port                dir  width  clock     function
+   ==================  ===  =====  ========  ===============================================
+   clk                 in   1      n/a       core clock, 694 ps
+   rst_n               in   1      n/a       core reset, active low
+   tx_clk              in   1      n/a       transmit bus clock, 1.0417 ns
+   tx_rst_n            in   1      n/a       transmit bus reset, active low
+   reg_clk             in   1      n/a       register port clock, 4.0 ns
+   reg_rst_n           in   1      n/a       register port reset, active low
+   tone_valid          in   1      clk       a tone is on tone_data
+   tone_first          in   1      clk       the tone is tone -1024 of a data symbol
+   tone_data           in   128    clk       four antennas' samples of one tone
+   est_valid           in   1      clk       a tone is on est_data
+   est_first           in   1      clk       the tone is tone -1024 of an estimate set
+   est_data            in   128    clk       four antennas' channel estimates of one tone
+   alloc_valid         in   1      clk       an allocation entry is on alloc_data
+   alloc_last          in   1      clk       the entry is the last of its allocation
+   alloc_data          in   64     clk       allocation entry (section 3)
+   alloc_ready         out  1      clk       the block takes an entry
+   out_valid           out  1      clk       a beat is on the output link
+   out_data            out  512    clk       up to four corrected tones
+   out_tones           out  3      clk       number of tones in the beat, 0 to 4
+   out_user            out  12     clk       user of the beat
+   out_first           out  1      clk       first beat of a unit in this symbol
+   out_last            out  1      clk       last beat of a unit in this symbol
+   out_link_up         out  1      clk       the output side is out of reset
+   out_credit          in   1      clk       the receiver returns one beat of credit
+   reg_req             in   1      reg_clk   register request
+   reg_write           in   1      reg_clk   1 for a write, 0 for a read
+   reg_addr            in   16     reg_clk   byte address; bits 1..0 are ignored
+   reg_wdata           in   32     reg_clk   write data
+   reg_ack             out  1      reg_clk   register acknowledge
+   reg_rdata           out  32     reg_clk   read data, valid while reg_ack is high
+   tx_in               in   288    tx_clk    transmit tone bus from the precoder
+   tx_out              out  288    tx_clk    transmit tone bus to the IFFT
+   scan_en             in   1      all       scan shift enable
+   scan_in             in   16     all       scan chain inputs
+   scan_out            out  16     all       scan chain outputs
+   ==================  ===  =====  ========  ===============================================
+
+Scan chains 0 to 13 are on ``clk``, chain 14 on ``tx_clk`` and chain 15 on
+``reg_clk``. ``scan_en`` must be low in mission mode.
+
+2 Tone and estimate streams
+===========================
+
+Both streams are valid-only and cannot be stalled. A data symbol is 2,048
+tones in ascending frequency order, tone -1,024 first and marked by
+``tone_first``. Cycles with ``tone_valid`` low may fall anywhere between
+tones. An estimate set has the same form on ``est_*``, and its
+``est_first`` starts a PPDU: it ends the previous PPDU, puts a pending
+allocation into effect and restarts the symbol count and every unit's loop.
+
+A PPDU is an estimate set followed by data symbols. The estimate set must be
+complete (2,048 tones) before the first ``tone_first`` of the PPDU. A data
+symbol is complete at its 2,048th tone. A symbol is being received from its
+``tone_first`` to that tone, and being processed from then until its last beat
+has been sent.
+
+Estimates are written to the estimate banks, and the estimates of every pilot
+position also to the pilot table. The symbol is written to the buffer half of
+its parity. Its pilots drive the loops as they arrive, and its processing
+starts when it is complete (see the Zaria-ULT block specification, section 9).
+
+3 Allocation
+============
+
+An entry is transferred in a cycle in which ``alloc_valid`` and
+``alloc_ready`` are both high. The entries of one allocation may come in any
+order, the last with ``alloc_last`` high. ``alloc_ready`` is high only while
+the core is out of reset and no symbol is being received or processed.
+
+.. table:: Allocation entry
+
+   ========  =========  =====================================================
+   bits      field      meaning
+   ========  =========  =====================================================
+   11..0     user       user ID, sent with each of the unit's beats
+   15..12    mcs        MCS, which selects the slicer class
+   18..16    size       0: 26, 1: 52, 2: 106, 3: 242, 4: 484, 5: 996,
+                        6: 2x996 tones; 7 reserved
+   19        format     0: HE tone plan, 1: EHT tone plan
+   30..20    start      first tone of the unit, signed
+   63..31    reserved   must be 0, ignored
+   ========  =========  =====================================================
+
+Entries go into the pending allocation, which takes effect at the next
+``est_first`` after its ``alloc_last``. The current allocation stays in use
+until then, so a pending allocation never changes the processing of the PPDU
+in progress. The first entry after an ``alloc_last`` starts a new pending
+allocation, which replaces one that has not yet taken effect. An
+``est_first`` that comes before the pending allocation's ``alloc_last`` keeps
+the current allocation and leaves the pending one to be completed.
+
+An entry is an allocation error, and is dropped, when its size is 7, its start
+tone is not a legal start for its size and format, it overlaps a unit already
+in the pending allocation, or its format differs from the first entry of the
+pending allocation.
+
+4 Output link
+=============
+
+A beat is sent in a cycle with ``out_valid`` high. It holds ``out_tones``
+tones of one unit, tone ``i`` in ``out_data`` bits ``128i+127..128i`` in the
+tone word layout, and zeros in the unused places. Beats follow the order of
+the Zaria-ULT block specification, section 7.
+
+The block holds a credit count, which is 0 after reset. It sends a beat only
+against a credit, and a cycle with ``out_credit`` high returns one credit. The
+count holds up to 63, and a credit beyond that is lost. ``out_link_up`` is low
+while the core is in reset and rises in the fourth cycle after ``rst_n``
+rises. The receiver must return its whole credit pool after ``out_link_up``
+rises, and credits returned while it is low are ignored. The credit loop of
+the block and a receiver is about 22 cycles, and at two tones a cycle a beat
+leaves every two cycles, so a pool of 12 beats sustains full rate.
+
+``out_credit`` has an input budget of 310 ps, the same as the outputs.
+
+5 Register port
+===============
+
+5.1 Protocol
+------------
+
+The port uses a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The
+requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new
+request may start once ``reg_ack`` is low. Inside the block the request and
+the acknowledge each cross through a two-flop synchronizer, and the address,
+write data and read data are held stable while they cross. An access takes
+about 4 ``reg_clk`` cycles to acknowledge.
+
+5.2 Registers
+-------------
+
+Every register is 32 bits. Bits not listed read 0 and ignore writes, and so
+do addresses not listed. The settings are sampled as the table says, so a
+write never changes a symbol in progress.
+
+.. table:: Registers
+
+   =======  ===============  ======  ===========  ====================================================
+   address  name             access  reset        contents
+   =======  ===============  ======  ===========  ====================================================
+   0x00     ID               RO      0x5A554C54   block identification
+   0x04     CONTROL          RW      0x00000001   0: canceller enable, sampled when a symbol's
+                                                  processing starts
+   0x08     LOOP_GAIN        RW      0x00003131   3..0 phase_p, 7..4 phase_i, 11..8 slope_p,
+                                                  15..12 slope_i; sampled at tone_first
+   0x0C     PILOT_OFFSET     RW      0x00000000   6..0 z, 0 to 126; sampled at est_first
+   0x10     STATUS           W1C     0x00000000   0 tone count, 1 overrun, 2 early estimate,
+                                                  3 allocation error; sticky
+   0x14     TONE_ERRORS      RC      0x00000000   15..0 count of tone-count errors
+   0x18     OVERRUNS         RC      0x00000000   15..0 count of overruns
+   0x1C     EARLY_ESTIMATES  RC      0x00000000   15..0 count of early estimates
+   0x20     ALLOC_ERRORS     RC      0x00000000   15..0 count of allocation errors
+   0x24     SYMBOLS          RC      0x00000000   15..0 count of data symbols whose processing
+                                                  has ended
+   0x28     ALLOCATION       RO      0x00000000   6..0 units in the current allocation, 14..8 units
+                                                  in the pending one, 16 pending allocation
+                                                  complete, 17 current format
+   0x2C     CREDITS          RO      0x00000000   5..0 credits held
+   =======  ===============  ======  ===========  ====================================================
+
+W1C bits are cleared by writing 1. RC counters saturate at 0xFFFF and are
+cleared by any write. A ``PILOT_OFFSET`` above 126 is taken modulo 127.
+
+5.3 Requests that meet
+----------------------
+
+The outcomes below hold wherever a register access and the block's own
+update meet in one ``clk`` cycle.
+
+.. table:: Simultaneous events
+
+   ========================================  ==========================================
+   events in one cycle                       outcome
+   ========================================  ==========================================
+   STATUS write of 1 and the error's event   the bit stays set
+   counter write and the counted event       the counter reads 1
+   counter at 0xFFFF and the event           the counter stays at 0xFFFF
+   LOOP_GAIN write and tone_first            the symbol uses the old value
+   PILOT_OFFSET write and est_first          the PPDU uses the old value
+   CONTROL write and a processing start      the symbol uses the old value
+   user table read by the input side and     the input side reads first, the sequencer
+   by the sequencer                          one cycle later
+   ========================================  ==========================================
+
+6 Errors
+========
+
+Errors are counted and never silent. Each sets its STATUS bit and counts in
+its register.
+
+.. table:: Error cases
+
+   ================  ===============================================  ==============================================
+   error             case                                             action
+   ================  ===============================================  ==============================================
+   tone count        a symbol's next ``tone_first`` or ``est_first``  the symbol is dropped and every unit's loop
+                     comes before its 2,048th tone, or 23,040         history is cleared, so the next complete symbol
+                     cycles (the longest symbol, 16 us) pass from     is each unit's first; tones after the 2,048th
+                     its ``tone_first`` without it; or tones follow   are ignored and counted once
+                     the 2,048th before the next ``tone_first``
+   overrun           ``tone_first`` while the buffer half of that     the symbol is dropped whole; no pilot of it is
+                     symbol's parity is still being processed         used and every loop is left as it was
+   early estimate    ``est_first`` while a symbol is being received   the symbol is aborted; the open unit ends with
+                     or processed                                     ``out_last``; the new PPDU starts
+   allocation        see section 3                                    the entry is dropped
+   ================  ===============================================  ==============================================
+
+The symbol count ``n`` of the pilot polarity advances at every ``tone_first``,
+for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
+symbol never holds the block. When an aborted unit's last beat was already
+complete, a beat with ``out_tones`` 0 and ``out_last`` high closes it. That
+beat needs a credit like any other.
+
+7 Resets
+========
+
+Each domain has its own reset, synchronized in its domain. Every register is
+reset synchronously, and every clock gate is held open while its domain is in
+reset. A reset of one domain clears that domain only, and no port in front of
+a domain takes a transfer while it is in reset. The clocks must run during
+reset.
+
+.. table:: Resets
+
+   ===========  ===========================  =====================================================
+   reset        minimum low time             effect
+   ===========  ===========================  =====================================================
+   rst_n        32 clk cycles (22.2 ns)      clears the core: allocations, loop history, symbol
+                                             and error state, registers, credits (0); drops
+                                             ``out_link_up`` and ``alloc_ready``; tones and
+                                             estimates are not written. Memory contents are kept
+                                             but unused.
+   tx_rst_n     8 tx_clk cycles (8.3 ns)     clears both transmit stages, so ``tx_out`` is 0
+   reg_rst_n    8 reg_clk cycles (32 ns)     clears the interface side: ``reg_ack`` falls
+   ===========  ===========================  =====================================================
+
+The synchronized reset of a domain ends three of its clock cycles after its
+pin rises. A transfer in those cycles is not taken.
+
+The register port's interface side holds a synchronized copy of the core
+reset. A request that is pending or in flight while the core is in reset gets
+no ``reg_ack`` until the core is out of reset and has served it, and the
+read-data hold register is not cleared by ``rst_n``, so ``reg_rdata`` never
+changes while it crosses. A reset of ``reg_clk`` alone abandons the handshake
+on the interface side, and the core side completes and discards the access.
+A write whose request had reached the core side takes effect. After
+``reg_rst_n`` rises, the interface side starts a new request only once the
+core side's acknowledge is low.
+
+The minimum lengths cover the reset synchronizers of every domain and the
+synchronized copy of the core reset (three ``reg_clk`` cycles, 12 ns).

@@ -1,0 +1,417 @@
+.. ===========================================================================
+.. specification.rst : Zaria-ULT block specification
+.. ===========================================================================
+
+=====================================
+Zaria-ULT block specification
+=====================================
+
+1 Design
+========
+
+Zaria-ULT tracks the common phase and the sampling-offset slope of every user
+of a trigger-based OFDMA uplink on one 160 MHz, four-antenna receive path of a
+Wi-Fi 7 access-point baseband, and corrects each data symbol with that
+symbol's own pilots. It is one flat block in ASAP7 of about 80,000 cells and
+28 SRAMs, closed at 1.44 GHz (694 ps) at SS, 0.63 V, 100 C. The chip holds two
+instances, one per 5 GHz radio.
+
+A data symbol is written into one half of a ping-pong symbol buffer as its
+tones arrive. While it arrives, the pilot combiner correlates each pilot
+across the four antennas with its stored estimate, and the loop updater closes
+a unit's phase and slope loops as soon as that unit's last pilot is in. When
+the symbol's last tone is in, the read sequencer walks the allocated units in
+tone order and feeds ``LANES`` rotator lanes, each of which rotates one tone
+on all four antennas per cycle. The leakage canceller slices the three edge
+tones at both ends of every unit, remodulates the decisions through the
+channel estimates and offset-dependent leakage taps, and subtracts them from
+the neighbouring unit's edge tones. The output packer sends up to four tones
+of one unit per beat on a credit-based link.
+
+Ports, registers, protocols, resets and error handling are given in the
+Zaria-ULT interface specification. This document gives the function to the
+bit, the memories, the pipeline and the physical plan. The reference model
+implements sections 3 to 7 exactly, and the testbench compares the block's
+output with it beat by beat.
+
+2 Number formats
+================
+
+The formats below are used throughout. All arithmetic is two's complement,
+``>>>`` is an arithmetic right shift (rounding toward minus infinity), and
+``sat_N`` clamps to the signed N-bit range.
+
+.. table:: Number formats
+
+   ==================  =====  ======  ==============================================
+   quantity            bits   signed  unit
+   ==================  =====  ======  ==============================================
+   sample I or Q       16     yes     as delivered by the FFT
+   tone word           128    n/a     antenna a in bits 32a+31..32a, I low, Q high
+   phase               24     no      2^-24 turn, wraps
+   stored phase        16     no      2^-16 turn (phase bits 23..8)
+   slope tau           16     yes     2^-24 turn per tone
+   phase rate omega    12     yes     2^-18 turn per symbol
+   slope rate rho      12     yes     2^-24 turn per tone per symbol
+   tone index k        11     yes     -1024 to 1023, tone t = k + 1024
+   ==================  =====  ======  ==============================================
+
+A tone word holds, for antenna ``a`` (0 to 3), I in bits ``32a+15..32a`` and
+Q in bits ``32a+31..32a+16``. Estimates use the same layout.
+
+3 Tone plan
+===========
+
+3.1 Blocks and slots
+--------------------
+
+The 160 MHz band is divided into eight 242-tone blocks. Each block holds nine
+26-tone slots at fixed offsets from the block's first tone. The HE (802.11ax)
+plan also has one centre slot in each 80 MHz half. Slots are numbered 0 to 73
+in tone order: block b holds slots ``9b + i + (b >= 2) + (b >= 6)`` for
+``i = 0..8``, and the centre slots are 18 and 55. The EHT (802.11be) plan has
+no centre slots, so slots 18 and 55 never hold a unit in an EHT allocation.
+
+The first tone of each block is given below.
+
+.. table:: First tone of each 242-tone block
+
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   format  b = 0   1       2       3       4       5       6       7
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+   HE      -1012   -770    -495    -253    12      254     529     771
+   EHT     -1012   -765    -500    -253    12      259     524     771
+   ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Slot ``i`` of a block starts at the block's first tone plus
+``O(i) = 1, 27, 55, 81, 108, 135, 161, 189, 215`` (i = 0 to 8) and holds 26
+consecutive tones. The HE centre slots hold tones -528 to -516 and -508 to
+-496 (slot 18), and 496 to 508 and 516 to 528 (slot 55).
+
+3.2 Units
+---------
+
+A unit (resource unit) has a size code, a format and a start tone. The start
+tones that are legal for each size are listed below, and every other start
+tone is an allocation error. A unit's first slot is the slot that contains its
+start tone, or the first slot of its block for 242-tone units and larger.
+
+.. table:: Unit sizes, start tones and segments
+
+   ====  ========  ===========================================  ==============================================
+   code  tones     legal start tones                            segments (first and last tone of each)
+   ====  ========  ===========================================  ==============================================
+   0     26        every slot start, and -528 and 496 (HE)      one of 26 tones; a centre slot has two of 13
+   1     52        block + 1, 55, 135, 189                      one of 52 tones
+   2     106       block + 1, 135                               one of 106 tones
+   3     242       block first tone                             one of 242 tones
+   4     484       first tone of block 0, 2, 4 or 6             HE: one of 484; EHT: the two blocks
+   5     996       first tone of block 0 or 4                   HE: [s, s+497] and [s+503, s+1000]; EHT: the four blocks
+   6     2x996     first tone of block 0                        HE: -1012..-515, -509..-12, 12..509, 515..1012; EHT: the eight blocks
+   ====  ========  ===========================================  ==============================================
+
+Size code 7 is reserved. Segments are runs of consecutive tones, listed in
+tone order. The block never reads a tone outside a segment.
+
+3.3 Pilots
+----------
+
+Every slot has two pilot positions, ``p0`` at its start plus 5 and ``p1`` at
+its start plus 19. The centre slots have theirs at -522 and -502 (slot 18)
+and 502 and 522 (slot 55). Pilot position ``j`` of slot ``s`` has the pilot
+index ``2s + j`` (0 to 147). A unit uses the pilot positions of the slots that
+it covers, selected by the slot's place ``i`` in its block as below. The rule
+gives the pilot positions of the IEEE 802.11ax tables for HE units, and the
+block applies the same rule to the EHT block grid.
+
+.. table:: Pilot positions used by each unit size
+
+   ===============  =================================  ======
+   size             positions used                     pilots
+   ===============  =================================  ======
+   26, 52           p0 and p1 of every slot            2, 4
+   106, 242, 484    p0 of i = 0, 1, 5, 6; p1 of 2, 3,  4, 8, 16
+                    7, 8; none of slot 4
+   996, 2x996       p0 of i = 1, 6; p1 of i = 3, 8     16, 32
+   ===============  =================================  ======
+
+Every pilot of data symbol ``n`` (counted from 0 at the first data symbol
+after ``est_first``) carries the value ``v = 1 - 2 q`` with ``q`` the bit
+``(n + z) mod 127`` of the pilot polarity sequence. ``z`` is the
+``PILOT_OFFSET`` register. The sequence is the output ``x7 xor x4`` of a
+seven-bit shift register that starts at all ones and shifts that output in
+(its first bits are 0, 0, 0, 0, 1, 1, 1, 0). The per-tone pilot pattern is
+taken as all ones, so a transmitter whose pattern differs needs the estimates
+to carry it.
+
+4 Pilot combiner and loops
+==========================
+
+4.1 Pilot value
+---------------
+
+For pilot tone ``k`` of a unit in data symbol ``n``, with received samples
+``Y_a`` and estimates ``H_a`` (a = 0 to 3), the combiner forms
+
+``z = v * sum_a conj(H_a) * Y_a``
+
+exactly, in 35 bits each for I and Q, and keeps ``zi = z_I >>> 15`` and
+``zq = z_Q >>> 15`` (20 bits each). The estimates come from the pilot table,
+which holds the estimate of every pilot position (section 8).
+
+4.2 Angle
+---------
+
+The angle ``A(zi, zq)`` (24-bit phase) is computed by the vectoring CORDIC
+below, exactly as written. The constants ``C(i)`` are
+``round(atan(2^-i) / (2 pi) * 2^24)``: 2097152, 1238021, 654136, 332050,
+166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326, 163, 81.
+
+1. If ``zi < 0``, set ``x = -zi``, ``y = -zq`` and ``acc = 2^23``. Otherwise
+   ``x = zi``, ``y = zq`` and ``acc = 0``. ``x`` and ``y`` are 24-bit signed.
+2. For ``i = 0`` to 15: if ``y >= 0`` then ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``acc' = acc + C(i)``; otherwise
+   ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``acc' = acc - C(i)``.
+3. ``A = acc mod 2^24``.
+
+4.3 Errors
+----------
+
+Each unit has a predicted phase ``theta_p`` (24 bits) and slope ``tau_p`` for
+the symbol (section 4.5). The error of pilot ``k`` is
+
+``e = wrap24(A - theta_p - tau_p * k)``
+
+taken as a signed 24-bit value (the product and sums are taken modulo 2^24).
+When the unit's last pilot is in, with ``np`` pilots (a power of two), the
+pilots in tone order split into a lower and an upper half, and
+
+* ``E0 = (sum of all e) >>> log2(np)``
+* ``D = (sum of upper e - sum of lower e) >>> log2(np / 2)``
+* ``E1 = sat_16(D >>> (size code + 4))``
+* ``kbar = (sum of the pilots' k) >>> log2(np)``
+* ``C0 = wrap24(E0 - E1 * kbar)``, signed
+
+The shift ``size code + 4`` is a power of two near the distance between the
+centres of the two pilot halves, so ``E1`` estimates the slope error per
+tone. ``C0`` is the phase error at tone 0.
+
+4.4 Update
+----------
+
+The four shifts come from ``LOOP_GAIN``, sampled at the symbol's
+``tone_first``. For a unit's first symbol after the start of a PPDU or after a
+tone-count error, the correction is taken at full gain and the rates stay 0:
+
+* ``theta_c = wrap24(theta_p + C0)``, ``tau_c = sat_16(tau_p + E1)``
+* ``omega' = 0``, ``rho' = 0``
+
+For every later symbol:
+
+* ``theta_c = wrap24(theta_p + (C0 >>> phase_p))``
+* ``tau_c = sat_16(tau_p + (E1 >>> slope_p))``
+* ``omega' = sat_12(omega + (C0 >>> (phase_i + 6)))``
+* ``rho' = sat_12(rho + (E1 >>> slope_i))``
+
+The correction table keeps ``theta_c`` as its bits 23 to 8 and ``tau_c``, in
+the entry of the symbol's parity. The user table keeps ``omega'`` and
+``rho'``.
+
+4.5 Prediction
+--------------
+
+For the first symbol of a unit (as in 4.4) ``theta_p = 0``, ``tau_p = 0``,
+``omega = 0`` and ``rho = 0``. For a later symbol ``n``, from the entry of
+parity ``n - 1`` and the rates stored after symbol ``n - 1``:
+
+* ``theta_p = wrap24(stored_theta * 2^8 + omega * 2^6)``
+* ``tau_p = sat_16(stored_tau + rho)``
+
+A symbol dropped for an overrun leaves every unit's state as it was, and the
+next symbol predicts from the last processed one. A tone-count error clears
+every unit's history, so the next complete symbol is each unit's first.
+
+5 Rotator lanes
+===============
+
+Tone ``k`` of a unit is rotated by the phase
+
+``phi(k) = wrap24(stored_theta * 2^8 + stored_tau * k)``
+
+from the unit's correction entry for this symbol. Each lane holds a phase
+accumulator that is loaded with ``phi`` of its first tone at each segment
+start and adds ``LANES * stored_tau`` every cycle, which gives the same value.
+
+The sine and cosine come from the rotating CORDIC below, with the constants of
+section 4.2.
+
+1. ``p = (2^24 - phi) mod 2^24``, the angle of the de-rotation.
+2. If ``2^22 <= p < 3 * 2^22``, set ``flip = 1`` and ``w = p - 2^23``;
+   otherwise ``flip = 0`` and ``w = p`` taken as signed 24-bit. ``w`` then
+   lies in ``[-2^22, 2^22)``.
+3. ``x = 19898``, ``y = 0`` (20-bit signed), ``acc = w``.
+4. For ``i = 0`` to 15: if ``acc >= 0`` then ``x' = x - (y >>> i)``,
+   ``y' = y + (x >>> i)``, ``acc' = acc - C(i)``; otherwise
+   ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``acc' = acc + C(i)``.
+5. ``c = flip ? -x : x`` and ``s = flip ? -y : y`` (17-bit signed).
+
+Each antenna's sample is then rotated and rounded:
+
+* ``I' = sat_16((I * c - Q * s + 2^14) >>> 15)``
+* ``Q' = sat_16((I * s + Q * c + 2^14) >>> 15)``
+
+6 Leakage canceller
+===================
+
+6.1 Boundaries
+--------------
+
+Two units that are next to each other in tone order form a boundary when the
+first tone of the upper unit is at most 8 tones above the last tone of the
+lower unit. The edge tones of a unit are its first three and its last three
+tones (data tones, in segment order). Every edge tone of a boundary takes
+leakage from the three edge tones of the other unit at that boundary. A unit's
+first three tones are cancelled only if it has a lower boundary, and its last
+three only if it has an upper boundary. All other tones leave the canceller as
+they left the rotator.
+
+6.2 Slicer
+----------
+
+For each edge tone, from the rotated samples ``Y'_a`` and the estimates
+``H_a`` of that tone:
+
+* ``m = sum_a conj(H_a) * Y'_a`` (35 bits each for I and Q)
+* ``P = sum_a (H_aI^2 + H_aQ^2)`` (34 bits, unsigned)
+
+Each of ``m_I`` and ``m_Q`` is sliced by the unit's MCS to a level ``d``.
+
+.. table:: Slicer classes
+
+   ======  ==============  ===============================  =====  ==========
+   MCS     class           level of axis value u            Q      N
+   ======  ==============  ===============================  =====  ==========
+   0       BPSK            I: sign(u); Q: 0                 1      16384
+   1, 2    QPSK            sign(u)                          1      11585
+   3, 4    16-QAM          sign(u) * (1 + 2 t), t = 0..1    1      5181
+   5 to 7  64-QAM          sign(u) * (1 + 2 t), t = 0..3    3      2528
+   8+      not sliced      0                                0      0
+   ======  ==============  ===============================  =====  ==========
+
+``sign(u)`` is +1 for ``u >= 0``. ``t`` counts the thresholds that ``|u|``
+reaches or exceeds: for 16-QAM ``(P * 41449) >> 16``, and for 64-QAM
+``(P * 20225) >> 16``, ``(P * 40450) >> 16`` and ``(P * 60675) >> 16``. The
+remodulated symbol is ``x = d * N`` for each axis (Q14, unit energy).
+
+6.3 Leakage
+-----------
+
+The source tone ``j`` (an edge tone of the other unit) with decision ``x``
+gives, at antenna ``a``,
+
+``r_a = (H_a(j) * x) >>> 14`` (complex, 18 bits each for I and Q)
+
+The tap from source ``j`` into victim ``k`` is
+
+``g = sign(k - j) * ((delta * G(|k - j|)) >>> 18)``
+
+with ``delta = omega(source unit) - omega(victim unit)`` from the rates after
+this symbol's update, and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
+leakage is ``j * g * r_a``, and the victim's sample is
+
+* ``I'' = sat_16(I' - ((sum over sources of (-g * r_aQ)) + 2^14) >>> 15)``
+* ``Q'' = sat_16(Q' - ((sum over sources of (g * r_aI)) + 2^14) >>> 15)``
+
+When ``CONTROL`` bit 0 is 0 for the symbol, no tone is changed. A source tone
+that was never issued (an aborted symbol) contributes nothing.
+
+7 Output order
+==============
+
+Each unit's data tones leave in tone order, four to a beat, in the unit's
+segment order. A unit that does not fill its last beat sends it short. Units
+leave in tone order, so the slot order of the user table is the output order,
+whatever order the allocation listed them in. Symbols leave in arrival order.
+
+8 Memories
+==========
+
+All 28 SRAMs sit behind wrappers, so that a later memory change touches only
+the wrappers. Every memory is read and written on ``clk``.
+
+.. table:: Memory map
+
+   ==================  ======  ====================  ==============================================
+   store               macros  cell                  organisation
+   ==================  ======  ====================  ==============================================
+   symbol buffer       16      fakeram_256x128       halves A and B by symbol parity, eight banks
+                                                     each; tone t in bank t mod 8, word t div 8
+   channel estimates   8       fakeram_256x128       the same interleave
+   pilot estimates     2       fakeram_256x64        word = pilot index; antennas 0 and 1 in one,
+                                                     2 and 3 in the other
+   user table          1       fakeregfile_128x64    word = first slot of a unit
+   correction table    1       fakeregfile_128x64    word = first slot of a unit; even parity in
+                                                     bits 31..0, odd in 63..32
+   ==================  ======  ====================  ==============================================
+
+A user table word holds two copies of a unit's allocation fields, in bits 19
+to 0 and 39 to 20 (user 11..0, MCS 15..12, size 18..16, format 19 within a
+copy), ``omega`` in bits 51 to 40 and ``rho`` in 63 to 52. A select bit names
+the current copy, and the pending allocation is written into the other. An
+allocation takes effect by flipping the select bit and the two occupancy
+vectors, so no word is rewritten. Writes use the
+macro's write mask, so the pending allocation, the rates and the other
+parity's correction are never disturbed by a write of another field. A
+correction entry holds the stored phase in its bits 15 to 0 and the slope in
+31 to 16.
+
+The correction table keeps one entry per parity because a later symbol's
+update of a unit can come before the sequencer has read that unit's
+correction for the current symbol when the output link is stalled. A ready
+bit per slot and parity records that an entry has been written for the
+current symbol, and the sequencer reads an entry only when its bit is set.
+Both read ports of the two tables are shared between the input side and the
+sequencer, with the input side first.
+
+9 Pipeline and budgets
+======================
+
+Processing reads only allocated tones, ``LANES`` per cycle and strictly in
+tone order, so a full symbol takes at most 2,048 / L cycles (1,024 at
+L = 2). The lanes of one cycle carry consecutive tones of one segment, which
+lie in different banks, so no two lanes address one bank. The sequencer
+issues the last tone of an odd-length segment alone. It starts a symbol when
+the symbol's last tone is in and its first unit's correction is ready, and it
+issues a unit's tones only when the corrections of the unit and of the unit
+above it at a boundary are ready.
+
+Credits are reserved when tones are issued, so the pipeline behind the
+sequencer never stalls. Before the first edge tone of a boundary is issued,
+the credits for every beat that holds the boundary's six edge tones are
+reserved at once, so a stall never splits a boundary, and the canceller's
+fixed delay holds every tone for the same number of cycles.
+
+The latency budget below runs from the last tone at the input pins to the
+first corrected tone at the output pins, without backpressure.
+
+.. table:: Latency budget
+
+   ==============================================  ======
+   step                                            cycles
+   ==============================================  ======
+   input register, bank write                      2
+   symbol end, sequencer start                     2
+   user and correction reads                       2
+   phase reload                                    2
+   address, SRAM read, row select register         2
+   lane select and transport to the east region    1
+   rotator: sine and cosine, multiply, rounding    8
+   canceller: slice, remodulate, hold, subtract    10
+   output packer and register                      2
+   total                                           31
+   margin                                          9
+   ==============================================  ======
+
+The limit is 40 cycles. Tones arrive in ascending order, so the last pilot
+(tone 1005) is 18 tones before the last tone, and its loop update finishes
+within that lead.

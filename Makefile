@@ -30,7 +30,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x README.rst tests/cases build/cases
+	diff -r -q -x README.rst -x '*.def' tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off

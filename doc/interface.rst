@@ -110,8 +110,10 @@ the current allocation and leaves the pending one to be completed.
 
 An entry is an allocation error, and is dropped, when its size is 7, its start
 tone is not a legal start for its size and format, it overlaps a unit already
-in the pending allocation, or its format differs from the first entry of the
-pending allocation.
+in the pending allocation, or its format differs from the first accepted entry
+of the pending allocation. A dropped entry still starts a new pending
+allocation after an ``alloc_last``, and a dropped entry with ``alloc_last``
+still completes the pending allocation.
 
 4 Output link
 =============
@@ -167,11 +169,11 @@ write never changes a symbol in progress.
    0x0C     PILOT_OFFSET     RW      0x00000000   6..0 z, 0 to 126; sampled at est_first
    0x10     STATUS           W1C     0x00000000   0 tone count, 1 overrun, 2 early estimate,
                                                   3 allocation error; sticky
-   0x14     TONE_ERRORS      RC      0x00000000   15..0 count of tone-count errors
-   0x18     OVERRUNS         RC      0x00000000   15..0 count of overruns
-   0x1C     EARLY_ESTIMATES  RC      0x00000000   15..0 count of early estimates
-   0x20     ALLOC_ERRORS     RC      0x00000000   15..0 count of allocation errors
-   0x24     SYMBOLS          RC      0x00000000   15..0 count of data symbols whose processing
+   0x14     TONE_ERRORS      WC      0x00000000   15..0 count of tone-count errors
+   0x18     OVERRUNS         WC      0x00000000   15..0 count of overruns
+   0x1C     EARLY_ESTIMATES  WC      0x00000000   15..0 count of early estimates
+   0x20     ALLOC_ERRORS     WC      0x00000000   15..0 count of allocation errors
+   0x24     SYMBOLS          WC      0x00000000   15..0 count of data symbols whose processing
                                                   has ended
    0x28     ALLOCATION       RO      0x00000000   6..0 units in the current allocation, 14..8 units
                                                   in the pending one, 16 pending allocation
@@ -179,7 +181,7 @@ write never changes a symbol in progress.
    0x2C     CREDITS          RO      0x00000000   5..0 credits held
    =======  ===============  ======  ===========  ====================================================
 
-W1C bits are cleared by writing 1. RC counters saturate at 0xFFFF and are
+W1C bits are cleared by writing 1. WC counters saturate at 0xFFFF and are
 cleared by any write. A ``PILOT_OFFSET`` above 126 is taken modulo 127.
 
 5.3 Requests that meet
@@ -226,7 +228,9 @@ its register.
    allocation        see section 3                                    the entry is dropped
    ================  ===============================================  ==============================================
 
-The symbol count ``n`` of the pilot polarity advances at every ``tone_first``,
+An ``est_first`` that comes while a symbol is being received is both a
+tone-count error and an early estimate, and both are counted. The symbol
+count ``n`` of the pilot polarity advances at every ``tone_first``,
 for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
 symbol never holds the block. When an aborted unit's last beat was already
 complete, a beat with ``out_tones`` 0 and ``out_last`` high closes it. That

@@ -106,18 +106,20 @@ start tone, or the first slot of its block for 242-tone units and larger.
    2     106       block + 1, 135                               one of 106 tones
    3     242       block first tone                             one of 242 tones
    4     484       first tone of block 0, 2, 4 or 6             HE: one of 484; EHT: the two blocks
-   5     996       first tone of block 0 or 4                   HE: [s, s+497] and [s+503, s+1000]; EHT: the four blocks
-   6     2x996     first tone of block 0                        HE: -1012..-515, -509..-12, 12..509, 515..1012; EHT: the eight blocks
+   5     996       first tone of block 0 or 4                   [s, s+497] and [s+503, s+1000]
+   6     2x996     first tone of block 0                        -1012..-515, -509..-12, 12..509, 515..1012
    ====  ========  ===========================================  ==============================================
 
-Size code 7 is reserved. Segments are runs of consecutive tones, listed in
+Size code 7 is reserved. The 996 and 2x996 units have the same segments in
+both formats. Segments are runs of consecutive tones, listed in
 tone order. The block never reads a tone outside a segment.
 
 3.3 Pilots
 ----------
 
-Every slot has two pilot positions, ``p0`` at its start plus 5 and ``p1`` at
-its start plus 19. The centre slots have theirs at -522 and -502 (slot 18)
+Every slot has two pilot positions on even tones. ``p0`` is the slot's start
+plus 5 where the start is odd and plus 6 where it is even, and ``p1`` lies 14
+tones above ``p0``. The centre slots have theirs at -522 and -502 (slot 18)
 and 502 and 522 (slot 55). Pilot position ``j`` of slot ``s`` has the pilot
 index ``2s + j`` (0 to 147). A unit uses the pilot positions of the slots that
 it covers, selected by the slot's place ``i`` in its block as below. The rule
@@ -133,6 +135,8 @@ block applies the same rule to the EHT block grid.
    106, 242, 484    p0 of i = 0, 1, 5, 6; p1 of 2, 3,  4, 8, 16
                     7, 8; none of slot 4
    996, 2x996       p0 of i = 1, 6; p1 of i = 3, 8     16, 32
+                    (blocks with an odd first tone:
+                    p0 of i = 0, 5; p1 of i = 2, 7)
    ===============  =================================  ======
 
 Every pilot of data symbol ``n`` (counted from 0 at the first data symbol
@@ -155,8 +159,11 @@ For pilot tone ``k`` of a unit in data symbol ``n``, with received samples
 
 ``z = v * sum_a conj(H_a) * Y_a``
 
-exactly, in 35 bits each for I and Q, and keeps ``zi = z_I >>> 15`` and
-``zq = z_Q >>> 15`` (20 bits each). The estimates come from the pilot table,
+exactly, in 35 bits each for I and Q. Only the angle of ``z`` is used, so it
+is normalized to 20 bits: with ``w`` the larger of the two's complement widths
+of ``z_I`` and ``z_Q``, ``zi = z_I >>> s`` and ``zq = z_Q >>> s`` with
+``s = max(0, w - 20)``. This keeps the angle's precision at low signal
+levels. The estimates come from the pilot table,
 which holds the estimate of every pilot position (section 8).
 
 4.2 Angle
@@ -210,8 +217,12 @@ For every later symbol:
 
 * ``theta_c = wrap24(theta_p + (C0 >>> phase_p))``
 * ``tau_c = sat_16(tau_p + (E1 >>> slope_p))``
-* ``omega' = sat_12(omega + (C0 >>> (phase_i + 6)))``
+* ``omega' = sat_12(omega + (E0 >>> (phase_i + 6)))``
 * ``rho' = sat_12(rho + (E1 >>> slope_i))``
+
+The phase rate integrates ``E0``, the error at the pilots' centre, and not
+``C0``, because ``C0`` carries the slope error multiplied by ``kbar`` (up to
+about 1,000 tones), which would saturate the rate at edge units.
 
 The correction table keeps ``theta_c`` as its bits 23 to 8 and ``tau_c``, in
 the entry of the symbol's parity. The user table keeps ``omega'`` and
@@ -316,7 +327,9 @@ The tap from source ``j`` into victim ``k`` is
 ``g = sign(k - j) * ((delta * G(|k - j|)) >>> 18)``
 
 with ``delta = omega(source unit) - omega(victim unit)`` from the rates after
-this symbol's update, and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
+this symbol's update (note that the sequencer reads the rates from the user
+table, so a link stall that lasts past the next symbol's pilots gives the
+canceller the next symbol's rates), and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
 leakage is ``j * g * r_a``, and the victim's sample is
 
 * ``I'' = sat_16(I' - ((sum over sources of (-g * r_aQ)) + 2^14) >>> 15)``
@@ -413,5 +426,5 @@ first corrected tone at the output pins, without backpressure.
    ==============================================  ======
 
 The limit is 40 cycles. Tones arrive in ascending order, so the last pilot
-(tone 1005) is 18 tones before the last tone, and its loop update finishes
+(tone 1006) is 17 tones before the last tone, and its loop update finishes
 within that lead.

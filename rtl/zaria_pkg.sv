@@ -132,37 +132,51 @@ package zaria_pkg;
     return first;
   endfunction
 
-  // pilot position j (0 or 1) of a slot
+  // pilot position j (0 or 1) of a slot; pilots lie on even tones
   function automatic logic signed [10:0] slot_pilot(input logic format, input logic [6:0] slot, input logic j);
+    logic signed [10:0] first;
     logic signed [10:0] tone;
+    first = slot_first(format, slot);
     if (slot == 7'(CENTRE_LOW))
       tone = j ? -11'sd502 : -11'sd522;
     else if (slot == 7'(CENTRE_HIGH))
       tone = j ? 11'sd522 : 11'sd502;
+    else if (first[0])
+      tone = first + (j ? 11'sd19 : 11'sd5);
     else
-      tone = slot_first(format, slot) + (j ? 11'sd19 : 11'sd5);
+      tone = first + (j ? 11'sd20 : 11'sd6);
     return tone;
   endfunction
 
-  // whether a unit of this size uses pilot position j of a slot at this place
-  function automatic logic pilot_used(input logic [2:0] size, input logic [3:0] place, input logic j);
-    logic used;
-    case (size)
-      SIZE_26, SIZE_52:
-        used = 1'b1;
-      SIZE_106, SIZE_242, SIZE_484:
-        case (place)
-          4'd0, 4'd1, 4'd5, 4'd6: used = !j;
-          4'd2, 4'd3, 4'd7, 4'd8: used = j;
-          default:                used = 1'b0;
-        endcase
-      default:
-        case (place)
-          4'd1, 4'd6: used = !j;
-          4'd3, 4'd8: used = j;
-          default:    used = 1'b0;
-        endcase
-    endcase
+  // whether a unit of this size uses pilot position j of a slot
+  function automatic logic pilot_used(input logic format, input logic [2:0] size, input logic [6:0] slot, input logic j);
+    logic [3:0] place;
+    logic       mirrored;
+    logic       used;
+    place = slot_place(slot);
+    mirrored = block_first(format, slot_block(slot)[2:0])[0];
+    if (slot_block(slot) == 4'd8)
+      used = (size == SIZE_26);
+    else if (size <= SIZE_52)
+      used = 1'b1;
+    else if (size <= SIZE_484)
+      case (place)
+        4'd0, 4'd1, 4'd5, 4'd6: used = !j;
+        4'd2, 4'd3, 4'd7, 4'd8: used = j;
+        default:                used = 1'b0;
+      endcase
+    else if (mirrored)
+      case (place)
+        4'd0, 4'd5: used = !j;
+        4'd2, 4'd7: used = j;
+        default:    used = 1'b0;
+      endcase
+    else
+      case (place)
+        4'd1, 4'd6: used = !j;
+        4'd3, 4'd8: used = j;
+        default:    used = 1'b0;
+      endcase
     return used;
   endfunction
 

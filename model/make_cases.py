@@ -1,0 +1,597 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# make_cases.py : generator of the testbench cases
+# ===========================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import zaria_model as model  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+SYMBOL_SPACING = 19584
+DRAIN_TIMEOUT = 50000
+CHANNEL_RMS = 900
+WIDE_RMS = 3000
+NOISE_STEP = 14
+TAP_POWERS = (6, 3, 1)
+
+# ---------------------------------------------------------------------------
+# Constellations
+# ---------------------------------------------------------------------------
+
+
+def axis_levels(mcs):
+    if mcs == 0:
+        return None
+    points = 2 ** ((1, 1, 2, 2, 3, 3, 3, 4, 4, 5, 5, 6, 6)[min(mcs, 13) - 1])
+    norm_square = 2 * (points * points - 1) // 3
+    root = math.isqrt(norm_square << 40)
+    return [((2 * index - points + 1) * 16384 << 20) // root for index in range(points)]
+
+
+def data_point(rng, mcs):
+    if mcs == 0:
+        return rng.choice((-16384, 16384)), 0
+    levels = axis_levels(mcs)
+    return rng.choice(levels), rng.choice(levels)
+
+
+def gauss(rng, step):
+    return sum(rng.randint(-step, step) for _ in range(4))
+
+
+# ---------------------------------------------------------------------------
+# Channels and impairments
+# ---------------------------------------------------------------------------
+
+
+class Link:
+    """One transmitter: multipath channel per antenna, phase and slope drift."""
+
+    def __init__(self, rng, strong=False, scale=CHANNEL_RMS):
+        self.delays = [0] + sorted(rng.sample(range(2, 48), 2))
+        self.taps = []
+        for power in TAP_POWERS:
+            amplitude = scale * math.isqrt(power * 1000) // math.isqrt(10 * 1000)
+            row = []
+            for _ in range(model.ANTENNAS):
+                row.append((gauss(rng, amplitude // 2), gauss(rng, amplitude // 2)))
+            self.taps.append(row)
+        self.gains = [rng.randint(150, 360) for _ in range(model.ANTENNAS)]
+        drift = 100000 if strong else 60000
+        self.theta0 = rng.randint(-400000, 400000)
+        self.theta_step = rng.choice((-1, 1)) * rng.randint(drift // 3, drift)
+        self.tau0 = rng.randint(-300, 300)
+        self.tau_step = rng.randint(-400, 400)
+
+    def response(self, tone):
+        turns = [model.cordic_sincos(-tone * delay * 8192) for delay in self.delays]
+        samples = []
+        for antenna in range(model.ANTENNAS):
+            total_i = 0
+            total_q = 0
+            for (cosine, sine), row in zip(turns, self.taps):
+                tap_i, tap_q = row[antenna]
+                total_i += tap_i * cosine - tap_q * sine
+                total_q += tap_i * sine + tap_q * cosine
+            gain = self.gains[antenna]
+            samples.append(((total_i >> 15) * gain >> 8, (total_q >> 15) * gain >> 8))
+        return samples
+
+    def phase(self, symbol, tone):
+        theta = self.theta0 + (symbol + 1) * self.theta_step
+        tau = self.tau0 + (symbol + 1) * self.tau_step
+        return model.wrap(theta + tau * tone, 24)
+
+
+class Ppdu:
+    """What the stations send: channels, estimates and data symbols."""
+
+    def __init__(self, rng, units, pilot_offset, strong=False, scale=CHANNEL_RMS):
+        self.rng = rng
+        self.units = units
+        self.pilot_offset = pilot_offset
+        self.links = {unit.first_slot: Link(rng, strong, scale) for unit in units}
+        background = Link(rng, scale=scale)
+        self.owner = {}
+        for unit in units:
+            for tone in unit.tones:
+                self.owner[tone] = unit
+        self.channel = []
+        for index in range(model.TONES):
+            tone = index - 1024
+            unit = self.owner.get(tone)
+            link = self.links[unit.first_slot] if unit else background
+            self.channel.append(link.response(tone))
+        self.symbols = 0
+
+    def estimate_word(self, index):
+        samples = [(model.sat(h_i + gauss(self.rng, 4), 16), model.sat(h_q + gauss(self.rng, 4), 16))
+                   for h_i, h_q in self.channel[index]]
+        return model.pack_word(samples)
+
+    def symbol_words(self):
+        symbol = self.symbols
+        self.symbols += 1
+        value = model.pilot_value(symbol, self.pilot_offset)
+        pilots = {tone for unit in self.units for tone, _ in unit.pilots}
+        words = []
+        for index in range(model.TONES):
+            tone = index - 1024
+            unit = self.owner.get(tone)
+            if unit is None:
+                samples = [(gauss(self.rng, 3), gauss(self.rng, 3)) for _ in range(model.ANTENNAS)]
+                words.append(model.pack_word(samples))
+                continue
+            if tone in pilots:
+                x_i, x_q = value * 16384, 0
+            else:
+                x_i, x_q = data_point(self.rng, unit.mcs)
+            cosine, sine = model.cordic_sincos(self.links[unit.first_slot].phase(symbol, tone))
+            samples = []
+            for h_i, h_q in self.channel[index]:
+                a_i = (h_i * x_i - h_q * x_q) >> 14
+                a_q = (h_i * x_q + h_q * x_i) >> 14
+                y_i = ((a_i * cosine - a_q * sine) >> 15) + gauss(self.rng, NOISE_STEP)
+                y_q = ((a_i * sine + a_q * cosine) >> 15) + gauss(self.rng, NOISE_STEP)
+                samples.append((model.sat(y_i, 16), model.sat(y_q, 16)))
+            words.append(model.pack_word(samples))
+        return words
+
+
+# ---------------------------------------------------------------------------
+# Case writer
+# ---------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.title = title
+        self.block = model.Block()
+        self.lines = []
+        self.notes = []
+        self.busy = False
+        self.tone_firsts = 0
+        self.overruns = []
+        self.ppdu = None
+
+    def emit(self, op, payload):
+        self.lines.append(model.record_line(op, payload))
+
+    def drain(self):
+        if self.busy:
+            self.emit(model.OP_DRAIN, DRAIN_TIMEOUT)
+            self.busy = False
+
+    def allocate(self, entries):
+        self.drain()
+        for index, entry in enumerate(entries):
+            last = index == len(entries) - 1
+            self.send_entry(entry, last)
+
+    def send_entry(self, entry, last):
+        self.drain()
+        self.emit(model.OP_ALLOCATION, entry | last << 64)
+        self.block.allocation(entry, last)
+
+    def write(self, address, data):
+        if address == model.REG_CONTROL:
+            self.drain()
+        self.emit(model.OP_WRITE, address | data << 32)
+        self.block.write(address, data)
+
+    def read(self, address, mask=0xFFFFFFFF):
+        value = self.block.read(address)
+        self.emit(model.OP_READ, address | (value & mask) << 32 | mask << 96)
+        return value
+
+    def read_and_clear(self, address):
+        value = self.read(address)
+        self.write(address, 0xFFFFFFFF if address == model.REG_STATUS else 0)
+        return value
+
+    def idle(self, cycles):
+        self.emit(model.OP_IDLE, cycles)
+        self.block.idle(cycles)
+
+    def start_ppdu(self, strong=False, scale=CHANNEL_RMS):
+        """Send an estimate set; transmitters follow the allocation now in effect."""
+        self.drain()
+        units = self.block.pending.units if self.block.pending_complete else self.block.current.units
+        self.ppdu = Ppdu(self.rng, units, self.block.pilot_offset % 127, strong, scale)
+        for index in range(model.TONES):
+            word = self.ppdu.estimate_word(index)
+            self.emit(model.OP_ESTIMATE_FIRST if index == 0 else model.OP_ESTIMATE, word)
+            self.block.estimate(word, index == 0)
+
+    def symbol(self, tones=model.TONES, overrun=False, spacing=None):
+        words = self.ppdu.symbol_words()
+        for index in range(tones):
+            first = index == 0
+            self.emit(model.OP_TONE_FIRST if first else model.OP_TONE, words[index])
+            self.block.tone(words[index], first, first and overrun)
+        if overrun:
+            self.overruns.append(self.tone_firsts)
+        self.tone_firsts += 1
+        if tones == model.TONES and not overrun:
+            self.busy = True
+        if spacing:
+            self.idle(spacing - tones)
+
+    def stray_tones(self, count):
+        for _ in range(count):
+            word = model.pack_word([(self.rng.randint(-50, 50), 0)] * model.ANTENNAS)
+            self.emit(model.OP_TONE, word)
+            self.block.tone(word, False)
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def write_files(self):
+        self.drain()
+        self.emit(model.OP_END, 0)
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        beats = [beat.line() for beat in self.block.beats] + [model.END_LINE]
+        with open(os.path.join(folder, "expect.hex"), "w") as handle:
+            handle.write("\n".join(beats) + "\n")
+        processed = sum(1 for line in self.block.log if " processed" in line)
+        text = [self.title, "=" * len(self.title), ""]
+        text += self.notes
+        text += ["", "Generated by model/make_cases.py with seed %d." % self.seed,
+                 "Stimulus records: %d. Expected beats: %d. Symbols processed: %d."
+                 % (len(self.lines), len(beats) - 1, processed)]
+        if self.overruns:
+            text.append("Overrun symbols: %s" % ",".join(str(index) for index in self.overruns))
+        text += ["", "Model events:"] + ["  " + line for line in self.block.log]
+        with open(os.path.join(folder, "case.txt"), "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        print("%-12s %6d records %5d beats" % (self.name, len(self.lines), len(beats) - 1))
+
+
+def entry(user, mcs, size, fmt, start):
+    return model.Unit(user, mcs, size, fmt, start).entry()
+
+
+def raw_entry(user, mcs, size, fmt, start):
+    return (user & 0xFFF) | mcs << 12 | size << 16 | fmt << 19 | model.wrap(start, 11) << 20
+
+
+def slot_start(fmt, slot):
+    return model.slot_first(fmt, slot)
+
+
+def block_start(fmt, block, offset=0):
+    return model.BLOCK_FIRST[fmt][block] + offset
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+
+def case_workload():
+    case = Case("workload", 101, "Workload: 74 HE 26-tone users")
+    users = case.rng.sample(range(1, 4095), model.SLOTS)
+    mcs = [index % 12 for index in range(model.SLOTS)]
+    case.rng.shuffle(mcs)
+    slots = list(range(model.SLOTS))
+    case.rng.shuffle(slots)
+    case.allocate([entry(users[slot], mcs[slot], model.SIZE_26, model.HE, slot_start(model.HE, slot))
+                   for slot in slots])
+    case.start_ppdu()
+    for _ in range(3):
+        case.symbol(spacing=SYMBOL_SPACING)
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.note("One PPDU of 74 HE 26-tone units (every slot, both centre slots) with MCS 0 to 11,")
+    case.note("each user with its own channel, phase drift and slope drift. Three data symbols")
+    case.note("at the 19,584-cycle symbol spacing, registers at their reset values. It is the")
+    case.note("sustained workload for the latency and symbol-time figures and for activity.")
+    case.note("Covers R1 and R2 (adjacent units, centre slots split in two segments).")
+    case.write_files()
+
+
+def mixed_allocation(rng):
+    he = model.HE
+    plan = [
+        (model.SIZE_26, slot_start(he, 0)), (model.SIZE_26, slot_start(he, 1)),
+        (model.SIZE_52, block_start(he, 0, 55)), (model.SIZE_26, slot_start(he, 4)),
+        (model.SIZE_106, block_start(he, 0, 135)),
+        (model.SIZE_242, block_start(he, 1)),
+        (model.SIZE_26, -528),
+        (model.SIZE_484, block_start(he, 2)),
+        (model.SIZE_106, block_start(he, 4, 1)), (model.SIZE_26, slot_start(he, 41)),
+        (model.SIZE_52, block_start(he, 4, 135)), (model.SIZE_26, slot_start(he, 44)),
+        (model.SIZE_26, slot_start(he, 45)),
+        (model.SIZE_52, block_start(he, 5, 1)), (model.SIZE_52, block_start(he, 5, 55)),
+        (model.SIZE_26, slot_start(he, 50)), (model.SIZE_106, block_start(he, 5, 135)),
+        (model.SIZE_26, 496),
+        (model.SIZE_242, block_start(he, 6)),
+    ] + [(model.SIZE_26, slot_start(he, slot)) for slot in range(65, 74)]
+    users = rng.sample(range(1, 4095), len(plan))
+    entries = [entry(user, rng.randint(0, 11), size, he, start)
+               for user, (size, start) in zip(users, plan)]
+    rng.shuffle(entries)
+    return entries
+
+
+def case_mixed():
+    case = Case("mixed", 202, "Mixed HE unit sizes, scrambled allocation")
+    case.read(model.REG_ID)
+    case.write(model.REG_LOOP_GAIN, 0x2102)
+    case.write(model.REG_PILOT_OFFSET, 125)
+    case.read(model.REG_LOOP_GAIN)
+    case.read(model.REG_PILOT_OFFSET)
+    case.allocate(mixed_allocation(case.rng))
+    case.read(model.REG_ALLOCATION)
+    case.start_ppdu(strong=True, scale=WIDE_RMS)
+    case.read(model.REG_ALLOCATION)
+    for _ in range(3):
+        case.symbol()
+    case.drain()
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.read(model.REG_STATUS)
+    case.note("One PPDU of 28 HE units of sizes 26, 52, 106, 242 and 484, both centre 26-tone")
+    case.note("units and runs of adjacent 26-tone units with different drifts, listed in the")
+    case.note("allocation in scrambled order. LOOP_GAIN = 0x2102 (integral phase shift 0, so the")
+    case.note("rates and the leakage taps are large) and PILOT_OFFSET = 125, so the pilot")
+    case.note("polarity index wraps from 126 to 0 in the third symbol. Three back-to-back")
+    case.note("symbols. ID, LOOP_GAIN, PILOT_OFFSET and ALLOCATION are read back. Samples use")
+    case.note("about 12 bits here, because at 10 bits the pilot combiner's 15-bit shift leaves")
+    case.note("the phase integrators of narrow units saturated after one or two symbols.")
+    case.note("Covers R1 (edge tones of adjacent units) and R2 (centre units).")
+    case.write_files()
+
+
+def case_wide():
+    case = Case("wide", 303, "Wide units: HE and EHT 2x996, EHT 484 + 484 + 996")
+    case.allocate([entry(77, 9, model.SIZE_2X996, model.HE, -1012)])
+    case.start_ppdu()
+    for _ in range(2):
+        case.symbol()
+    case.allocate([entry(1234, 12, model.SIZE_2X996, model.EHT, -1012)])
+    case.start_ppdu()
+    case.read(model.REG_ALLOCATION)
+    for _ in range(2):
+        case.symbol()
+    eht = model.EHT
+    case.allocate([entry(3001, 11, model.SIZE_996, eht, block_start(eht, 4)),
+                   entry(3002, 7, model.SIZE_484, eht, block_start(eht, 0)),
+                   entry(3003, 4, model.SIZE_484, eht, block_start(eht, 2))])
+    case.start_ppdu()
+    case.read(model.REG_ALLOCATION)
+    for _ in range(2):
+        case.symbol()
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.note("Three PPDUs: one HE 2x996 unit (four segments split at 515 and DC, R2), one EHT")
+    case.note("2x996 unit (eight 242-tone blocks), and EHT 484 + 484 + 996, whose 484-tone units")
+    case.note("are -1012..-771 with -765..-524 and -500..-259 with -253..-12 (802.11be plan).")
+    case.note("Two back-to-back symbols each. ALLOCATION is read after each EHT estimate set.")
+    case.write_files()
+
+
+def case_errors():
+    case = Case("errors", 404, "Errors: allocation, tone count, early estimate")
+    he = model.HE
+    good = [entry(11, 3, model.SIZE_106, he, block_start(he, 0, 1)),
+            entry(12, 5, model.SIZE_26, he, slot_start(he, 4)),
+            entry(13, 1, model.SIZE_52, he, block_start(he, 0, 135)),
+            entry(14, 7, model.SIZE_242, he, block_start(he, 4)),
+            entry(15, 2, model.SIZE_26, he, slot_start(he, 46))]
+    bad = [raw_entry(21, 1, model.SIZE_RESERVED, he, slot_start(he, 10)),
+           raw_entry(22, 1, model.SIZE_52, he, slot_start(he, 1)),
+           raw_entry(23, 1, model.SIZE_26, he, slot_start(he, 2)),
+           raw_entry(24, 1, model.SIZE_26, model.EHT, slot_start(model.EHT, 60))]
+    entries = [good[0], bad[0], good[1], bad[1], good[2], bad[2], good[3], bad[3], good[4]]
+    case.allocate(entries)
+    case.read(model.REG_ALLOCATION)
+    case.read_and_clear(model.REG_ALLOC_ERRORS)
+    case.read_and_clear(model.REG_STATUS)
+
+    case.start_ppdu(strong=True)
+    case.symbol()
+    case.symbol()
+    case.drain()
+    case.symbol(tones=1500)
+    case.symbol()
+    case.symbol()
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.write(model.REG_STATUS, model.STATUS_TONE_COUNT)
+
+    case.stray_tones(5)
+    case.symbol()
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.write(model.REG_STATUS, model.STATUS_TONE_COUNT)
+
+    case.symbol(tones=1000)
+    case.start_ppdu(strong=True)
+    case.symbol()
+    case.symbol()
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.read_and_clear(model.REG_EARLY_ESTIMATES)
+    case.read_and_clear(model.REG_OVERRUNS)
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.read_and_clear(model.REG_STATUS)
+    case.read(model.REG_STATUS)
+    case.note("An allocation of nine entries, four of them errors: size 7, a 52-tone unit at an")
+    case.note("illegal start (slot 1), a 26-tone unit overlapping the 106-tone unit, and an EHT")
+    case.note("entry in an HE allocation. The five good entries form the allocation.")
+    case.note("PPDU 1: symbols 0 and 1 complete; symbol 2 is 1,500 tones and is cut short by")
+    case.note("symbol 3 (tone-count error), so symbol 3 is every unit's first again (full-gain")
+    case.note("correction, rates 0); symbol 4 follows normally. Five stray tones after symbol 4")
+    case.note("are one tone-count error (long) and clear the history again, so symbol 5 is a")
+    case.note("first symbol. Symbol 6 stops after 1,000 tones when the next estimate set starts:")
+    case.note("an early estimate, also counted as a tone-count error because est_first came")
+    case.note("before the 2,048th tone. PPDU 2 keeps the allocation and sends two symbols.")
+    case.note("STATUS and every counter are read with exact values, then cleared by a write.")
+    case.note("Counters are read once between clearing writes. Covers R6 and the second")
+    case.note("review's loop history case.")
+    case.write_files()
+
+
+def case_next_alloc():
+    case = Case("next_alloc", 505, "Next allocation loaded during a PPDU")
+    he = model.HE
+    first = [entry(100 + slot, slot % 8, model.SIZE_26, he, slot_start(he, slot))
+             for slot in (0, 1, 2, 3, 19, 20, 21)] + \
+        [entry(150, 6, model.SIZE_242, he, block_start(he, 5))]
+    second = [entry(200, 4, model.SIZE_106, he, block_start(he, 0, 1)),
+              entry(201, 10, model.SIZE_484, he, block_start(he, 2)),
+              entry(202, 2, model.SIZE_26, he, slot_start(he, 50))]
+    third = [entry(300, 7, model.SIZE_52, he, block_start(he, 0, 1)),
+             entry(301, 3, model.SIZE_26, he, slot_start(he, 2))]
+    fourth = [entry(400, 0, model.SIZE_242, he, block_start(he, 1)),
+              entry(401, 5, model.SIZE_26, he, -528),
+              entry(402, 8, model.SIZE_26, he, slot_start(he, 19))]
+    case.allocate(first)
+    case.start_ppdu(strong=True)
+    case.symbol()
+    case.symbol()
+    case.allocate(second)
+    case.read(model.REG_ALLOCATION)
+    case.symbol()
+    case.symbol()
+    case.start_ppdu(strong=True)
+    case.read(model.REG_ALLOCATION)
+    case.symbol()
+    case.symbol()
+
+    case.allocate(third)
+    for item in fourth[:-1]:
+        case.send_entry(item, False)
+    case.read(model.REG_ALLOCATION)
+    case.start_ppdu()
+    case.read(model.REG_ALLOCATION)
+    case.symbol()
+    case.send_entry(fourth[-1], True)
+    case.read(model.REG_ALLOCATION)
+    case.start_ppdu()
+    case.read(model.REG_ALLOCATION)
+    case.symbol()
+    case.note("PPDU 1 runs with allocation A (seven 26-tone units and a 242). After its second")
+    case.note("symbol, allocation B is loaded; symbols 2 and 3 must still use A. PPDU 2 starts")
+    case.note("with B. Then C (52 + 26) is loaded complete, and two entries of D (242 and the")
+    case.note("centre 26) follow without alloc_last, so D replaces C but is not complete. PPDU 3")
+    case.note("therefore keeps B. D's third entry (alloc_last) comes after PPDU 3's symbol, and")
+    case.note("PPDU 4 uses D. ALLOCATION is read at every step.")
+    case.note("Covers design review finding S1.")
+    case.write_files()
+
+
+def case_edge_ready():
+    case = Case("edge_ready", 606, "Units at slots 0 and 73, tones every cycle")
+    he = model.HE
+    case.allocate([entry(1, 5, model.SIZE_26, he, slot_start(he, 73)),
+                   entry(2, 3, model.SIZE_26, he, slot_start(he, 0))])
+    case.start_ppdu(strong=True, scale=WIDE_RMS)
+    for _ in range(6):
+        case.symbol()
+    case.drain()
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.note("Two 26-tone units at slots 0 and 73 with large and opposite phase drifts, six")
+    case.note("symbols with a tone every cycle. The last pilot of slot 73 (tone 1006) is 17")
+    case.note("tones before the symbol's end, so its correction is written just before the")
+    case.note("sequencer needs it; the entry of the same parity still holds the correction of")
+    case.note("two symbols earlier, which would rotate by a visibly wrong phase. Samples use")
+    case.note("about 12 bits so that the loops stay out of saturation.")
+    case.note("Covers design review finding S2.")
+    case.write_files()
+
+
+def case_timeout():
+    case = Case("timeout", 707, "Short last symbol and the symbol timeout")
+    he = model.HE
+    case.allocate([entry(31, 4, model.SIZE_106, he, block_start(he, 6, 1)),
+                   entry(32, 9, model.SIZE_242, he, block_start(he, 3))])
+    case.start_ppdu()
+    case.symbol()
+    case.symbol()
+    case.symbol(tones=model.TONES - 1)
+    case.idle(20000)
+    case.read(model.REG_TONE_ERRORS)
+    case.send_entry(entry(41, 6, model.SIZE_484, he, block_start(he, 4)), False)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.read_and_clear(model.REG_STATUS)
+    case.send_entry(entry(42, 1, model.SIZE_26, he, slot_start(he, 5)), True)
+    case.start_ppdu()
+    case.symbol()
+    case.drain()
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.note("PPDU 1 has two complete symbols and a third of 2,047 tones, and then nothing.")
+    case.note("After 20,000 idle cycles (22,047 from the short symbol's tone_first) TONE_ERRORS")
+    case.note("still reads 0. The next record is an allocation entry: the bench waits for")
+    case.note("alloc_ready, which must rise when 23,040 cycles have passed, and hangs (the")
+    case.note("watchdog fires) if it never does. TONE_ERRORS then reads 1. PPDU 2 uses the")
+    case.note("new allocation. Covers design review finding S4.")
+    case.write_files()
+
+
+def case_overrun():
+    case = Case("overrun", 808, "Overrun after a short symbol")
+    he = model.HE
+    slots = list(range(0, 37))
+    case.allocate([entry(500 + slot, slot % 12, model.SIZE_26, he, slot_start(he, slot)) for slot in slots])
+    case.write(model.REG_CONTROL, 0)
+    case.start_ppdu()
+    case.symbol()
+    case.symbol()
+    case.symbol(tones=10)
+    case.symbol(overrun=True)
+    case.symbol()
+    case.symbol()
+    case.drain()
+    case.read(model.REG_STATUS)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.read_and_clear(model.REG_OVERRUNS)
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.read_and_clear(model.REG_STATUS)
+    case.write(model.REG_CONTROL, 1)
+    case.read(model.REG_CONTROL)
+    case.note("37 HE 26-tone units, canceller off (CONTROL = 0). Symbol 1 is complete; symbol 2")
+    case.note("is 10 tones, so symbol 3 (same parity as symbol 1) starts 11 cycles after")
+    case.note("symbol 1 completed, while symbol 1 is still being processed, which takes about")
+    case.note("500 cycles. Symbol 3 is dropped whole (overrun) and symbol 2 is a tone-count")
+    case.note("error. Symbol 4 is every unit's first symbol and symbol 5 follows normally.")
+    case.note("The overrun depends only on the processing time of symbol 1 being above 11")
+    case.note("cycles. The canceller is off because the tone-count error falls inside symbol 1's")
+    case.note("processing. The overrun line below counts tone_first records from 0.")
+    case.write_files()
+
+
+CASE_MAKERS = [case_workload, case_mixed, case_wide, case_errors, case_next_alloc,
+               case_edge_ready, case_timeout, case_overrun]
+
+
+def main(arguments):
+    global CASES
+    if arguments[:1] == ["--out"]:
+        CASES = arguments[1]
+        arguments = arguments[2:]
+    names = set(arguments)
+    for maker in CASE_MAKERS:
+        if not names or maker.__name__[5:] in names:
+            maker()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

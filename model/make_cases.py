@@ -443,8 +443,8 @@ def case_errors():
     case.note("an early estimate, also counted as a tone-count error because est_first came")
     case.note("before the 2,048th tone. PPDU 2 keeps the allocation and sends two symbols.")
     case.note("STATUS and every counter are read with exact values, then cleared by a write.")
-    case.note("Counters are read once between clearing writes. Covers R6 and the second")
-    case.note("review's loop history case.")
+    case.note("Counters are read once between clearing writes. Covers design review")
+    case.note("findings R6 and S5.")
     case.write_files()
 
 

@@ -10,7 +10,7 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
 
-.PHONY: all lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff ci
+.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff ci
 
 all: place
 
@@ -19,6 +19,21 @@ all: place
 # ----------------------------------------------------------------------------
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -f rtl/files.f --top-module zaria_ult
+
+BENCH_DIR   := build/bench
+BENCH_RUNS  := workload mixed wide stalls errors next_alloc edge_ready timeout registers resets side_resets reset_together
+
+# every run of the testbench in Verilator, as the sign-off bench check runs it
+bench:
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --Mdir $(BENCH_DIR)/obj \
+	  --top-module zaria_ult_tb -f rtl/files.f -f tb/bench.f tb/models/icg_cell.v > $(BENCH_DIR)/build.log 2>&1
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  extra=""; [ $$run = stalls ] && extra="+seed=1"; \
+	  $(BENCH_DIR)/obj/Vzaria_ult_tb +test=$$run $$extra +period_ns=0.694 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
 
 model-check:
 	$(PYTHON) model/test_model.py

@@ -1,0 +1,1601 @@
+// ===========================================================================
+// zaria_ult_tb.sv : self-checking top-level testbench
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module zaria_ult_tb;
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+  localparam int STIMULUS_DEPTH    = 1 << 17;
+  localparam int EXPECT_DEPTH      = 1 << 15;
+  localparam int TONES             = 2048;
+  localparam int LONG_SYMBOL       = 23040;
+  localparam int CREDIT_POOL       = 16;
+  localparam int CREDIT_MAX        = 63;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int TX_RESET_CYCLES   = 8;
+  localparam int REG_RESET_CYCLES  = 8;
+  localparam int SYNC_CYCLES       = 3;
+  localparam int LINK_UP_CYCLE     = 4;
+  localparam int READY_GRACE       = 3;
+  localparam int ALLOC_WAIT        = 40000;
+  localparam int FINAL_WAIT        = 60000;
+  localparam int REG_WAIT          = 200;
+  localparam int QUIET_CYCLES      = 64;
+  localparam int ERROR_PRINTS      = 60;
+  localparam int ERROR_STOP        = 200;
+
+  localparam real TX_HALF_NS       = 0.52085;
+  localparam real REG_HALF_NS      = 2.0;
+
+  // stimulus operations
+  localparam logic [7:0] OP_ALLOC      = 8'h01;
+  localparam logic [7:0] OP_EST        = 8'h02;
+  localparam logic [7:0] OP_EST_FIRST  = 8'h03;
+  localparam logic [7:0] OP_TONE       = 8'h04;
+  localparam logic [7:0] OP_TONE_FIRST = 8'h05;
+  localparam logic [7:0] OP_IDLE       = 8'h06;
+  localparam logic [7:0] OP_WRITE      = 8'h07;
+  localparam logic [7:0] OP_READ       = 8'h08;
+  localparam logic [7:0] OP_DRAIN      = 8'h09;
+  localparam logic [7:0] OP_END        = 8'hFF;
+
+  // register map
+  localparam logic [15:0] ADDR_ID              = 16'h00;
+  localparam logic [15:0] ADDR_CONTROL         = 16'h04;
+  localparam logic [15:0] ADDR_LOOP_GAIN       = 16'h08;
+  localparam logic [15:0] ADDR_PILOT_OFFSET    = 16'h0C;
+  localparam logic [15:0] ADDR_STATUS          = 16'h10;
+  localparam logic [15:0] ADDR_TONE_ERRORS     = 16'h14;
+  localparam logic [15:0] ADDR_OVERRUNS        = 16'h18;
+  localparam logic [15:0] ADDR_EARLY_ESTIMATES = 16'h1C;
+  localparam logic [15:0] ADDR_ALLOC_ERRORS    = 16'h20;
+  localparam logic [15:0] ADDR_SYMBOLS         = 16'h24;
+  localparam logic [15:0] ADDR_ALLOCATION      = 16'h28;
+  localparam logic [15:0] ADDR_CREDITS         = 16'h2C;
+
+  localparam logic [31:0] ID_VALUE             = 32'h5A554C54;
+  localparam logic [31:0] CONTROL_RESET        = 32'h00000001;
+  localparam logic [31:0] LOOP_GAIN_RESET      = 32'h00003131;
+
+  // stop points for a case broken off by a reset
+  localparam int STOP_NONE    = 0;
+  localparam int STOP_IDLE    = 1;
+  localparam int STOP_STALLED = 2;
+  localparam int STOP_TONES   = 3;
+
+  // =========================================================================
+  // Ports
+  // =========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         tx_clk;
+  logic         tx_rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         tone_valid;
+  logic         tone_first;
+  logic [127:0] tone_data;
+  logic         est_valid;
+  logic         est_first;
+  logic [127:0] est_data;
+  logic         alloc_valid;
+  logic         alloc_last;
+  logic [63:0]  alloc_data;
+  logic         alloc_ready;
+  logic         out_valid;
+  logic [511:0] out_data;
+  logic [2:0]   out_tones;
+  logic [11:0]  out_user;
+  logic         out_first;
+  logic         out_last;
+  logic         out_link_up;
+  logic         out_credit;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [287:0] tx_in;
+  logic [287:0] tx_out;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  zaria_ult dut (.*);
+
+  // =========================================================================
+  // Run settings
+  // =========================================================================
+  string       test_name;
+  string       case_name;
+  int unsigned seed;
+  bit          stalls;
+  bit          figures_enabled;
+  int          start_reset_cycles;
+  longint      watchdog_cycles;
+  real         clk_half_ns;
+
+  initial begin
+    real period_ns;
+    period_ns = 0.694;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.694;
+    clk_half_ns = period_ns / 2.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stalls = $test$plusargs("stalls") || test_name == "stalls";
+    // a shorter start reset is only for the negative four-state run
+    if (!$value$plusargs("reset_cycles=%d", start_reset_cycles))
+      start_reset_cycles = CORE_RESET_CYCLES;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = 3000000;
+  end
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+  initial begin
+    clk = 1'b0;
+    #0.001;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  // offsets keep the three clocks' edges apart
+  initial begin
+    tx_clk = 1'b0;
+    #0.13;
+    forever #(TX_HALF_NS) tx_clk = ~tx_clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #0.29;
+    forever #(REG_HALF_NS) reg_clk = ~reg_clk;
+  end
+
+  // =========================================================================
+  // Checking helpers
+  // =========================================================================
+  int errors;
+  int errors_printed;
+
+  function automatic void fail(input string message);
+    errors++;
+    errors_printed++;
+    if (errors_printed <= ERROR_PRINTS)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    else if (errors_printed == ERROR_PRINTS + 1)
+      $display("ERROR further errors are counted, not printed");
+  endfunction
+
+  // xorshift, so that runs repeat in every simulator
+  logic [31:0] stall_random;
+  logic [31:0] test_random;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int unsigned draw_test(input int unsigned range);
+    test_random = xorshift(test_random);
+    return test_random % range;
+  endfunction
+
+  // =========================================================================
+  // Tone plan, for naming the tone of a mismatch
+  // =========================================================================
+  function automatic int block_first_tone(input bit format, input int block);
+    int he [8];
+    int eht [8];
+    he  = '{-1012, -770, -495, -253, 12, 254, 529, 771};
+    eht = '{-1012, -765, -500, -253, 12, 259, 524, 771};
+    return format ? eht[block] : he[block];
+  endfunction
+
+  // tone k of a unit's n-th data tone, or 9999 past its end
+  function automatic int unit_tone(input int size, input bit format, input int start, input int n);
+    int first [8];
+    int last [8];
+    int count;
+    int block;
+    int remaining;
+    count = 0;
+    block = 0;
+    for (int b = 0; b < 8; b++)
+      if (block_first_tone(format, b) == start)
+        block = b;
+    case (size)
+      0: begin
+        if (!format && start == -528) begin
+          first[0] = -528; last[0] = -516; first[1] = -508; last[1] = -496; count = 2;
+        end else if (!format && start == 496) begin
+          first[0] = 496; last[0] = 508; first[1] = 516; last[1] = 528; count = 2;
+        end else begin
+          first[0] = start; last[0] = start + 25; count = 1;
+        end
+      end
+      1: begin first[0] = start; last[0] = start + 51;  count = 1; end
+      2: begin first[0] = start; last[0] = start + 105; count = 1; end
+      3: begin first[0] = start; last[0] = start + 241; count = 1; end
+      4, 5, 6: begin
+        if (format) begin
+          count = (size == 4) ? 2 : (size == 5) ? 4 : 8;
+          for (int s = 0; s < count; s++) begin
+            first[s] = block_first_tone(1'b1, (block + s) % 8);
+            last[s] = first[s] + 241;
+          end
+        end else if (size == 4) begin
+          first[0] = start; last[0] = start + 483; count = 1;
+        end else if (size == 5) begin
+          first[0] = start; last[0] = start + 497; first[1] = start + 503; last[1] = start + 1000; count = 2;
+        end else begin
+          first[0] = -1012; last[0] = -515; first[1] = -509; last[1] = -12;
+          first[2] = 12;    last[2] = 509;  first[3] = 515;  last[3] = 1012; count = 4;
+        end
+      end
+      default: count = 0;
+    endcase
+    remaining = n;
+    for (int s = 0; s < count; s++) begin
+      if (remaining <= last[s] - first[s])
+        return first[s] + remaining;
+      remaining -= last[s] - first[s] + 1;
+    end
+    return 9999;
+  endfunction
+
+  // =========================================================================
+  // Case files
+  // =========================================================================
+  logic [135:0] stimulus [STIMULUS_DEPTH];
+  logic [535:0] expected [EXPECT_DEPTH];
+  int           expect_count;
+  string        current_case;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < STIMULUS_DEPTH; i++)
+      stimulus[i] = '0;
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expected[i] = {4'hE, 532'b0};
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expect.hex"}, expected);
+    expect_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      if (expect_count < 0 && expected[i][535:532] == 4'hF)
+        expect_count = i;
+    if (stimulus[0][135:128] == 8'h00)
+      fail($sformatf("case %s: no stimulus", name));
+    if (expect_count < 0) begin
+      fail($sformatf("case %s: expect.hex has no end marker", name));
+      expect_count = 0;
+    end
+    current_case = name;
+    $display("case %s: %0d expected beats", name, expect_count);
+  endtask
+
+  // =========================================================================
+  // Reset trackers
+  // =========================================================================
+  // A domain is certainly in reset from the fourth edge that samples its pin
+  // low, and stays so for the three edges after the pin rises. The edges in
+  // between depend on the synchronizer and are not judged.
+  int  core_low_edges;
+  int  core_high_edges;
+  int  core_last_low;
+  bit  core_active;
+  bit  core_in_reset;
+  bit  core_checked;
+
+  int  reg_low_edges;
+  int  reg_high_edges;
+  int  reg_last_low;
+  bit  reg_active;
+  bit  reg_in_reset;
+  bit  reg_checked;
+
+  int  tx_low_edges;
+  int  tx_high_edges;
+  int  tx_last_low;
+
+  // =========================================================================
+  // Core side: monitor, receiver and output checks
+  // =========================================================================
+  longint cycle;
+  bit     expect_open;
+  int     expect_index;
+  int     case_beats;
+  int     beats_total;
+  int     beat_in_unit;
+  int     symbols_in_case;
+  bit     symbol_open;
+  int     quiet_cycles;
+  int     mismatches;
+  int     case_mismatches;
+  int     credits_model;
+  int     credits_owed;
+  bit     link_seen_up;
+  bit     hold_credits;
+  int     hold_after_beats;
+  int     hold_length;
+  int     hold_cycles;
+  int     stall_left;
+
+  // input monitor
+  bit     receiving;
+  int     tone_count;
+  longint tone_first_cycle;
+  longint completion_cycle;
+  int     completions;
+  int     alloc_taken;
+  int     user_size [4096];
+  int     user_start [4096];
+  bit     user_format [4096];
+
+  // figures
+  longint symbol_first_cycle;
+  int     worst_latency;
+  int     worst_symbol;
+  int     symbols_measured;
+
+  task automatic show_mismatch(input logic [535:0] line);
+    logic [511:0] data;
+    int unit_user;
+    int tone;
+    data = line[511:0];
+    unit_user = line[531:520];
+    $display("MISMATCH case %s beat %0d (symbol %0d of the case, user 0x%03h, beat %0d of the unit)",
+             current_case, expect_index, symbols_in_case - 1, unit_user, beat_in_unit);
+    $display("  user/first/last/tones expected %03h/%0d/%0d/%0d got %03h/%0d/%0d/%0d",
+             line[531:520], line[519], line[518], line[517:515],
+             out_user, out_first, out_last, out_tones);
+    for (int i = 0; i < 4; i++)
+      if (out_data[128*i +: 128] !== data[128*i +: 128]) begin
+        tone = unit_tone(user_size[unit_user], user_format[unit_user], user_start[unit_user], 4 * beat_in_unit + i);
+        $display("  tone %0d of the beat (unit tone %0d, k %0d): expected %032h got %032h",
+                 i, 4 * beat_in_unit + i, tone, data[128*i +: 128], out_data[128*i +: 128]);
+      end
+  endtask
+
+  task automatic check_beat();
+    logic [535:0] line;
+    logic [3:0]   flags;
+    case_beats++;
+    beats_total++;
+    if (!expect_open) begin
+      fail($sformatf("beat outside a case (user 0x%03h, tones %0d)", out_user, out_tones));
+      return;
+    end
+    if (expect_index >= expect_count) begin
+      fail($sformatf("case %s: beat %0d beyond the %0d expected (user 0x%03h)",
+                     current_case, expect_index, expect_count, out_user));
+      expect_index++;
+      return;
+    end
+    line = expected[expect_index];
+    flags = line[535:532];
+    if (line[519])
+      beat_in_unit = 0;
+    if (flags[3])
+      symbols_in_case++;
+    if ({out_user, out_first, out_last, out_tones, out_data} !== {line[531:515], line[511:0]}) begin
+      mismatches++;
+      case_mismatches++;
+      if (case_mismatches <= 3) begin
+        fail($sformatf("case %s: beat %0d differs from the model", current_case, expect_index));
+        show_mismatch(line);
+      end else
+        errors++;
+    end
+    if (flags[3]) begin
+      symbol_open = 1;
+      symbol_first_cycle = cycle;
+      if (completions > 0 && figures_enabled) begin
+        symbols_measured++;
+        if (cycle - completion_cycle > longint'(worst_latency))
+          worst_latency = int'(cycle - completion_cycle);
+      end
+    end
+    if (flags[2]) begin
+      symbol_open = 0;
+      if (figures_enabled && cycle - symbol_first_cycle > longint'(worst_symbol))
+        worst_symbol = int'(cycle - symbol_first_cycle);
+    end
+    beat_in_unit++;
+    expect_index++;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // core reset tracker
+    if (rst_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges == 0)
+        core_last_low = core_low_edges;
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    core_in_reset = core_active;
+    core_active = (core_low_edges > SYNC_CYCLES) ||
+                  (core_high_edges > 0 && core_high_edges <= SYNC_CYCLES && core_last_low > SYNC_CYCLES);
+    core_in_reset = core_in_reset && core_active;
+
+    // Outputs are judged, and the receiver answers, once a reset has acted
+    // or the pin has been high long enough for the link to be up.
+    if (core_in_reset || (rst_n === 1'b1 && core_high_edges > SYNC_CYCLES + LINK_UP_CYCLE))
+      core_checked = 1;
+
+    // no unknown control output once reset has acted
+    if (core_checked && $isunknown({alloc_ready, out_valid, out_first, out_last, out_link_up, out_tones}))
+      fail($sformatf("unknown control output: alloc_ready %b out_valid %b out_first %b out_last %b out_link_up %b out_tones %b",
+                     alloc_ready, out_valid, out_first, out_last, out_link_up, out_tones));
+
+    // nothing is offered or sent while the core is in reset
+    if (core_in_reset) begin
+      if (alloc_ready !== 1'b0)
+        fail("alloc_ready high while the core is in reset");
+      if (out_valid !== 1'b0)
+        fail("out_valid high while the core is in reset");
+      if (out_link_up !== 1'b0)
+        fail("out_link_up high while the core is in reset");
+    end
+
+    // out_link_up rises in the fourth cycle after rst_n rises
+    if (core_last_low > SYNC_CYCLES && core_high_edges > 0 && core_high_edges <= LINK_UP_CYCLE + 1) begin
+      if (core_high_edges <= LINK_UP_CYCLE && out_link_up !== 1'b0)
+        fail($sformatf("out_link_up high %0d edges after rst_n rose", core_high_edges));
+      if (core_high_edges == LINK_UP_CYCLE + 1 && out_link_up !== 1'b1)
+        fail("out_link_up not high in the fourth cycle after rst_n rose");
+    end
+
+    // alloc_ready stays low while a symbol is received or processed
+    if (receiving && cycle >= tone_first_cycle + READY_GRACE && cycle < tone_first_cycle + LONG_SYMBOL
+        && alloc_ready === 1'b1)
+      fail($sformatf("alloc_ready high while a symbol is received (tone %0d)", tone_count));
+    if (symbol_open && alloc_ready === 1'b1)
+      fail("alloc_ready high while a symbol is sent");
+
+    // output beats
+    if (out_valid === 1'b1 && core_checked) begin
+      if (!(out_tones inside {[3'd1:3'd4]}) && !(out_tones == 3'd0 && out_last === 1'b1))
+        fail($sformatf("beat with %0d tones and out_last %b", out_tones, out_last));
+      if (credits_model < 1)
+        fail("beat sent without a credit");
+      else
+        credits_model--;
+      check_beat();
+      quiet_cycles = 0;
+    end else if (quiet_cycles < 1000000)
+      quiet_cycles++;
+
+    // credits held by the block
+    if (out_link_up !== 1'b1 || !core_checked)
+      credits_model = 0;
+    else if (out_credit === 1'b1 && credits_model < CREDIT_MAX)
+      credits_model++;
+
+    // input monitor
+    if (!core_active && rst_n === 1'b1) begin
+      if (alloc_valid === 1'b1 && alloc_ready === 1'b1) begin
+        alloc_taken++;
+        user_size[alloc_data[11:0]] = int'(alloc_data[18:16]);
+        user_format[alloc_data[11:0]] = alloc_data[19];
+        user_start[alloc_data[11:0]] = int'($signed(alloc_data[30:20]));
+      end
+      if (est_valid === 1'b1 && est_first === 1'b1)
+        receiving = 0;
+      if (tone_valid === 1'b1) begin
+        if (tone_first === 1'b1) begin
+          receiving = 1;
+          tone_count = 1;
+          tone_first_cycle = cycle;
+        end else if (receiving)
+          tone_count++;
+        if (receiving && tone_count == TONES) begin
+          receiving = 0;
+          completion_cycle = cycle;
+          completions++;
+        end
+      end
+      if (receiving && cycle >= tone_first_cycle + LONG_SYMBOL)
+        receiving = 0;
+    end else
+      receiving = 0;
+
+    // receiver: the pool after link-up, then one credit per beat
+    if (out_link_up !== 1'b1 || !core_checked) begin
+      link_seen_up = 0;
+      credits_owed = 0;
+      out_credit <= 1'b0;
+    end else begin
+      if (!link_seen_up)
+        credits_owed += CREDIT_POOL;
+      link_seen_up = 1;
+      if (out_valid === 1'b1)
+        credits_owed++;
+      if (hold_after_beats > 0 && case_beats >= hold_after_beats && !hold_credits) begin
+        hold_credits = 1;
+        hold_cycles = 0;
+      end
+      if (hold_credits)
+        hold_cycles++;
+      if (hold_credits && hold_length > 0 && hold_cycles >= hold_length) begin
+        hold_credits = 0;
+        hold_after_beats = 0;
+        hold_length = 0;
+      end
+      if (stalls) begin
+        if (stall_left > 0)
+          stall_left--;
+        else begin
+          stall_random = xorshift(stall_random);
+          if (stall_random[5:0] == 6'd0)
+            stall_left = 1 + int'(stall_random[11:6]);
+          else if (stall_random[17:6] == 12'd0)
+            stall_left = 300 + int'(stall_random[27:18]);
+        end
+      end
+      if (credits_owed > 0 && stall_left == 0 && !hold_credits) begin
+        out_credit <= 1'b1;
+        credits_owed--;
+      end else
+        out_credit <= 1'b0;
+    end
+
+    if (errors - mismatches >= ERROR_STOP) begin
+      $display("ERROR too many errors, run stopped");
+      finish_run();
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run not ended after %0d cycles", cycle));
+      finish_run();
+    end
+  end
+
+  // =========================================================================
+  // Register port checks
+  // =========================================================================
+  int          reg_acks;
+  bit          reg_acked;
+  bit          reg_ack_last;
+  bit          reg_req_last;
+  logic [31:0] reg_rdata_last;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else begin
+      if (reg_high_edges == 0)
+        reg_last_low = reg_low_edges;
+      reg_high_edges++;
+      reg_low_edges = 0;
+    end
+    reg_in_reset = reg_active;
+    reg_active = (reg_low_edges > SYNC_CYCLES) ||
+                 (reg_high_edges > 0 && reg_high_edges <= SYNC_CYCLES && reg_last_low > SYNC_CYCLES);
+    reg_in_reset = reg_in_reset && reg_active;
+    if (reg_in_reset || (reg_rst_n === 1'b1 && reg_high_edges > SYNC_CYCLES + 1))
+      reg_checked = 1;
+
+    if (reg_checked && $isunknown(reg_ack))
+      fail("reg_ack unknown");
+
+    if (reg_in_reset && reg_ack !== 1'b0)
+      fail("reg_ack high while the register port is in reset");
+
+    // four-phase rules, judged while the port is certainly out of reset
+    if (reg_rst_n !== 1'b1 || reg_high_edges <= SYNC_CYCLES || !reg_checked) begin
+      reg_acked = 0;
+    end else begin
+      if (reg_ack === 1'b1 && !reg_ack_last) begin
+        reg_acks++;
+        if (!reg_req_last)
+          fail("reg_ack rose with no request");
+        else if (reg_acked)
+          fail("reg_ack rose twice for one request");
+        reg_acked = 1;
+      end
+      if (reg_ack !== 1'b1 && reg_ack_last && reg_req_last)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && reg_ack_last && reg_rdata !== reg_rdata_last)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", reg_rdata_last, reg_rdata));
+      if (reg_req !== 1'b1)
+        reg_acked = 0;
+    end
+    reg_ack_last = (reg_ack === 1'b1);
+    reg_req_last = (reg_req === 1'b1);
+    reg_rdata_last = reg_rdata;
+  end
+
+  // =========================================================================
+  // Transmit bus: two stages on tx_clk
+  // =========================================================================
+  logic [31:0]  tx_count;
+  logic [287:0] tx_stage1;
+  logic [287:0] tx_stage2;
+  bit           tx_known1;
+  bit           tx_known2;
+  int           tx_checked;
+
+  function automatic logic [287:0] tx_word(input logic [31:0] count);
+    logic [287:0] word;
+    for (int lane = 0; lane < 9; lane++)
+      word[32*lane +: 32] = (count + 32'(lane)) * 32'h9E3779B1;
+    return word;
+  endfunction
+
+  always @(posedge tx_clk) begin
+    bit active;
+    bit unknown;
+    if (tx_rst_n !== 1'b1) begin
+      tx_low_edges++;
+      tx_high_edges = 0;
+    end else begin
+      if (tx_high_edges == 0)
+        tx_last_low = tx_low_edges;
+      tx_high_edges++;
+      tx_low_edges = 0;
+    end
+    active = (tx_low_edges > SYNC_CYCLES) ||
+             (tx_high_edges > 0 && tx_high_edges <= SYNC_CYCLES && tx_last_low > SYNC_CYCLES);
+    unknown = (tx_low_edges > 0 && tx_low_edges <= SYNC_CYCLES) ||
+              (tx_high_edges > 0 && tx_last_low <= SYNC_CYCLES && tx_high_edges <= SYNC_CYCLES);
+
+    // tx_out now shows what the stages took two edges ago
+    if (tx_known2) begin
+      tx_checked++;
+      if (tx_out !== tx_stage2)
+        fail($sformatf("tx_out %h, expected %h", tx_out[63:0], tx_stage2[63:0]));
+    end
+
+    tx_stage2 = tx_stage1;
+    tx_known2 = unknown ? 1'b0 : active ? 1'b1 : tx_known1;
+    if (active)
+      tx_stage2 = '0;
+    tx_stage1 = active ? '0 : tx_in;
+    tx_known1 = !unknown;
+
+    tx_count <= tx_count + 1;
+    tx_in <= tx_word(tx_count + 1);
+  end
+
+  // =========================================================================
+  // Drivers
+  // =========================================================================
+  bit reg_lock;
+  logic [31:0] shadow_control;
+  logic [31:0] shadow_loop_gain;
+  logic [31:0] shadow_pilot_offset;
+
+  task automatic clear_inputs();
+    tone_valid <= 1'b0;
+    tone_first <= 1'b0;
+    est_valid <= 1'b0;
+    est_first <= 1'b0;
+    alloc_valid <= 1'b0;
+    alloc_last <= 1'b0;
+  endtask
+
+  task automatic lock_register_port();
+    while (reg_lock)
+      @(negedge reg_clk);
+    reg_lock = 1;
+  endtask
+
+  // one four-phase access; done is 0 when a register port reset ended it
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 0;
+    read_data = '0;
+    @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1)
+        break;
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        done = 1;
+        break;
+      end
+      waited++;
+      if (waited > REG_WAIT) begin
+        fail($sformatf("no reg_ack for the %s of 0x%04h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    reg_req <= 1'b0;
+    if (done) begin
+      waited = 0;
+      while (reg_ack === 1'b1 && reg_rst_n === 1'b1 && waited <= REG_WAIT) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (waited > REG_WAIT)
+        fail($sformatf("reg_ack stayed high after the access to 0x%04h", address));
+    end
+    if (done && write)
+      note_write(address, data);
+  endtask
+
+  function automatic void note_write(input logic [15:0] address, input logic [31:0] data);
+    case (address & 16'hFFFC)
+      ADDR_CONTROL:      shadow_control = {31'b0, data[0]};
+      ADDR_LOOP_GAIN:    shadow_loop_gain = {16'b0, data[15:0]};
+      ADDR_PILOT_OFFSET: shadow_pilot_offset = {25'b0, data[6:0]};
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write_value(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    lock_register_port();
+    reg_access(1'b1, address, data, unused, done);
+    reg_lock = 0;
+    if (!done)
+      fail($sformatf("write of 0x%04h not acknowledged", address));
+  endtask
+
+  task automatic reg_read_value(input logic [15:0] address, output logic [31:0] data);
+    bit done;
+    lock_register_port();
+    reg_access(1'b0, address, '0, data, done);
+    reg_lock = 0;
+    if (!done)
+      fail($sformatf("read of 0x%04h not acknowledged", address));
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read_value(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register 0x%04h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  // wait for a clk edge after work on another clock
+  task automatic to_clk();
+    @(negedge clk);
+  endtask
+
+  // alloc_ready seen at a falling edge is what the next rising edge samples
+  task automatic send_alloc(input logic [63:0] data, input bit last);
+    int  waited;
+    bit  ready;
+    alloc_valid <= 1'b1;
+    alloc_data <= data;
+    alloc_last <= last;
+    waited = 0;
+    do begin
+      ready = (alloc_ready === 1'b1);
+      @(negedge clk);
+      waited++;
+      if (waited > ALLOC_WAIT) begin
+        fail($sformatf("alloc_ready not high within %0d cycles", ALLOC_WAIT));
+        break;
+      end
+    end while (!ready);
+    alloc_valid <= 1'b0;
+    alloc_last <= 1'b0;
+  endtask
+
+  // the block is idle: no symbol open, receiver caught up, link quiet
+  task automatic drain(input int unsigned timeout);
+    int unsigned waited;
+    repeat (4) @(negedge clk);
+    waited = 0;
+    while (!(alloc_ready === 1'b1 && credits_owed == 0 && quiet_cycles >= 4 && !symbol_open)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("case %s: not drained within %0d cycles (%0d of %0d beats)",
+                       current_case, timeout, expect_index, expect_count));
+        break;
+      end
+    end
+  endtask
+
+  // =========================================================================
+  // Case player
+  // =========================================================================
+  int stop_mode;
+  int stop_tone;
+  bit stopped;
+
+  function automatic bit stop_now();
+    case (stop_mode)
+      STOP_IDLE:    return symbols_in_case >= 1 && !symbol_open && !receiving && quiet_cycles >= 16;
+      STOP_STALLED: return hold_credits && quiet_cycles >= QUIET_CYCLES && expect_index < expect_count;
+      STOP_TONES:   return receiving && tone_count >= stop_tone;
+      default:      return 0;
+    endcase
+  endfunction
+
+  // called at a clk edge; returns at a clk edge
+  task automatic play_case(input string name);
+    logic [135:0] record;
+    logic [7:0]   op;
+    logic [127:0] payload;
+    logic [31:0]  data;
+    int           index;
+    load_case(name);
+    expect_index = 0;
+    case_beats = 0;
+    symbols_in_case = 0;
+    symbol_open = 0;
+    beat_in_unit = 0;
+    case_mismatches = 0;
+    stopped = 0;
+    expect_open = 1;
+    index = 0;
+    forever begin
+      if (stop_now()) begin
+        stopped = 1;
+        break;
+      end
+      record = stimulus[index];
+      op = record[135:128];
+      payload = record[127:0];
+      index++;
+      tone_valid <= 1'b0;
+      tone_first <= 1'b0;
+      est_valid <= 1'b0;
+      est_first <= 1'b0;
+      case (op)
+        OP_ALLOC:
+          send_alloc(payload[63:0], payload[64]);
+        OP_EST, OP_EST_FIRST: begin
+          est_valid <= 1'b1;
+          est_first <= (op == OP_EST_FIRST);
+          est_data <= payload;
+          @(negedge clk);
+        end
+        OP_TONE, OP_TONE_FIRST: begin
+          tone_valid <= 1'b1;
+          tone_first <= (op == OP_TONE_FIRST);
+          tone_data <= payload;
+          @(negedge clk);
+        end
+        OP_IDLE:
+          for (int unsigned i = 0; i < payload[31:0]; i++) begin
+            @(negedge clk);
+            if (stop_now())
+              break;
+          end
+        OP_WRITE: begin
+          reg_write_value(payload[15:0], payload[63:32]);
+          to_clk();
+        end
+        OP_READ: begin
+          reg_read_value(payload[15:0], data);
+          if ((data & payload[127:96]) !== (payload[63:32] & payload[127:96]))
+            fail($sformatf("case %s record %0d: register 0x%04h reads %08h, expected %08h (mask %08h)",
+                           name, index - 1, payload[15:0], data, payload[63:32], payload[127:96]));
+          to_clk();
+        end
+        OP_DRAIN:
+          drain(payload[31:0]);
+        OP_END:
+          break;
+        default: begin
+          fail($sformatf("case %s record %0d: unknown operation %02h", name, index - 1, op));
+          break;
+        end
+      endcase
+    end
+    clear_inputs();
+    if (!stopped)
+      finish_case();
+  endtask
+
+  task automatic finish_case();
+    int waited;
+    waited = 0;
+    while (expect_index < expect_count && waited < FINAL_WAIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expect_index < expect_count)
+      fail($sformatf("case %s: %0d of %0d beats arrived", current_case, expect_index, expect_count));
+    drain(FINAL_WAIT);
+    repeat (QUIET_CYCLES) @(negedge clk);
+    expect_open = 0;
+    $display("case %s: %0d beats, %0d symbols, %0d beats differ from the model",
+             current_case, case_beats, symbols_in_case, case_mismatches);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+  task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES);
+    @(negedge clk);
+    expect_open = 0;
+    rst_n <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1'b1;
+    hold_credits = 0;
+    hold_after_beats = 0;
+    hold_length = 0;
+  endtask
+
+  task automatic tx_reset_pulse(input int cycles = TX_RESET_CYCLES);
+    @(negedge tx_clk);
+    tx_rst_n <= 1'b0;
+    repeat (cycles) @(negedge tx_clk);
+    tx_rst_n <= 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles = REG_RESET_CYCLES);
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n <= 1'b1;
+  endtask
+
+  // all three from time 0, each released after its minimum length
+  task automatic start_resets();
+    fork
+      begin
+        repeat (start_reset_cycles) @(negedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (start_reset_cycles * TX_RESET_CYCLES / CORE_RESET_CYCLES) @(negedge tx_clk);
+        tx_rst_n <= 1'b1;
+      end
+      begin
+        repeat (start_reset_cycles * REG_RESET_CYCLES / CORE_RESET_CYCLES) @(negedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+    join
+  endtask
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+  task automatic play_cases(input string names [$]);
+    foreach (names[i]) begin
+      if (i > 0)
+        core_reset_pulse();
+      play_case(names[i]);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Cases of each run
+  // -------------------------------------------------------------------------
+  string traffic_case = "mixed";
+  string idle_case = "workload";
+
+  function automatic void cases_of(input string test, ref string names [$]);
+    names.delete();
+    case (test)
+      "workload", "mixed", "wide", "next_alloc", "edge_ready", "timeout":
+        names.push_back(test);
+      "errors": begin
+        names.push_back("errors");
+        names.push_back("overrun");
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Bench-made allocation entries
+  // -------------------------------------------------------------------------
+  function automatic logic [63:0] entry(input int user, input int size, input bit format, input int start, input int mcs = 0);
+    logic [63:0] data;
+    data = '0;
+    data[11:0] = 12'(user);
+    data[15:12] = 4'(mcs);
+    data[18:16] = 3'(size);
+    data[19] = format;
+    data[30:20] = 11'(start);
+    return data;
+  endfunction
+
+  // an entry of the reserved size, which is an allocation error
+  task automatic bad_entry();
+    send_alloc(entry(12'h7FF, 7, 1'b0, -1011), 1'b0);
+  endtask
+
+  task automatic estimate_set();
+    for (int t = 0; t < TONES; t++) begin
+      est_valid <= 1'b1;
+      est_first <= (t == 0);
+      est_data <= {4{16'(t), 16'(3 * t + 1)}};
+      @(negedge clk);
+    end
+    est_valid <= 1'b0;
+    est_first <= 1'b0;
+  endtask
+
+  task automatic data_tones(input int count, input bit first);
+    for (int t = 0; t < count; t++) begin
+      tone_valid <= 1'b1;
+      tone_first <= first && (t == 0);
+      tone_data <= {4{16'(5 * t), 16'(t + 7)}};
+      @(negedge clk);
+    end
+    tone_valid <= 1'b0;
+    tone_first <= 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register port run
+  // -------------------------------------------------------------------------
+  task automatic check_all_registers(input logic [31:0] status, input logic [31:0] alloc_errors,
+                                     input logic [31:0] allocation, input logic [31:0] credits);
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_CONTROL, shadow_control);
+    reg_check(ADDR_LOOP_GAIN, shadow_loop_gain);
+    reg_check(ADDR_PILOT_OFFSET, shadow_pilot_offset);
+    reg_check(ADDR_STATUS, status);
+    reg_check(ADDR_TONE_ERRORS, '0);
+    reg_check(ADDR_OVERRUNS, '0);
+    reg_check(ADDR_EARLY_ESTIMATES, '0);
+    reg_check(ADDR_ALLOC_ERRORS, alloc_errors);
+    reg_check(ADDR_SYMBOLS, '0);
+    reg_check(ADDR_ALLOCATION, allocation);
+    reg_check(ADDR_CREDITS, credits);
+  endtask
+
+  task automatic write_and_check(input logic [15:0] address, input logic [31:0] data, input logic [31:0] value);
+    reg_write_value(address, data);
+    reg_check(address, value);
+  endtask
+
+  // an event a set number of clk cycles after a reg_clk edge; the request
+  // rises one reg_clk cycle after that edge
+  task automatic write_against_event(input logic [15:0] address, input logic [31:0] data, input int delay);
+    @(negedge reg_clk);
+    fork
+      reg_write_value(address, data);
+      begin
+        repeat (delay) @(negedge clk);
+        bad_entry();
+      end
+    join
+    to_clk();
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] unmapped [$];
+    logic [31:0] data;
+    logic [31:0] outcome [$];
+    int          rises;
+
+    // reset values, with the credit pool held back
+    check_all_registers('0, '0, '0, '0);
+    reg_check(16'h0001, ID_VALUE);
+    reg_check(16'h0002, ID_VALUE);
+    reg_check(16'h0003, ID_VALUE);
+    reg_check(16'h0007, CONTROL_RESET);
+    hold_credits = 0;
+    repeat (40) @(negedge clk);
+    reg_check(ADDR_CREDITS, CREDIT_POOL);
+
+    // two allocation errors give counts for the alias checks
+    to_clk();
+    bad_entry();
+    bad_entry();
+    check_all_registers(32'h8, 32'd2, '0, CREDIT_POOL);
+
+    // unmapped addresses read 0 and take no write
+    unmapped = '{16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h0040, 16'h0044, 16'h0048, 16'h0050,
+                 16'h0060, 16'h0080, 16'h0100, 16'h0204, 16'h0410, 16'h0820, 16'h1008, 16'h2000,
+                 16'h4024, 16'h8000, 16'hFFF0, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i], '0);
+      reg_write_value(unmapped[i], '0);
+      reg_write_value(unmapped[i], '1);
+      reg_check(unmapped[i], '0);
+    end
+    check_all_registers(32'h8, 32'd2, '0, CREDIT_POOL);
+
+    // read-write fields
+    write_and_check(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    write_and_check(ADDR_CONTROL, 32'hFFFF_FFFE, 32'h0);
+    write_and_check(ADDR_CONTROL, 32'h0000_0001, 32'h1);
+    write_and_check(ADDR_LOOP_GAIN, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    write_and_check(ADDR_LOOP_GAIN, 32'h1234_5678, 32'h0000_5678);
+    write_and_check(ADDR_LOOP_GAIN, 32'h0000_A5A5, 32'h0000_A5A5);
+    write_and_check(ADDR_LOOP_GAIN, 32'h0000_5A5A, 32'h0000_5A5A);
+    write_and_check(ADDR_LOOP_GAIN, 32'h0000_0000, 32'h0000_0000);
+    write_and_check(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, LOOP_GAIN_RESET);
+    write_and_check(ADDR_PILOT_OFFSET, 32'hFFFF_FFFF, 32'h0000_007F);
+    write_and_check(ADDR_PILOT_OFFSET, 32'h0000_0055, 32'h0000_0055);
+    write_and_check(ADDR_PILOT_OFFSET, 32'h0000_002A, 32'h0000_002A);
+    write_and_check(ADDR_PILOT_OFFSET, 32'h0000_0000, 32'h0000_0000);
+
+    // read-only registers
+    write_and_check(ADDR_ID, 32'h0000_0000, ID_VALUE);
+    write_and_check(ADDR_ALLOCATION, 32'hFFFF_FFFF, '0);
+    write_and_check(ADDR_CREDITS, 32'h0000_0000, CREDIT_POOL);
+
+    // write one to clear, and counters cleared by any write
+    write_and_check(ADDR_STATUS, 32'hFFFF_FFF7, 32'h8);
+    write_and_check(ADDR_STATUS, 32'h0000_0008, 32'h0);
+    write_and_check(ADDR_ALLOC_ERRORS, 32'h0001_2345, 32'h0);
+    write_and_check(ADDR_TONE_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    write_and_check(ADDR_SYMBOLS, 32'h0000_0001, 32'h0);
+
+    // tone-count errors with an empty allocation, so no beat is sent
+    to_clk();
+    estimate_set();
+    data_tones(100, 1'b1);
+    data_tones(TONES, 1'b1);
+    data_tones(5, 1'b0);
+    drain(FINAL_WAIT);
+    reg_check(ADDR_TONE_ERRORS, 32'd2);
+    reg_check(ADDR_STATUS, 32'h1);
+    reg_check(ADDR_OVERRUNS, '0);
+    reg_check(ADDR_EARLY_ESTIMATES, '0);
+    reg_check(ADDR_ALLOC_ERRORS, '0);
+
+    // allocation errors of each kind, and the ALLOCATION register
+    to_clk();
+    send_alloc(entry(12'h101, 0, 1'b0, -1011), 1'b0);
+    send_alloc(entry(12'h102, 1, 1'b0, -769), 1'b0);
+    send_alloc(entry(12'h104, 0, 1'b0, -769), 1'b0);
+    send_alloc(entry(12'h105, 0, 1'b1, 772), 1'b0);
+    send_alloc(entry(12'h106, 2, 1'b0, -985), 1'b0);
+    send_alloc(entry(12'h107, 7, 1'b0, -1011), 1'b0);
+    send_alloc(entry(12'h103, 3, 1'b0, 12), 1'b1);
+    reg_check(ADDR_ALLOC_ERRORS, 32'd4);
+    reg_check(ADDR_STATUS, 32'h9);
+    reg_check(ADDR_ALLOCATION, 32'h0001_0300);
+    to_clk();
+    estimate_set();
+    repeat (8) @(negedge clk);
+    reg_check(ADDR_ALLOCATION, 32'h0000_0003);
+
+    // counters saturate
+    reg_write_value(ADDR_ALLOC_ERRORS, '0);
+    to_clk();
+    alloc_valid <= 1'b1;
+    alloc_data <= entry(12'h7FF, 7, 1'b0, -1011);
+    alloc_last <= 1'b0;
+    rises = 0;
+    while (rises < 65540) begin
+      if (alloc_ready === 1'b1)
+        rises++;
+      @(negedge clk);
+    end
+    alloc_valid <= 1'b0;
+    reg_check(ADDR_ALLOC_ERRORS, 32'h0000_FFFF);
+    to_clk();
+    bad_entry();
+    reg_check(ADDR_ALLOC_ERRORS, 32'h0000_FFFF);
+    reg_check(ADDR_ALLOCATION, 32'h0000_0003);
+
+    // Where a write and an error meet is not visible at the pins, so the
+    // sweeps check that each outcome is legal and that both sides are seen.
+    reg_write_value(ADDR_STATUS, 32'hF);
+    outcome.delete();
+    for (int delay = 0; delay < 32; delay++) begin
+      to_clk();
+      bad_entry();
+      write_against_event(ADDR_STATUS, 32'h8, delay);
+      reg_read_value(ADDR_STATUS, data);
+      if (data != 32'h0 && data != 32'h8)
+        fail($sformatf("STATUS %08h after a clear met an allocation error %0d cycles on", data, delay));
+      outcome.push_back(data);
+    end
+    check_sweep("STATUS clear against an allocation error", outcome, 32'h0, 32'h8);
+
+    outcome.delete();
+    for (int delay = 0; delay < 32; delay++) begin
+      to_clk();
+      repeat (3) bad_entry();
+      write_against_event(ADDR_ALLOC_ERRORS, 32'h0, delay);
+      reg_read_value(ADDR_ALLOC_ERRORS, data);
+      if (data != 32'h0 && data != 32'h1)
+        fail($sformatf("ALLOC_ERRORS %08h after a clear met an error %0d cycles on", data, delay));
+      outcome.push_back(data);
+    end
+    check_sweep("ALLOC_ERRORS clear against an allocation error", outcome, 32'h0, 32'h1);
+  endtask
+
+  // The clk phase at a reg_clk edge drifts, so the step between the two
+  // outcomes may wobble by a cycle: only legal values and both sides are required.
+  function automatic void check_sweep(input string what, input logic [31:0] outcome [$],
+                                      input logic [31:0] early, input logic [31:0] late);
+    bit seen_early;
+    bit seen_late;
+    seen_early = 0;
+    seen_late = 0;
+    foreach (outcome[i]) begin
+      if (outcome[i] == early)
+        seen_early = 1;
+      if (outcome[i] == late)
+        seen_late = 1;
+    end
+    if (!seen_early || !seen_late) begin
+      fail($sformatf("%s: the sweep did not see both outcomes %0h and %0h", what, early, late));
+      foreach (outcome[i])
+        $display("  delay %0d: %08h", i, outcome[i]);
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Reset runs
+  // -------------------------------------------------------------------------
+  function automatic void core_registers_reset();
+    shadow_control = CONTROL_RESET;
+    shadow_loop_gain = LOOP_GAIN_RESET;
+    shadow_pilot_offset = '0;
+  endfunction
+
+  task automatic break_off_case(input string name, input int mode, input int value = 0);
+    stop_mode = mode;
+    stop_tone = value;
+    if (mode == STOP_STALLED)
+      hold_after_beats = value;
+    play_case(name);
+    stop_mode = STOP_NONE;
+    if (!stopped)
+      fail($sformatf("case %s ended before its break point", name));
+  endtask
+
+  // A case's expected register values hold from a reset state, so a case
+  // replayed after another starts from a core reset.
+  task automatic start_from_reset();
+    core_reset_pulse();
+    core_registers_reset();
+    repeat (SYNC_CYCLES) @(negedge clk);
+  endtask
+
+  task automatic full_case_after_reset();
+    play_case(traffic_case);
+    reg_check(ADDR_CREDITS, CREDIT_POOL);
+    to_clk();
+  endtask
+
+  // rst_n in every cycle of an access
+  task automatic sweep_core_reset_over_access(input bit write);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit          done;
+    for (int delay = 0; delay < 72; delay++) begin
+      old_value = 32'h0000_1300 + 32'(delay);
+      new_value = 32'h0000_2400 + 32'(delay);
+      reg_write_value(ADDR_LOOP_GAIN, old_value);
+      lock_register_port();
+      fork
+        reg_access(write, ADDR_LOOP_GAIN, new_value, data, done);
+        begin
+          do
+            @(negedge clk);
+          while (reg_req !== 1'b1);
+          repeat (delay) @(negedge clk);
+          core_reset_pulse();
+        end
+      join
+      reg_lock = 0;
+      core_registers_reset();
+      if (!done)
+        fail($sformatf("access lost across a core reset %0d cycles into it", delay));
+      if (!write && done && data != old_value && data != LOOP_GAIN_RESET)
+        fail($sformatf("read across a core reset %0d cycles in gave %08h (old value %08h, reset %08h)",
+                       delay, data, old_value, LOOP_GAIN_RESET));
+      reg_read_value(ADDR_LOOP_GAIN, data);
+      if (data != LOOP_GAIN_RESET && !(write && data == new_value))
+        fail($sformatf("LOOP_GAIN %08h after a core reset %0d cycles into a %s", data, delay,
+                       write ? "write" : "read"));
+      shadow_loop_gain = data;
+      reg_check(ADDR_ID, ID_VALUE);
+    end
+    to_clk();
+  endtask
+
+  task automatic test_core_resets();
+    logic [31:0] data;
+    figures_enabled = 0;
+
+    // during an idle link, with a read waiting out the reset
+    break_off_case(idle_case, STOP_IDLE);
+    fork
+      core_reset_pulse();
+      begin
+        repeat (4) @(negedge clk);
+        reg_read_value(ADDR_LOOP_GAIN, data);
+        if (data != shadow_loop_gain && data != LOOP_GAIN_RESET)
+          fail($sformatf("read during a core reset gave %08h", data));
+      end
+    join_any
+    core_registers_reset();
+    full_case_after_reset();
+    wait (reg_lock == 0);
+
+    // during a stalled link, then full traffic from zero credits
+    start_from_reset();
+    break_off_case(traffic_case, STOP_STALLED, 40);
+    core_reset_pulse();
+    core_registers_reset();
+    full_case_after_reset();
+
+    sweep_core_reset_over_access(1'b0);
+    sweep_core_reset_over_access(1'b1);
+  endtask
+
+  // a read raised in the middle of a register port reset
+  task automatic reg_read_across_reset(input logic [15:0] address, output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 0;
+    read_data = '0;
+    fork
+      reg_reset_pulse();
+      begin
+        repeat (REG_RESET_CYCLES / 2) @(negedge reg_clk);
+        reg_req <= 1'b1;
+        reg_write <= 1'b0;
+        reg_addr <= address;
+      end
+    join
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        done = 1;
+        break;
+      end
+      waited++;
+      if (waited > REG_WAIT)
+        break;
+    end
+    reg_req <= 1'b0;
+    while (done && reg_ack === 1'b1)
+      @(negedge reg_clk);
+  endtask
+
+  // the first read after a register port reset: raised in reset, in the
+  // first free cycle, or later
+  task automatic first_read_after_reg_reset(input int how);
+    logic [31:0] data;
+    bit          done;
+    if (how == 0) begin
+      reg_read_across_reset(ADDR_ID, data, done);
+    end else begin
+      reg_reset_pulse();
+      repeat (how == 1 ? SYNC_CYCLES - 1 : 0) @(negedge reg_clk);
+      reg_access(1'b0, ADDR_ID, '0, data, done);
+    end
+    if (!done || data != ID_VALUE)
+      fail($sformatf("first read after a register port reset gave %08h (acknowledged %0d)", data, done));
+  endtask
+
+  // reg_rst_n in every cycle of an access, beside core traffic
+  task automatic sweep_register_reset();
+    logic [31:0] data;
+    bit          done;
+    bit          write;
+    for (int delay = 0; delay < 72; delay++) begin
+      write = delay[0];
+      lock_register_port();
+      fork
+        reg_access(write, write ? ADDR_LOOP_GAIN : ADDR_ID, shadow_loop_gain, data, done);
+        begin
+          do
+            @(negedge clk);
+          while (reg_req !== 1'b1);
+          repeat (delay) @(negedge clk);
+          first_read_after_reg_reset(delay % 3);
+        end
+      join
+      if (done && !write && data != ID_VALUE)
+        fail($sformatf("ID read %08h beside a register port reset", data));
+      reg_lock = 0;
+      @(negedge reg_clk);
+    end
+  endtask
+
+  task automatic test_side_resets();
+    figures_enabled = 0;
+    fork
+      begin
+        play_case(traffic_case);
+        reg_check(ADDR_CREDITS, CREDIT_POOL);
+      end
+      sweep_register_reset();
+      begin
+        for (int pulse = 0; pulse < 6; pulse++) begin
+          repeat (500 + draw_test(3000)) @(negedge clk);
+          tx_reset_pulse();
+        end
+      end
+    join
+    to_clk();
+  endtask
+
+  // streams driven while the core is certainly in reset and in the three
+  // cycles after, none of which may be taken
+  task automatic streams_in_reset();
+    repeat (SYNC_CYCLES + 2) @(negedge clk);
+    for (int i = 0; i < CORE_RESET_CYCLES - 1; i++) begin
+      tone_valid <= 1'b1;
+      tone_first <= (i % 7 == 0);
+      tone_data <= {4{32'(i) * 32'h01000193}};
+      est_valid <= 1'b1;
+      est_first <= (i % 5 == 1);
+      est_data <= {4{32'(i) * 32'h00010003}};
+      @(negedge clk);
+    end
+    tone_valid <= 1'b0;
+    tone_first <= 1'b0;
+    est_valid <= 1'b0;
+    est_first <= 1'b0;
+  endtask
+
+  // all three resets at their minimum lengths, together, in mid-traffic
+  task automatic test_resets_together();
+    logic [31:0] data;
+    bit          done;
+    figures_enabled = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      start_from_reset();
+      break_off_case(traffic_case, STOP_TONES, 600 + 500 * variant);
+      lock_register_port();
+      fork
+        reg_access(1'b0, ADDR_ID, '0, data, done);
+        begin
+          do
+            @(negedge clk);
+          while (reg_req !== 1'b1);
+          repeat (2 + 3 * variant) @(negedge clk);
+          fork
+            // core: allocation held from the release, or raised in the first free cycle
+            begin
+              if (variant == 1)
+                #(32.0 - 22.2);
+              if (variant == 2)
+                fork
+                  core_reset_pulse();
+                  streams_in_reset();
+                join_any
+              else
+                core_reset_pulse();
+              core_registers_reset();
+              if (variant != 0)
+                repeat (SYNC_CYCLES) @(negedge clk);
+              play_case(traffic_case);
+            end
+            begin
+              if (variant == 1)
+                #(32.0 - 8.3);
+              tx_reset_pulse();
+            end
+            // register port: read raised in reset, in the first free cycle, or at release
+            begin
+              first_read_after_reg_reset(variant == 0 ? 1 : variant == 1 ? 2 : 0);
+              reg_lock = 0;
+              reg_check(ADDR_CONTROL, shadow_control);
+              reg_check(ADDR_LOOP_GAIN, shadow_loop_gain);
+            end
+          join
+        end
+      join
+      if (done && data != ID_VALUE)
+        fail($sformatf("ID read %08h beside the resets", data));
+      reg_check(ADDR_CREDITS, CREDIT_POOL);
+      to_clk();
+    end
+  endtask
+
+  // Back-to-back symbols assume no backpressure, so the stalls replay the
+  // workload. The second replay also holds every credit for longer than a
+  // symbol, so that the next symbol completes while this one is being sent.
+  task automatic test_stalls();
+    play_case("workload");
+    core_reset_pulse();
+    hold_after_beats = 300;
+    hold_length = 21000;
+    play_case("workload");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run selection
+  // -------------------------------------------------------------------------
+  task automatic run_test();
+    string names [$];
+    if (case_name != "") begin
+      names.push_back(case_name);
+      play_cases(names);
+      return;
+    end
+    case (test_name)
+      "stalls":         test_stalls();
+      "registers":      test_registers();
+      "resets":         test_core_resets();
+      "side_resets":    test_side_resets();
+      "reset_together": test_resets_together();
+      default: begin
+        cases_of(test_name, names);
+        if (names.size() == 0)
+          fail($sformatf("unknown test %s", test_name));
+        else
+          play_cases(names);
+      end
+    endcase
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  task automatic finish_run();
+    if (figures_enabled && symbols_measured > 0) begin
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      $display("FIGURE symbol_cycles %0d", worst_symbol);
+    end
+    $display("test %s: %0d cycles, %0d beats (%0d differ), %0d register acks, %0d tx words, %0d errors",
+             test_name, cycle, beats_total, mismatches, reg_acks, tx_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    tone_valid = 1'b0;
+    tone_first = 1'b0;
+    tone_data = '0;
+    est_valid = 1'b0;
+    est_first = 1'b0;
+    est_data = '0;
+    alloc_valid = 1'b0;
+    alloc_last = 1'b0;
+    alloc_data = '0;
+    out_credit = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tx_count = '0;
+    tx_in = tx_word('0);
+    shadow_control = CONTROL_RESET;
+    shadow_loop_gain = LOOP_GAIN_RESET;
+    shadow_pilot_offset = '0;
+    #0.0005;
+    hold_credits = (test_name == "registers");
+    stall_random = 32'h2545F491 ^ seed;
+    test_random = 32'h9E3779B9 ^ (seed * 32'd747796405);
+    figures_enabled = !stalls;
+    start_resets();
+    @(negedge clk);
+    run_test();
+    finish_run();
+  end
+
+endmodule

@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/zaria_ult_func.sdc",
-      "constraints/zaria_ult_shift.sdc"
+      "constraints/zaria_ult_func.sdc"
     ]
   },
   "goal": {

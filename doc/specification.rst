@@ -428,3 +428,42 @@ first corrected tone at the output pins, without backpressure.
 The limit is 40 cycles. Tones arrive in ascending order, so the last pilot
 (tone 1006) is 17 tones before the last tone, and its loop update finishes
 within that lead.
+
+10 Clocks, resets and modes
+===========================
+
+The three clocks are asynchronous to each other. Their targets are given
+below, with the setup uncertainty at 3% of each period and a hold uncertainty
+of 8 ps, which is checked at FF too.
+
+.. table:: Clocks
+
+   ========  ==========  ====================  ===========================================
+   clock     period      uncertainty (setup)   domain
+   ========  ==========  ====================  ===========================================
+   clk       694 ps      20.8 ps               everything but the two below
+   tx_clk    1.0417 ns   31.3 ps               the two transmit bus register stages
+   reg_clk   4.0 ns      120 ps                the register port's interface side
+   all       10.0 ns     300 ps                mode ``shift``
+   ========  ==========  ====================  ===========================================
+
+The only crossing is the register port between ``reg_clk`` and ``clk``. Its
+request and acknowledge each pass a two-flop synchronizer, and the address,
+write data and read data are held stable while they cross. The transmit bus
+shares no logic with the other domains. The crossings and the reset pins are
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``.
+
+Every register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each reset pin enters a reset synchronizer of its own
+domain, and the clock gates are held open while their domain is in reset, so
+gated registers see the reset. The reset lengths and the effect of each reset
+alone are given in the Zaria-ULT interface specification, section 7.
+
+Mode ``func`` is the mission mode. In mode ``shift`` all three clocks run at
+100 MHz with ``scan_en`` high. Scan is full, with 16 chains that never mix
+clock domains, so no lockup latch is needed. Clock gates are ASAP7 ICG cells
+behind a wrapper, with the test enable tied to ``scan_en``. The datapath is
+idle about 95% of the time (about 1,000 of 19,584 cycles a symbol), so the
+lanes, the canceller, the read network and the pilot combiner are gated, and
+synthesis infers gates for the remaining register enables.

@@ -26,6 +26,38 @@ name = "shift"
 sdc  = ["constraints/zaria_ult_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports whose budgets the block sets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = "out_credit"
+modes    = ["func"]
+input_ns = [0.0, 0.310]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,175 @@
+# ==========================================================================
+# floorplan.tcl : outline, rows, macros, keep-outs, taps and pins
+# ==========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_libraries $timing_corner
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design zaria_ult
+read_sdc $::env(SDC_FILE)
+load_rc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# The core height follows the two macro rows and the central band, and the
+# width brings cells, taps and macros to the target utilization.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site_width 0.054
+set row_height 0.270
+set margin     1.080
+set tap_share  0.0045
+
+set rows        [expr {int($core_height / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_area   [expr {($cell_area * $placement_growth + $macro_area) / ($target_utilization - $tap_share)}]
+set sites       [expr {int(ceil($core_area / $core_height / $site_width / 8.0)) * 8}]
+set core_width  [expr {$sites * $site_width}]
+
+puts [format "Outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $placement_growth $macro_area $core_width $core_height]
+
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+# Macro pins sit on M4 at one vertical edge; N faces them west, MY east.
+# Rows and M4 tracks meet every 2.16 um, so macros go on that step.
+set step_y 2.160
+set halo   1.080
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Bank macros: each row holds halves A and B and the estimate bank of four
+# bank indices (south 0 to 3, north 4 to 7), in six facing pairs.
+set banks [macros_of fakeram_256x128]
+set bank_width   16.720
+set bank_height  84.000
+set pin_channel  9.000
+set pair_gap     1.000
+set pair_pitch   [expr {2 * $bank_width + $pin_channel + $pair_gap}]
+set field_x      [snap [expr {$margin + $macro_field_west}] $site_width]
+set south_y      [expr {$margin + $halo}]
+set north_y      [expr {floor(($margin + $core_height - $halo - $bank_height) / $step_y) * $step_y}]
+
+array set bank_of {}
+foreach inst $banks {
+  if {![regexp {(sym_a|sym_b|est)_bank(\d)} [$inst getName] -> kind index]} {
+    error "bank macro [$inst getName] has no bank name"
+  }
+  set bank_of($index,$kind) $inst
+}
+
+foreach row {south north} first {0 4} y [list $south_y $north_y] {
+  set order {}
+  foreach index [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] {
+    foreach kind {sym_a sym_b est} { lappend order $bank_of($index,$kind) }
+  }
+  for {set pair 0} {$pair < 6} {incr pair} {
+    set x [expr {$field_x + $pair * $pair_pitch}]
+    put_macro [lindex $order [expr {2 * $pair}]] [snap $x $site_width] $y MY
+    put_macro [lindex $order [expr {2 * $pair + 1}]] \
+      [snap [expr {$x + $bank_width + $pin_channel}] $site_width] $y N
+
+    # Pin channel: soft keep-out, so that only repair buffers land there
+    set channel_x [expr {$x + $bank_width + $halo}]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($channel_x * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($channel_x + $pin_channel - 2 * $halo) * $dbu)}] [expr {round(($y + $bank_height) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
+# Input column: pilot tables south, user and correction tables north, pins
+# facing west to the input logic, backs to the macro field.
+set column_east [expr {$field_x - $pair_gap}]
+set pilots [macros_of fakeram_256x64]
+set tables [macros_of fakeregfile_128x64]
+set y $south_y
+foreach inst $pilots {
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  put_macro $inst [snap [expr {$column_east - $width}] $site_width] $y N
+  set y [expr {ceil(($y + $height + $pair_gap) / $step_y) * $step_y}]
+}
+set y [expr {$north_y + $bank_height}]
+foreach inst $tables {
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {floor(($y - $height) / $step_y) * $step_y}]
+  put_macro $inst [snap [expr {$column_east - $width}] $site_width] $y N
+  set y [expr {$y - $pair_gap}]
+}
+
+foreach inst [concat $banks $pilots $tables] {
+  if {![$inst isPlaced]} { error "macro [$inst getName] is not placed" }
+}
+
+# --------------------------------------------------------------------------
+# Transmit-bus fence
+# --------------------------------------------------------------------------
+# Both register stages stay in the central band under their pins.
+set band_south [expr {$south_y + $bank_height + $halo}]
+set band_north [expr {$north_y - $halo}]
+set region [odb::dbRegion_create $block tx_band]
+odb::dbBox_create $region \
+  [expr {round(($margin + $tx_pin_west - 10.0) * $dbu)}] [expr {round($band_south * $dbu)}] \
+  [expr {round(($margin + $tx_pin_east + 10.0) * $dbu)}] [expr {round($band_north * $dbu)}]
+set group [odb::dbGroup_create $region tx_band]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match u_tx_pipe.* [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "Transmit-bus fence: $fenced registers"
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+source $::env(FLOW_DIR)/pins.tcl
+
+write_db  $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,86 @@
+# ==========================================================================
+# flow.mk : synthesis, floorplan, grid and placement stages
+# ==========================================================================
+# Each stage is redone when the sha256 of its inputs changes, whatever the
+# files' dates: a stage's .inputs stamp is rewritten only on a new sum.
+
+ROOT         ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/tools/tools.mk
+
+FLOW_DIR     := $(ROOT)/flow
+FILE_LIST    ?= $(ROOT)/rtl/files.f
+SDC_FILE     ?= $(ROOT)/constraints/zaria_ult_func.sdc
+RESULTS_DIR  ?= $(ROOT)/build/flow
+LOG_DIR      := $(RESULTS_DIR)/logs
+export FLOW_DIR SDC_FILE RESULTS_DIR
+
+RTL_LISTED   := $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' -e '/^[-+]/d' $(FILE_LIST) 2>/dev/null)
+RTL_FILES    := $(foreach file,$(RTL_LISTED),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
+
+SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW_DIR)/setup.tcl $(SDC_FILE)
+FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(SDC_FILE)
+PDN_INPUTS   := $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl
+PLACE_INPUTS := $(RESULTS_DIR)/3_pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl $(SDC_FILE)
+
+# stamp NAME INPUTS: the sum of the inputs' names (from the root) and contents
+define stamp
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) | sha256sum > $(RESULTS_DIR)/$(1).inputs.new
+	@cmp -s $(RESULTS_DIR)/$(1).inputs.new $(RESULTS_DIR)/$(1).inputs \
+	  || mv $(RESULTS_DIR)/$(1).inputs.new $(RESULTS_DIR)/$(1).inputs
+	@rm -f $(RESULTS_DIR)/$(1).inputs.new
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan synth-units flow-clean FORCE
+FORCE:
+
+synth:     $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn:       $(RESULTS_DIR)/3_pdn.odb
+place:     $(RESULTS_DIR)/4_place.odb
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+$(RESULTS_DIR)/1_synth.inputs: FORCE
+	$(call stamp,1_synth,$(SYNTH_INPUTS))
+
+$(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.inputs
+	$(call synthesize,$@,$(FILE_LIST),$(SDC_FILE),$(RESULTS_DIR)/reports,flat,$(LOG_DIR)/1_synth.log)
+
+$(RESULTS_DIR)/2_floorplan.inputs: $(RESULTS_DIR)/1_synth.v FORCE
+	$(call stamp,2_floorplan,$(FLOOR_INPUTS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
+	$(call layout,$(FLOW_DIR)/floorplan.tcl,$(LOG_DIR)/2_floorplan.log)
+
+$(RESULTS_DIR)/3_pdn.inputs: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call stamp,3_pdn,$(PDN_INPUTS))
+
+$(RESULTS_DIR)/3_pdn.odb: $(RESULTS_DIR)/3_pdn.inputs
+	$(call layout,$(FLOW_DIR)/pdn.tcl,$(LOG_DIR)/3_pdn.log)
+
+$(RESULTS_DIR)/4_place.inputs: $(RESULTS_DIR)/3_pdn.odb FORCE
+	$(call stamp,4_place,$(PLACE_INPUTS))
+
+$(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/4_place.inputs
+	$(call layout,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/4_place.log)
+
+# --------------------------------------------------------------------------
+# Cell count by unit (hierarchy kept, not used by later stages)
+# --------------------------------------------------------------------------
+synth-units: $(RESULTS_DIR)/1_synth.inputs
+	$(call synthesize,$(RESULTS_DIR)/units/1_synth_units.v,$(FILE_LIST),$(SDC_FILE),$(RESULTS_DIR)/units,units,$(LOG_DIR)/1_synth_units.log)
+	awk '/^=== /{unit=$$2} / cells$$/{printf "%-24s %8d cells %10.1f um2\n", unit, $$1, $$2}' \
+	  $(RESULTS_DIR)/units/synth_units_cells.txt | tee $(RESULTS_DIR)/units/cells_by_unit.txt
+
+# --------------------------------------------------------------------------
+# Floorplan and scan targets
+# --------------------------------------------------------------------------
+check-floorplan: $(RESULTS_DIR)/4_place.odb
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(RESULTS_DIR)/4_place.def --setup $(FLOW_DIR)/setup.tcl
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(ROOT)/tests/cases/floorplan_small.def --setup $(FLOW_DIR)/setup.tcl
+	python3 $(ROOT)/scripts/check_floorplan.py --expect-fail --def $(ROOT)/tests/cases/floorplan_bad.def --setup $(FLOW_DIR)/setup.tcl
+
+flow-clean:
+	rm -rf $(RESULTS_DIR)

@@ -1,0 +1,84 @@
+# ==========================================================================
+# place.tcl : scan, global and timing-driven placement at SS
+# ==========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+load_libraries $timing_corner
+read_db $::env(RESULTS_DIR)/3_pdn.odb
+read_sdc $::env(SDC_FILE)
+load_rc
+set_dont_use $dont_use_cells
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+scan_swap
+
+# --------------------------------------------------------------------------
+# First placement and chains
+# --------------------------------------------------------------------------
+set density 0.60
+global_placement -density $density -random_seed 1
+scan_stitch $reports/scan_chains.txt
+global_connect
+
+# --------------------------------------------------------------------------
+# Timing-driven placement
+# --------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $density -random_seed 1
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Some paths of the RTL miss by far; repair the ends that can still close
+# rather than stop at the worst one
+set_opt_config -close_reachable 1
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+check_setup -verbose > $reports/place_check_setup.txt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 > $reports/place_endpoints.txt
+
+# Worst path into each tone-phase accumulator
+set accumulators {}
+foreach pin [get_pins -hierarchical *phase_acc*/D] {
+  dict lappend accumulators [regsub {\[\d+\][^.]*/D$} [get_full_name $pin] ""] $pin
+}
+file delete $reports/place_phase_acc.txt
+dict for {name pins} $accumulators {
+  report_checks -path_delay max -to $pins -digits 1 -fields {fanout} >> $reports/place_phase_acc.txt
+}
+
+# Threshold mix; the specification allows at most 32% SLVT cells
+array set threshold_count {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> threshold]} {
+    incr threshold_count($threshold)
+  }
+}
+set cell_count [expr {$threshold_count(R) + $threshold_count(L) + $threshold_count(SL)}]
+puts [format "Thresholds: RVT %d, LVT %d, SLVT %d (%.1f%% SLVT)" $threshold_count(R) $threshold_count(L) \
+  $threshold_count(SL) [expr {100.0 * $threshold_count(SL) / $cell_count}]]
+
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db  $::env(RESULTS_DIR)/4_place.odb
+write_def $::env(RESULTS_DIR)/4_place.def

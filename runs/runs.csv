@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+flow-trial-1,uncommitted,4_place,-338.5,-1313394.6,8.2,,,65154,,first full synthesis of rtl/files.f (182228 cells synthesized); repair stopped early at the CORDIC stage
+flow-trial-2,uncommitted,4_place,-250.1,-964261.9,6.6,,,65625,,repair_timing with close_reachable; phase accumulators -43.5 and -38.9 ps
+flow-trial-3,uncommitted,4_place,-238.1,-354932.2,6.1,0.096,,66070,209402,synthesis bound on phase_acc; M8 and M9 pitch 21.6 um; later RTL; accumulators +30.1 and +36.0 ps
+flow-trial-4,uncommitted,4_place,-253.6,-805212.7,8.8,,,68357,,RTL at 206234 synthesized cells; accumulators +11.3 and +31.0 ps
+flow-trial-5,uncommitted,4_place,-201.0,-911443.4,6.8,0.098,,69067,231903,RTL at 208069 synthesized cells; core 590.1 x 199.8 um; accumulators +18.0 and +25.3 ps; SRAM read to row select -85.0 ps
+flow-trial-6,uncommitted,4_place,-150.4,-91306.7,7.6,0.100,,69321,235531,RTL at 207283 synthesized cells; core 588.8 x 199.8 um; accumulators +29.9 and +35.7 ps; SRAM read to row select +12.5 ps; worst end out_credit port

@@ -44,7 +44,7 @@ runs. The block synchronizes every reset release itself.
 3 Output link
 =============
 
-The receiver on the output link must hold a pool of at least 12 beats to
+The receiver on the output link must hold a pool of 24 beats to
 sustain full rate at ``LANES`` = 2 and must return its whole pool each time
 ``out_link_up`` rises. It must drive ``out_credit`` from a register, because
 the port's budget is 310 ps.

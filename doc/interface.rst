@@ -128,9 +128,13 @@ against a credit, and a cycle with ``out_credit`` high returns one credit. The
 count holds up to 63, and a credit beyond that is lost. ``out_link_up`` is low
 while the core is in reset and rises in the fourth cycle after ``rst_n``
 rises. The receiver must return its whole credit pool after ``out_link_up``
-rises, and credits returned while it is low are ignored. The credit loop of
-the block and a receiver is about 22 cycles, and at two tones a cycle a beat
-leaves every two cycles, so a pool of 12 beats sustains full rate.
+rises, and credits returned while it is low are ignored. Credits are reserved
+when tones are issued, so the credit loop holds the whole pipeline behind the
+sequencer, about 35 cycles with a receiver that returns each credit in the
+cycle after its beat. A beat leaves every two cycles at full rate, so the
+receiver needs a pool of at least 18 beats, and 24 are specified to leave
+margin. With a pool of 16 the workload run took 1,065 cycles a symbol against
+962 with 24.
 
 ``out_credit`` has an input budget of 310 ps, the same as the outputs.
 

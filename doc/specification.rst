@@ -419,13 +419,13 @@ first corrected tone at the output pins, without backpressure.
    address, SRAM read, row select register         2
    lane select and transport to the east region    1
    rotator: sine and cosine, multiply, rounding    8
-   canceller: slice, remodulate, hold, subtract    10
+   canceller: slice, remodulate, hold, subtract    13
    output packer and register                      2
-   total                                           31
-   margin                                          9
+   total                                           34
+   margin                                          6
    ==============================================  ======
 
-The limit is 40 cycles. Tones arrive in ascending order, so the last pilot
+The limit is 40 cycles, and the testbench measures 37. Tones arrive in ascending order, so the last pilot
 (tone 1006) is 17 tones before the last tone, and its loop update finishes
 within that lead.
 
@@ -454,8 +454,9 @@ shares no logic with the other domains. The crossings and the reset pins are
 bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
 ``set_false_path -hold``.
 
-Every register has a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Each reset pin enters a reset synchronizer of its own
+Every register that holds control state has a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. Datapath registers whose valid bit
+is reset, or that are reloaded every cycle, have none. Each reset pin enters a reset synchronizer of its own
 domain, and the clock gates are held open while their domain is in reset, so
 gated registers see the reset. The reset lengths and the effect of each reset
 alone are given in the Zaria-ULT interface specification, section 7.

@@ -135,11 +135,26 @@ module est_in
     return {~k[10], k[9:0]};
   endfunction
 
+  // Target table of both formats, indexed by {format, pilot index}. Built at
+  // elaboration, so the index reaches the target through a plain lookup and
+  // not through the tone plan's adders.
+  typedef logic [511:0][10:0] target_table_t;
+
+  function automatic target_table_t target_table();
+    target_table_t targets;
+    targets = '0;
+    for (int format = 0; format < 2; format++) begin
+      for (int pilot = 0; pilot < PILOTS; pilot++)
+        targets[256 * format + pilot] = tone_of(pilot_tone(format[0], 7'(pilot / 2), pilot[0]));
+    end
+    return targets;
+  endfunction
+
+  localparam target_table_t TARGETS = target_table();
+
+  // The target is looked up again in every cycle, so it takes no reset
   always_ff @(posedge clk) begin
-    if (reset)
-      pilot_target <= '0;
-    else
-      pilot_target <= tone_of(pilot_tone(alloc_format, pilot_index[7:1], pilot_index[0]));
+    pilot_target <= TARGETS[{alloc_format, pilot_index}];
   end
 
   assign pilot_match = take & (pilot_index < 8'(PILOTS)) & (tone == pilot_target) & ~estimate_start;

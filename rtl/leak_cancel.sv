@@ -1,5 +1,5 @@
 // ===========================================================================
-// leak_cancel.sv : edge slicer, remodulation and leakage subtraction
+// leak_cancel.sv : shared edge slicer, remodulation and leakage subtraction
 // ===========================================================================
 
 module leak_cancel
@@ -24,7 +24,10 @@ module leak_cancel
   input  logic [11:0]             omega,
   input  logic [11:0]             neighbour_omega,
   input  logic [3:0]              gap,
+  // A boundary is recognised by the first tone of its lower side instead
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    boundary_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    cancel_enable,
   input  logic                    symbol_end,
   input  logic                    close,
@@ -43,14 +46,19 @@ module leak_cancel
 );
 
   // -------------------------------------------------------------------------
-  // Stages, counted in cycles from issue
+  // Stages
   // -------------------------------------------------------------------------
-  // SPAN is the most cycles between the first and the last of a boundary's
-  // six edge tones. A victim is taken at VICTIM_STAGE, when the last source
-  // of its boundary has passed the remodulation at stage 16.
-  localparam int SPAN         = (LANES == 1) ? 5 : (LANES == 2) ? 3 : 2;
-  localparam int VICTIM_STAGE = 17 + SPAN;
-  localparam int OUTPUT_STAGE = VICTIM_STAGE + 2;
+  // The six edge tones of a boundary reach the slicer one per cycle, in
+  // issue order, so an edge tone waits at most WAIT cycles for its turn and
+  // the last one is taken five cycles after the first. A taken tone's
+  // estimate enters step 0 of the slicer at stage 10 + wait, its rotated
+  // tone is read at step 2, and its leakage is in the sums at step 9. The
+  // first victim of a boundary takes its correction from the sums in the
+  // cycle after the last source is in, and leaves in the next.
+  localparam int WAIT         = (LANES == 1) ? 0 : (LANES == 2) ? 2 : 3;
+  localparam int MATCH_STEP   = 2;
+  localparam int SUM_STEP     = 9;
+  localparam int OUTPUT_STAGE = 12 + 5 + SUM_STEP - MATCH_STEP + 1;
 
   localparam logic [2:0] CLASS_BPSK  = 3'd0;
   localparam logic [2:0] CLASS_QPSK  = 3'd1;
@@ -58,28 +66,13 @@ module leak_cancel
   localparam logic [2:0] CLASS_64QAM = 3'd3;
   localparam logic [2:0] CLASS_NONE  = 3'd4;
 
+  localparam logic signed [27:0] ROUNDING = 28'sd16384;
+
   // -------------------------------------------------------------------------
   // Helpers
   // -------------------------------------------------------------------------
-  function automatic logic signed [15:0] sample(input logic [127:0] word, input int antenna, input int axis);
-    return signed'(word[32*antenna + 16*axis +: 16]);
-  endfunction
-
-  // Multipliers are split on their second operand into six, six and four
-  // bits, so that each stage holds a third of a 16 x 16 product
-  function automatic logic signed [6:0] operand_part(input logic [15:0] value, input int part);
-    logic signed [6:0] result;
-    if (part == 0)
-      result = signed'({1'b0, value[5:0]});
-    else if (part == 1)
-      result = signed'({1'b0, value[11:6]});
-    else
-      result = 7'(signed'(value[15:12]));
-    return result;
-  endfunction
-
-  function automatic logic signed [33:0] whole_product(input logic [2:0][22:0] parts);
-    return (34'(signed'(parts[2])) <<< 12) + (34'(signed'(parts[1])) <<< 6) + 34'(signed'(parts[0]));
+  function automatic logic signed [15:0] sample(input logic [127:0] word, input int part);
+    return signed'(word[16*part +: 16]);
   endfunction
 
   function automatic logic [15:0] saturate_16(input logic signed [17:0] value);
@@ -105,31 +98,39 @@ module leak_cancel
     return result;
   endfunction
 
-  function automatic logic [14:0] class_level(input logic [2:0] class_code);
-    logic [14:0] result;
+  // H * N, with N (16384, 11585, 5181 or 2528) written as its signed digits
+  function automatic logic [30:0] level_scaled(input logic [2:0] class_code, input logic signed [15:0] value);
+    logic signed [30:0] wide;
+    logic [30:0]        result;
+    wide = 31'(value);
     case (class_code)
-      CLASS_BPSK:  result = LEVEL_BPSK;
-      CLASS_QPSK:  result = LEVEL_QPSK;
-      CLASS_16QAM: result = LEVEL_16QAM;
-      CLASS_64QAM: result = LEVEL_64QAM;
-      default:     result = 15'd0;
+      CLASS_BPSK:  result = wide <<< 14;
+      CLASS_QPSK:  result = (wide <<< 13) + (wide <<< 12) - (wide <<< 10) + (wide <<< 8) + (wide <<< 6) + wide;
+      CLASS_16QAM: result = (wide <<< 12) + (wide <<< 10) + (wide <<< 6) - (wide <<< 2) + wide;
+      CLASS_64QAM: result = (wide <<< 11) + (wide <<< 9) - (wide <<< 5);
+      default:     result = 31'd0;
     endcase
     return result;
   endfunction
 
   // Level of one axis: sign(u) * (1 + 2t), or 0
-  function automatic logic signed [3:0] axis_level(input logic [2:0] class_code, input logic negative,
-                                                   input logic [1:0] steps, input logic sliced);
-    logic signed [3:0] magnitude;
-    magnitude = 4'sd1 + signed'({1'b0, steps, 1'b0});
-    if (!sliced)
-      return 4'sd0;
-    else if (class_code == CLASS_NONE)
-      return 4'sd0;
-    else if (negative)
-      return -magnitude;
-    else
-      return magnitude;
+  function automatic logic signed [3:0] axis_level(input logic [2:0] class_code, input logic signed [35:0] value,
+                                                   input logic [2:0][33:0] limits, input logic sliced);
+    logic [35:0]       magnitude;
+    logic [1:0]        steps;
+    logic signed [3:0] level;
+    magnitude = value[35] ? 36'd0 - value : value;
+    steps = 2'd0;
+    if (class_code == CLASS_16QAM || class_code == CLASS_64QAM)
+      steps = 2'(magnitude >= 36'(limits[0]));
+    if (class_code == CLASS_64QAM)
+      steps = steps + 2'(magnitude >= 36'(limits[1])) + 2'(magnitude >= 36'(limits[2]));
+    level = 4'sd1 + signed'({1'b0, steps, 1'b0});
+    if (!sliced || class_code == CLASS_NONE)
+      level = 4'sd0;
+    else if (value[35])
+      level = -level;
+    return level;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -140,12 +141,9 @@ module leak_cancel
   logic [LANES-1:0]      last_stage [10:OUTPUT_STAGE];
   logic [1:0]            marker_stage [10:OUTPUT_STAGE];
   logic [11:0]           user_stage [10:OUTPUT_STAGE];
-  logic [LANES-1:0]      low_stage [10:VICTIM_STAGE];
-  logic [LANES-1:0]      high_stage [10:VICTIM_STAGE];
-  logic [LANES-1:0][1:0] index_stage [10:VICTIM_STAGE];
-  logic                  boundary_stage [10:VICTIM_STAGE];
-  logic                  cancel_stage [10:VICTIM_STAGE];
-  logic [2:0]            class_stage [10:15];
+  logic [LANES-1:0]      victim_stage [10:OUTPUT_STAGE-2];
+  logic [LANES-1:0]      low_stage [10:OUTPUT_STAGE-2];
+  logic [LANES-1:0][1:0] index_stage [10:OUTPUT_STAGE-2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -174,434 +172,475 @@ module leak_cancel
     end
   end
 
+  // a victim is an edge tone of a symbol with the canceller enabled
   always_ff @(posedge clk) begin
-    low_stage[10] <= low_edge & lane_valid;
-    high_stage[10] <= high_edge & lane_valid;
+    victim_stage[10] <= lane_valid & (low_edge | high_edge) & {LANES{cancel_enable}};
+    low_stage[10] <= low_edge;
     index_stage[10] <= edge_index;
-    boundary_stage[10] <= boundary_id;
-    cancel_stage[10] <= cancel_enable;
-    for (int stage = 11; stage <= VICTIM_STAGE; stage++) begin
+    for (int stage = 11; stage <= OUTPUT_STAGE - 2; stage++) begin
+      victim_stage[stage] <= victim_stage[stage - 1];
       low_stage[stage] <= low_stage[stage - 1];
-      high_stage[stage] <= high_stage[stage - 1];
       index_stage[stage] <= index_stage[stage - 1];
-      boundary_stage[stage] <= boundary_stage[stage - 1];
-      cancel_stage[stage] <= cancel_stage[stage - 1];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    class_stage[10] <= slicer_class(mcs);
-    for (int stage = 11; stage <= 15; stage++)
-      class_stage[stage] <= class_stage[stage - 1];
   end
 
   // -------------------------------------------------------------------------
-  // Leakage taps: g = sign(k - j) * ((delta * G(|k - j|)) >>> 18)
+  // Rotated tone delay
   // -------------------------------------------------------------------------
-  logic signed [12:0]            delta;
-  logic [LANES-1:0][2:0][3:0]    distance;
-  logic [LANES-1:0][2:0][20:0]   tap_low;
-  logic [LANES-1:0][2:0][20:0]   tap_high;
-  logic [LANES-1:0]              tap_negative;
-  logic [LANES-1:0][2:0][11:0]   tap_stage [12:VICTIM_STAGE];
+  logic [LANES-1:0][127:0] rotated_stage [13:OUTPUT_STAGE];
 
   always_ff @(posedge clk) begin
-    delta <= 13'(signed'(neighbour_omega)) - 13'(signed'(omega));
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int source = 0; source < 3; source++) begin
-        if (high_edge[lane])
-          distance[lane][source] <= gap + 4'(source) + 4'd2 - 4'(edge_index[lane]);
-        else
-          distance[lane][source] <= gap + 4'(edge_index[lane]) + 4'd2 - 4'(source);
-      end
+    rotated_stage[13] <= rotated;
+    for (int stage = 14; stage <= OUTPUT_STAGE; stage++)
+      rotated_stage[stage] <= rotated_stage[stage - 1];
+  end
+
+  // -------------------------------------------------------------------------
+  // Edge tones waiting for the slicer
+  // -------------------------------------------------------------------------
+  // Index w holds the tones at stage 9 + w; index 0 is the input itself
+  logic [LANES-1:0][127:0] wait_estimate [0:WAIT];
+  logic [LANES-1:0]        wait_edge [0:WAIT];
+  logic [LANES-1:0]        wait_low [0:WAIT];
+  logic [LANES-1:0][1:0]   wait_index [0:WAIT];
+  logic [3:0]              wait_mcs [0:WAIT];
+  logic [11:0]             wait_omega [0:WAIT];
+  logic [11:0]             wait_neighbour [0:WAIT];
+  logic [3:0]              wait_gap [0:WAIT];
+  logic [WAIT:0][LANES-1:0] pick;
+  logic [LANES-1:0][127:0]  tone_view [0:WAIT];
+
+  assign wait_estimate[0] = estimate;
+  assign wait_edge[0] = lane_valid & (low_edge | high_edge);
+  assign wait_low[0] = low_edge;
+  assign wait_index[0] = edge_index;
+  assign wait_mcs[0] = mcs;
+  assign wait_omega[0] = omega;
+  assign wait_neighbour[0] = neighbour_omega;
+  assign wait_gap[0] = gap;
+  assign tone_view[0] = rotated;
+
+  for (genvar w = 1; w <= WAIT; w++) begin : waits
+    assign tone_view[w] = rotated_stage[12 + w];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        wait_edge[w] <= '0;
+      else
+        wait_edge[w] <= wait_edge[w - 1] & ~pick[w - 1];
+    end
+
+    always_ff @(posedge clk) begin
+      wait_estimate[w] <= wait_estimate[w - 1];
+      wait_low[w] <= wait_low[w - 1];
+      wait_index[w] <= wait_index[w - 1];
+      wait_mcs[w] <= wait_mcs[w - 1];
+      wait_omega[w] <= wait_omega[w - 1];
+      wait_neighbour[w] <= wait_neighbour[w - 1];
+      wait_gap[w] <= wait_gap[w - 1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int source = 0; source < 3; source++) begin
-        tap_low[lane][source] <= 21'(delta * signed'({1'b0, LEAK_TAP[distance[lane][source] - 4'd1][7:0]}));
-        tap_high[lane][source] <= 21'(delta * signed'({1'b0, LEAK_TAP[distance[lane][source] - 4'd1][15:8]}));
-      end
-    end
-    tap_negative <= high_stage[10];
-  end
-
-  logic signed [28:0] tap_product [LANES][3];
+  // oldest first, then the lowest lane
+  logic found;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      for (int source = 0; source < 3; source++)
-        tap_product[lane][source] = (29'(signed'(tap_high[lane][source])) <<< 8)
-                                    + 29'(signed'(tap_low[lane][source]));
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int source = 0; source < 3; source++) begin
-        if (tap_negative[lane])
-          tap_stage[12][lane][source] <= 12'sd0 - 12'(tap_product[lane][source] >>> 18);
-        else
-          tap_stage[12][lane][source] <= 12'(tap_product[lane][source] >>> 18);
-      end
-    end
-    for (int stage = 13; stage <= VICTIM_STAGE; stage++)
-      tap_stage[stage] <= tap_stage[stage - 1];
-  end
-
-  // -------------------------------------------------------------------------
-  // Estimate delay
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][127:0] estimate_stage [10:13];
-
-  always_ff @(posedge clk) begin
-    estimate_stage[10] <= estimate;
-    for (int stage = 11; stage <= 13; stage++)
-      estimate_stage[stage] <= estimate_stage[stage - 1];
-  end
-
-  // -------------------------------------------------------------------------
-  // Estimate power P and the slicer thresholds
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][7:0][2:0][22:0] square;
-  logic [LANES-1:0][3:0][32:0] antenna_power;
-  logic [LANES-1:0][33:0]      power;
-  logic [LANES-1:0][1:0][41:0] threshold_low;
-  logic [LANES-1:0][1:0][41:0] threshold_high;
-  logic [LANES-1:0][33:0]      threshold_16qam;
-  logic [LANES-1:0][49:0]      power_64qam;
-  logic [LANES-1:0][3:0][33:0] threshold_late;
-
-  // The three 64-QAM constants are 1, 2 and 3 times THRESHOLD_64QAM_1, so
-  // one product gives all three thresholds exactly
-  localparam logic [15:0] THRESHOLD_CONSTANT [2] = '{THRESHOLD_16QAM, THRESHOLD_64QAM_1};
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      for (int part = 0; part < 8; part++)
-        for (int third = 0; third < 3; third++)
-          square[lane][part][third] <= sample(estimate[lane], part / 2, part % 2)
-                                       * operand_part(estimate[lane][16*part +: 16], third);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int antenna = 0; antenna < 4; antenna++)
-        antenna_power[lane][antenna] <= 33'(whole_product(square[lane][2*antenna])
-                                          + whole_product(square[lane][2*antenna+1]));
-      power[lane] <= 34'(antenna_power[lane][0]) + 34'(antenna_power[lane][1])
-                   + 34'(antenna_power[lane][2]) + 34'(antenna_power[lane][3]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int level = 0; level < 2; level++) begin
-        threshold_low[lane][level] <= 42'(power[lane]) * 42'(THRESHOLD_CONSTANT[level][7:0]);
-        threshold_high[lane][level] <= 42'(power[lane]) * 42'(THRESHOLD_CONSTANT[level][15:8]);
+    found = 1'b0;
+    for (int w = WAIT; w >= 0; w--) begin
+      pick[w] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (wait_edge[w][lane] && !found) begin
+          pick[w][lane] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
   end
 
-  logic [49:0] threshold_sum [LANES][2];
-  logic [51:0] power_64qam_triple [LANES];
+  // An edge tone never waits longer than WAIT cycles
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert ((wait_edge[WAIT] & ~pick[WAIT]) == '0);
+  end
+
+  // -------------------------------------------------------------------------
+  // Slicer steps 0 and 1: the picked tone
+  // -------------------------------------------------------------------------
+  // Step 0 holds the picked tone. The side is 1 for the upper unit's first
+  // three tones, and the first tone of the lower side opens a boundary.
+  logic                      step_valid [0:SUM_STEP-1];
+  logic                      step_side [0:SUM_STEP-1];
+  logic                      step_open [0:SUM_STEP-1];
+  logic [1:0]                step_index [0:3];
+  logic [2:0]                step_class [0:5];
+  logic signed [12:0]        step_delta [0:5];
+  logic [3:0]                step_gap [0:3];
+  logic [127:0]              step_estimate [0:5];
+  logic [WAIT:0][LANES-1:0]  step_pick [0:1];
+  logic [127:0]              picked_estimate;
+  logic                      picked_low;
+  logic [1:0]                picked_index;
+  logic [3:0]                picked_mcs;
+  logic [11:0]               picked_omega;
+  logic [11:0]               picked_neighbour;
+  logic [3:0]                picked_gap;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int level = 0; level < 2; level++)
-        threshold_sum[lane][level] = (50'(threshold_high[lane][level]) << 8) + 50'(threshold_low[lane][level]);
-      power_64qam_triple[lane] = (52'(power_64qam[lane]) << 1) + 52'(power_64qam[lane]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      threshold_16qam[lane] <= threshold_sum[lane][0][49:16];
-      power_64qam[lane] <= threshold_sum[lane][1];
-      threshold_late[lane][0] <= threshold_16qam[lane];
-      threshold_late[lane][1] <= power_64qam[lane][49:16];
-      threshold_late[lane][2] <= power_64qam[lane][48:15];
-      threshold_late[lane][3] <= power_64qam_triple[lane][49:16];
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Matched output m = sum conj(H) * Y'
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][3:0][3:0][2:0][22:0] match_part;
-  logic [LANES-1:0][3:0][33:0]            match_antenna_i;
-  logic [LANES-1:0][3:0][33:0]            match_antenna_q;
-  logic [LANES-1:0][35:0]                 match_i;
-  logic [LANES-1:0][35:0]                 match_q;
-  logic [LANES-1:0][35:0]                 match_i_negated;
-  logic [LANES-1:0][35:0]                 match_q_negated;
-
-  // product order: HI*YI, HQ*YQ, HI*YQ, HQ*YI
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      for (int antenna = 0; antenna < 4; antenna++)
-        for (int product = 0; product < 4; product++)
-          for (int third = 0; third < 3; third++)
-            match_part[lane][antenna][product][third] <=
-              sample(estimate_stage[12][lane], antenna, (product == 1 || product == 3) ? 1 : 0)
-              * operand_part(rotated[lane][32*antenna + 16*((product == 1 || product == 2) ? 1 : 0) +: 16], third);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        match_antenna_i[lane][antenna] <= whole_product(match_part[lane][antenna][0])
-                                        + whole_product(match_part[lane][antenna][1]);
-        match_antenna_q[lane][antenna] <= whole_product(match_part[lane][antenna][2])
-                                        - whole_product(match_part[lane][antenna][3]);
+    picked_estimate = '0;
+    picked_low = 1'b0;
+    picked_index = '0;
+    picked_mcs = '0;
+    picked_omega = '0;
+    picked_neighbour = '0;
+    picked_gap = '0;
+    for (int w = 0; w <= WAIT; w++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pick[w][lane]) begin
+          picked_estimate = picked_estimate | wait_estimate[w][lane];
+          picked_low = picked_low | wait_low[w][lane];
+          picked_index = picked_index | wait_index[w][lane];
+          picked_mcs = picked_mcs | wait_mcs[w];
+          picked_omega = picked_omega | wait_omega[w];
+          picked_neighbour = picked_neighbour | wait_neighbour[w];
+          picked_gap = picked_gap | wait_gap[w];
+        end
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      match_i[lane] <= 36'(signed'(match_antenna_i[lane][0])) + 36'(signed'(match_antenna_i[lane][1]))
-                     + 36'(signed'(match_antenna_i[lane][2])) + 36'(signed'(match_antenna_i[lane][3]));
-      match_q[lane] <= 36'(signed'(match_antenna_q[lane][0])) + 36'(signed'(match_antenna_q[lane][1]))
-                     + 36'(signed'(match_antenna_q[lane][2])) + 36'(signed'(match_antenna_q[lane][3]));
-      match_i_negated[lane] <= 36'sd0 - 36'(signed'(match_antenna_i[lane][0])) - 36'(signed'(match_antenna_i[lane][1]))
-                             - 36'(signed'(match_antenna_i[lane][2])) - 36'(signed'(match_antenna_i[lane][3]));
-      match_q_negated[lane] <= 36'sd0 - 36'(signed'(match_antenna_q[lane][0])) - 36'(signed'(match_antenna_q[lane][1]))
-                             - 36'(signed'(match_antenna_q[lane][2])) - 36'(signed'(match_antenna_q[lane][3]));
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Decisions
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][3:0] decision_i;
-  logic [LANES-1:0][3:0] decision_q;
-
-  function automatic logic [1:0] threshold_steps(input logic [2:0] class_code, input logic [35:0] magnitude,
-                                                 input logic [3:0][33:0] limits);
-    logic [1:0] steps;
-    steps = 2'd0;
-    if (class_code == CLASS_16QAM) begin
-      if (magnitude >= 36'(limits[0]))
-        steps = 2'd1;
-    end else if (class_code == CLASS_64QAM) begin
-      if (magnitude >= 36'(limits[3]))
-        steps = 2'd3;
-      else if (magnitude >= 36'(limits[2]))
-        steps = 2'd2;
-      else if (magnitude >= 36'(limits[1]))
-        steps = 2'd1;
-    end
-    return steps;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      decision_i[lane] <= axis_level(class_stage[15], match_i[lane][35],
-                                     threshold_steps(class_stage[15],
-                                                     match_i[lane][35] ? match_i_negated[lane] : match_i[lane],
-                                                     threshold_late[lane]),
-                                     1'b1);
-      decision_q[lane] <= axis_level(class_stage[15], match_q[lane][35],
-                                     threshold_steps(class_stage[15],
-                                                     match_q[lane][35] ? match_q_negated[lane] : match_q[lane],
-                                                     threshold_late[lane]),
-                                     class_stage[15] != CLASS_BPSK);
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Remodulation through the estimate: H * N, then r = (H N d) >>> 14
-  // -------------------------------------------------------------------------
-  // H * N and its odd multiples are ready with the decision, so the
-  // remodulation is a selection and one subtraction.
-  logic [LANES-1:0][7:0][2:0][22:0] scaled_part;
-  logic [LANES-1:0][7:0][30:0]    scaled;
-  logic [LANES-1:0][7:0][3:0][33:0] scaled_multiple;
-  logic [14:0]                    level_scale;
-
-  assign level_scale = class_level(class_stage[13]);
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      for (int part = 0; part < 8; part++)
-        for (int third = 0; third < 3; third++)
-          scaled_part[lane][part][third] <= sample(estimate_stage[13][lane], part / 2, part % 2)
-                                            * operand_part({1'b0, level_scale}, third);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      for (int part = 0; part < 8; part++)
-        scaled[lane][part] <= 31'(whole_product(scaled_part[lane][part]));
-  end
-
-  // multiples 1, 3, 5 and 7
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int part = 0; part < 8; part++) begin
-        scaled_multiple[lane][part][0] <= 34'(signed'(scaled[lane][part]));
-        scaled_multiple[lane][part][1] <= (34'(signed'(scaled[lane][part])) <<< 1) + 34'(signed'(scaled[lane][part]));
-        scaled_multiple[lane][part][2] <= (34'(signed'(scaled[lane][part])) <<< 2) + 34'(signed'(scaled[lane][part]));
-        scaled_multiple[lane][part][3] <= (34'(signed'(scaled[lane][part])) <<< 3) - 34'(signed'(scaled[lane][part]));
-      end
-    end
-  end
-
-  function automatic logic signed [35:0] scaled_level(input logic [3:0][33:0] multiple, input logic [3:0] level);
-    logic [3:0]         magnitude;
-    logic signed [35:0] chosen;
-    magnitude = level[3] ? 4'd0 - level : level;
-    chosen = 36'(signed'(multiple[magnitude[2:1]]));
-    if (magnitude == 4'd0)
-      return 36'sd0;
-    else if (level[3])
-      return -chosen;
-    else
-      return chosen;
-  endfunction
-
-  logic [LANES-1:0][7:0][17:0] remodulated;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        remodulated[lane][2*antenna] = 18'((scaled_level(scaled_multiple[lane][2*antenna], decision_i[lane])
-                                            - scaled_level(scaled_multiple[lane][2*antenna+1], decision_q[lane]))
-                                           >>> 14);
-        remodulated[lane][2*antenna+1] = 18'((scaled_level(scaled_multiple[lane][2*antenna], decision_q[lane])
-                                              + scaled_level(scaled_multiple[lane][2*antenna+1], decision_i[lane]))
-                                             >>> 14);
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Edge store: two boundaries, the lower unit's and the upper unit's sides
-  // -------------------------------------------------------------------------
-  // Side 0 holds the lower unit's last three tones, side 1 the upper unit's
-  // first three. A boundary clears its own entries when the lower unit's
-  // first edge tone arrives, so a source that was never issued reads as 0.
-  logic [1:0][1:0][2:0][7:0][17:0] source;
-  logic [1:0][1:0][2:0]            source_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      source_valid <= '0;
+      for (int step = 0; step < SUM_STEP; step++)
+        step_valid[step] <= 1'b0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (high_stage[16][lane] && index_stage[16][lane] == 2'd0)
-          source_valid[boundary_stage[16]] <= '0;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (valid_stage[16][lane] && (low_stage[16][lane] || high_stage[16][lane]))
-          source_valid[boundary_stage[16]][low_stage[16][lane]][index_stage[16][lane]] <= 1'b1;
-      end
+      step_valid[0] <= found;
+      for (int step = 1; step < SUM_STEP; step++)
+        step_valid[step] <= step_valid[step - 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (valid_stage[16][lane] && (low_stage[16][lane] || high_stage[16][lane]))
-        source[boundary_stage[16]][low_stage[16][lane]][index_stage[16][lane]] <= remodulated[lane];
+    step_side[0] <= picked_low;
+    step_open[0] <= !picked_low && picked_index == 2'd0;
+    step_index[0] <= picked_index;
+    step_class[0] <= slicer_class(picked_mcs);
+    step_delta[0] <= 13'(signed'(picked_omega)) - 13'(signed'(picked_neighbour));
+    step_gap[0] <= picked_gap;
+    step_estimate[0] <= picked_estimate;
+    step_pick[0] <= pick;
+    step_pick[1] <= step_pick[0];
+    for (int step = 1; step < SUM_STEP; step++) begin
+      step_side[step] <= step_side[step - 1];
+      step_open[step] <= step_open[step - 1];
+    end
+    for (int step = 1; step <= 3; step++) begin
+      step_index[step] <= step_index[step - 1];
+      step_gap[step] <= step_gap[step - 1];
+    end
+    for (int step = 1; step <= 5; step++) begin
+      step_delta[step] <= step_delta[step - 1];
+      step_class[step] <= step_class[step - 1];
+      step_estimate[step] <= step_estimate[step - 1];
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Victims: products g * r for the three sources
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][2:0][7:0][24:0] leakage_low;
-  logic [LANES-1:0][2:0][7:0][23:0] leakage_high;
-  logic [LANES-1:0][2:0][3:0]       victim_select;
-  logic [LANES-1:0][2:0][7:0][17:0] chosen_source;
-  logic [LANES-1:0][2:0][11:0]      chosen_tap;
+  // The rotated tone is read at step 2, three cycles after the pick
+  logic [WAIT:0][LANES-1:0] match_select;
 
-  // The store entry of each source is chosen one-hot, from a select that is
-  // registered a cycle ahead with one copy per source, to keep its fanout low
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < 3; index++) begin
-        victim_select[lane][index] <= '0;
-        if (cancel_stage[VICTIM_STAGE-1] && (low_stage[VICTIM_STAGE-1][lane] || high_stage[VICTIM_STAGE-1][lane]))
-          victim_select[lane][index][{boundary_stage[VICTIM_STAGE-1], high_stage[VICTIM_STAGE-1][lane]}] <= 1'b1;
-      end
-    end
+    match_select <= step_pick[1];
   end
+
+  // -------------------------------------------------------------------------
+  // Estimate power P and the slicer thresholds, steps 1 to 4
+  // -------------------------------------------------------------------------
+  logic [7:0][30:0] square;
+  logic [33:0]      power;
+  logic [33:0]      threshold_16qam;
+  logic [49:0]      power_64qam;
+  logic [33:0]      threshold_64qam_3;
+  logic [2:0][33:0] threshold;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++)
+      square[part] <= 31'(sample(step_estimate[1], part) * sample(step_estimate[1], part));
+  end
+
+  always_ff @(posedge clk) begin
+    power <= 34'(square[0]) + 34'(square[1]) + 34'(square[2]) + 34'(square[3])
+           + 34'(square[4]) + 34'(square[5]) + 34'(square[6]) + 34'(square[7]);
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_16qam <= 34'((50'(power) * 50'(THRESHOLD_16QAM)) >> 16);
+    power_64qam <= 50'(power) * 50'(THRESHOLD_64QAM_1);
+  end
+
+  // The three 64-QAM constants are 1, 2 and 3 times THRESHOLD_64QAM_1
+  assign threshold_64qam_3 = 34'(((50'(power_64qam) << 1) + power_64qam) >> 16);
+
+  always_ff @(posedge clk) begin
+    threshold[0] <= (step_class[4] == CLASS_16QAM) ? threshold_16qam : power_64qam[49:16];
+    threshold[1] <= power_64qam[48:15];
+    threshold[2] <= threshold_64qam_3;
+  end
+
+  // -------------------------------------------------------------------------
+  // Matched output m = sum conj(H) * Y', steps 2 to 4
+  // -------------------------------------------------------------------------
+  // Three products per antenna: p1 = yI (hI - hQ), p2 = hI (yQ - yI) and
+  // p3 = hQ (yI + yQ) give mI = p1 + p3 and mQ = p1 + p2. Each product is
+  // split on its rotated operand into the low byte (unsigned) and the rest
+  // (signed), so that a step holds half of the multiply.
+  logic [127:0]           match_select_tone;
+  logic [3:0][2:0][16:0]  match_operand;
+  logic [3:0][16:0]       estimate_difference;
+  logic [3:0][2:0][1:0][25:0] match_part;
+  logic signed [35:0]     match_i;
+  logic signed [35:0]     match_q;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < 3; index++) begin
-        chosen_source[lane][index] = '0;
-        chosen_tap[lane][index] = '0;
-        for (int entry = 0; entry < 4; entry++) begin
-          if (victim_select[lane][index][entry]) begin
-            chosen_source[lane][index] = chosen_source[lane][index] | source[entry / 2][entry % 2][index];
-            if (source_valid[entry / 2][entry % 2][index])
-              chosen_tap[lane][index] = tap_stage[VICTIM_STAGE][lane][index];
+    match_select_tone = '0;
+    for (int w = 0; w <= WAIT; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (match_select[w][lane])
+          match_select_tone = match_select_tone | tone_view[w][lane];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      match_operand[antenna][0] <= 17'(sample(match_select_tone, 2*antenna));
+      match_operand[antenna][1] <= 17'(sample(match_select_tone, 2*antenna+1)) - 17'(sample(match_select_tone, 2*antenna));
+      match_operand[antenna][2] <= 17'(sample(match_select_tone, 2*antenna)) + 17'(sample(match_select_tone, 2*antenna+1));
+      estimate_difference[antenna] <= 17'(sample(step_estimate[2], 2*antenna)) - 17'(sample(step_estimate[2], 2*antenna+1));
+    end
+  end
+
+  function automatic logic signed [9:0] operand_part(input logic [16:0] value, input logic high);
+    logic signed [9:0] result;
+    if (high)
+      result = 10'(signed'(value[16:8]));
+    else
+      result = signed'({2'b0, value[7:0]});
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      for (int half = 0; half < 2; half++) begin
+        match_part[antenna][0][half] <= 26'(signed'(estimate_difference[antenna])
+                                            * operand_part(match_operand[antenna][0], half[0]));
+        match_part[antenna][1][half] <= 26'(sample(step_estimate[3], 2*antenna)
+                                            * operand_part(match_operand[antenna][1], half[0]));
+        match_part[antenna][2][half] <= 26'(sample(step_estimate[3], 2*antenna+1)
+                                            * operand_part(match_operand[antenna][2], half[0]));
+      end
+    end
+  end
+
+  logic signed [35:0] product_sum [3];
+
+  always_comb begin
+    for (int product = 0; product < 3; product++) begin
+      product_sum[product] = 36'sd0;
+      for (int antenna = 0; antenna < 4; antenna++)
+        product_sum[product] = product_sum[product]
+                             + (36'(signed'(match_part[antenna][product][1])) <<< 8)
+                             + 36'(signed'(match_part[antenna][product][0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_i <= product_sum[0] + product_sum[2];
+    match_q <= product_sum[0] + product_sum[1];
+  end
+
+  // -------------------------------------------------------------------------
+  // Decisions and H * N, step 5
+  // -------------------------------------------------------------------------
+  // Each sample of the remodulation has its own copy of the decision, to
+  // keep the fanout of the level bits low
+  logic signed [3:0]        level_i;
+  logic signed [3:0]        level_q;
+  logic [7:0][3:0]          decision_i;
+  logic [7:0][3:0]          decision_q;
+  logic [7:0][30:0]         scaled;
+
+  assign level_i = axis_level(step_class[5], match_i, threshold, 1'b1);
+  assign level_q = axis_level(step_class[5], match_q, threshold, step_class[5] != CLASS_BPSK);
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++) begin
+      decision_i[part] <= level_i;
+      decision_q[part] <= level_q;
+      scaled[part] <= level_scaled(step_class[5], sample(step_estimate[5], part));
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Remodulation r = (H * N * d) >>> 14, step 6
+  // -------------------------------------------------------------------------
+  logic signed [34:0] level_product [8][2];
+  logic [7:0][17:0]   remodulated;
+
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      level_product[part][0] = 35'(signed'(scaled[part])) * 35'(signed'(decision_i[part]));
+      level_product[part][1] = 35'(signed'(scaled[part])) * 35'(signed'(decision_q[part]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      remodulated[2*antenna] <= 18'((level_product[2*antenna][0] - level_product[2*antenna+1][1]) >>> 14);
+      remodulated[2*antenna+1] <= 18'((level_product[2*antenna][1] + level_product[2*antenna+1][0]) >>> 14);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Leakage taps g = sign(k - j) * ((delta * G(|k - j|)) >>> 18), steps 3 to 6
+  // -------------------------------------------------------------------------
+  // Each source feeds the three edge tones of the other side. The Q sample
+  // of a victim takes g * rI and the I sample -g * rQ, so both signs of g
+  // are kept.
+  logic [2:0][3:0]   distance;
+  logic [2:0][15:0]  tap_scale;
+  logic [2:0][21:0]  tap_low;
+  logic [2:0][20:0]  tap_high;
+  logic [2:0][10:0]  gain_q;
+  logic [2:0][10:0]  gain_i;
+
+  always_ff @(posedge clk) begin
+    for (int victim = 0; victim < 3; victim++) begin
+      if (step_side[3])
+        distance[victim] <= step_gap[3] + 4'(step_index[3]) + 4'd2 - 4'(victim);
+      else
+        distance[victim] <= step_gap[3] + 4'(victim) + 4'd2 - 4'(step_index[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int victim = 0; victim < 3; victim++)
+      tap_scale[victim] <= LEAK_TAP[distance[victim] - 4'd1];
+  end
+
+  // G is split into bytes, both unsigned
+  always_ff @(posedge clk) begin
+    for (int victim = 0; victim < 3; victim++) begin
+      tap_low[victim] <= 22'(step_delta[5] * signed'({1'b0, tap_scale[victim][7:0]}));
+      tap_high[victim] <= 21'(step_delta[5] * signed'({1'b0, tap_scale[victim][15:8]}));
+    end
+  end
+
+  logic signed [28:0] tap_product [3];
+  logic signed [10:0] tap [3];
+
+  always_comb begin
+    for (int victim = 0; victim < 3; victim++) begin
+      tap_product[victim] = (29'(signed'(tap_high[victim])) <<< 8) + 29'(signed'(tap_low[victim]));
+      tap[victim] = 11'(tap_product[victim] >>> 18);
+    end
+  end
+
+  // victims below their source take the negative tap
+  always_ff @(posedge clk) begin
+    for (int victim = 0; victim < 3; victim++) begin
+      gain_q[victim] <= step_side[6] ? 11'sd0 - tap[victim] : tap[victim];
+      gain_i[victim] <= step_side[6] ? tap[victim] : 11'sd0 - tap[victim];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Leakage products and sums, steps 7 and 8
+  // -------------------------------------------------------------------------
+  // Each product is split on r into its low nine bits (unsigned) and its
+  // high nine bits (signed), and the sum adds both halves
+  logic [2:0][7:0][19:0]      leakage_low;
+  logic [2:0][7:0][19:0]      leakage_high;
+  logic [1:0][2:0][7:0][27:0] leakage_sum;
+
+  function automatic logic signed [9:0] remodulated_part(input logic [17:0] value, input logic high);
+    logic signed [9:0] result;
+    if (high)
+      result = 10'(signed'(value[17:9]));
+    else
+      result = signed'({1'b0, value[8:0]});
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int victim = 0; victim < 3; victim++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        leakage_low[victim][2*antenna] <= 20'(signed'(gain_i[victim]) * remodulated_part(remodulated[2*antenna+1], 1'b0));
+        leakage_high[victim][2*antenna] <= 20'(signed'(gain_i[victim]) * remodulated_part(remodulated[2*antenna+1], 1'b1));
+        leakage_low[victim][2*antenna+1] <= 20'(signed'(gain_q[victim]) * remodulated_part(remodulated[2*antenna], 1'b0));
+        leakage_high[victim][2*antenna+1] <= 20'(signed'(gain_q[victim]) * remodulated_part(remodulated[2*antenna], 1'b1));
+      end
+    end
+  end
+
+  logic signed [27:0] leakage [3][8];
+
+  always_comb begin
+    for (int victim = 0; victim < 3; victim++)
+      for (int part = 0; part < 8; part++)
+        leakage[victim][part] = (28'(signed'(leakage_high[victim][part])) <<< 9) + 28'(signed'(leakage_low[victim][part]));
+  end
+
+  // The first source of a boundary starts both sides' sums from the rounding
+  // constant, so a source that was never issued adds nothing. One set of
+  // sums serves every boundary, because the next boundary opens them at
+  // least nine cycles later, after the last victim has taken its correction.
+  always_ff @(posedge clk) begin
+    if (step_valid[8]) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int victim = 0; victim < 3; victim++) begin
+          for (int part = 0; part < 8; part++) begin
+            if (side != int'(step_side[8])) begin
+              if (step_open[8])
+                leakage_sum[side][victim][part] <= ROUNDING + leakage[victim][part];
+              else
+                leakage_sum[side][victim][part] <= leakage_sum[side][victim][part] + leakage[victim][part];
+            end else if (step_open[8]) begin
+              leakage_sum[side][victim][part] <= ROUNDING;
+            end
           end
         end
       end
     end
   end
 
-  // The tap is split into its low six bits and its high six bits
+  // -------------------------------------------------------------------------
+  // Subtraction
+  // -------------------------------------------------------------------------
+  logic [LANES-1:0][1:0][2:0]  correction_select;
+  logic [LANES-1:0][7:0][12:0] correction;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < 3; index++) begin
-        for (int part = 0; part < 8; part++) begin
-          leakage_low[lane][index][part] <= 25'(signed'({1'b0, chosen_tap[lane][index][5:0]})
-                                                * signed'(chosen_source[lane][index][part]));
-          leakage_high[lane][index][part] <= 24'(signed'(chosen_tap[lane][index][11:6])
-                                                 * signed'(chosen_source[lane][index][part]));
-        end
-      end
+      correction_select[lane] <= '0;
+      if (victim_stage[OUTPUT_STAGE-2][lane])
+        correction_select[lane][low_stage[OUTPUT_STAGE-2][lane]][index_stage[OUTPUT_STAGE-2][lane]] <= 1'b1;
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Leakage sums and rounding
-  // -------------------------------------------------------------------------
-  // Leakage is j * g * r: the I sample loses -g * rQ, the Q sample g * rI
-  logic [LANES-1:0][7:0][16:0] correction;
-  logic signed [31:0]          leakage_sum [LANES][8];
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int part = 0; part < 8; part++) begin
-        leakage_sum[lane][part] = 32'sd0;
-        for (int index = 0; index < 3; index++)
-          leakage_sum[lane][part] = leakage_sum[lane][part]
-                                  + (32'(signed'(leakage_high[lane][index][part])) <<< 6)
-                                  + 32'(signed'(leakage_low[lane][index][part]));
+        correction[lane][part] <= '0;
+        for (int side = 0; side < 2; side++)
+          for (int victim = 0; victim < 3; victim++)
+            if (correction_select[lane][side][victim])
+              correction[lane][part] <= leakage_sum[side][victim][part][27:15];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        correction[lane][2*antenna] <= 17'((32'sd16384 - leakage_sum[lane][2*antenna+1]) >>> 15);
-        correction[lane][2*antenna+1] <= 17'((leakage_sum[lane][2*antenna] + 32'sd16384) >>> 15);
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Rotated tone delay and subtraction
-  // -------------------------------------------------------------------------
-  logic [LANES-1:0][127:0] rotated_stage [13:VICTIM_STAGE+2];
-
-  always_ff @(posedge clk) begin
-    rotated_stage[13] <= rotated;
-    for (int stage = 14; stage <= VICTIM_STAGE + 2; stage++)
-      rotated_stage[stage] <= rotated_stage[stage - 1];
   end
 
   // The subtraction feeds the packer's beat register directly
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       for (int part = 0; part < 8; part++)
-        tone_data[lane][16*part +: 16] = saturate_16(18'(sample(rotated_stage[VICTIM_STAGE+2][lane], part / 2, part % 2))
+        tone_data[lane][16*part +: 16] = saturate_16(18'(sample(rotated_stage[OUTPUT_STAGE][lane], part))
                                                      - 18'(signed'(correction[lane][part])));
   end
 

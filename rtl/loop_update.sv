@@ -355,11 +355,32 @@ module loop_update
     end
   end
 
+  // The unit's context is picked here, a cycle before the update, and the
+  // gain shifts of E0 and E1 are taken beside C0, so that the update only adds
   logic               error_done;
-  logic               error_done_tag;
   logic signed [23:0] phase_offset;
-  logic signed [23:0] phase_mean;
+  logic signed [24:0] phase_step;
   logic signed [15:0] slope_offset;
+  logic signed [15:0] slope_step;
+  logic               update_first;
+  logic [3:0]         phase_p;
+  logic [23:0]        update_theta;
+  logic [15:0]        update_tau;
+  logic [11:0]        update_omega;
+  logic [11:0]        update_rho;
+  logic               update_keep;
+  logic               update_parity;
+  logic [6:0]         update_slot;
+
+  logic               part_first;
+  logic [15:0]        part_gain;
+  logic [4:0]         part_phase_i;
+  logic [3:0]         part_slope_p;
+
+  assign part_first   = context_first[part_tag];
+  assign part_gain    = context_gain[part_tag];
+  assign part_phase_i = 5'(part_gain[7:4]) + 5'd6;
+  assign part_slope_p = part_first ? 4'd0 : part_gain[11:8];
 
   always_ff @(posedge clk) begin
     if (reset || symbol_flush || ppdu_start)
@@ -370,10 +391,19 @@ module loop_update
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      error_done_tag <= part_tag;
-      phase_offset   <= part_phase - 24'(part_low) - 24'(part_high <<< 6);
-      phase_mean     <= part_phase;
-      slope_offset   <= part_slope;
+      phase_offset  <= part_phase - 24'(part_low) - 24'(part_high <<< 6);
+      phase_step    <= 25'(part_phase >>> part_phase_i);
+      slope_offset  <= part_slope >>> part_slope_p;
+      slope_step    <= part_slope >>> part_gain[15:12];
+      update_first  <= part_first;
+      phase_p       <= part_first ? 4'd0 : part_gain[3:0];
+      update_theta  <= context_theta[part_tag];
+      update_tau    <= context_tau[part_tag];
+      update_omega  <= context_omega[part_tag];
+      update_rho    <= context_rho[part_tag];
+      update_keep   <= context_keep[part_tag];
+      update_parity <= context_parity[part_tag];
+      update_slot   <= context_slot[part_tag];
     end
   end
 
@@ -382,30 +412,17 @@ module loop_update
   // ---------------------------------------------------------------------------
   // The first symbol of a unit takes the whole error and keeps its rates at
   // 0. The phase rate integrates E0, the error at the pilots' centre.
-  logic               update_first;
-  logic [15:0]        update_gain;
-  logic [3:0]         phase_p;
-  logic [4:0]         phase_i;
-  logic [3:0]         slope_p;
-  logic [3:0]         slope_i;
   logic [15:0]        theta_new;
   logic [15:0]        tau_new;
   logic [11:0]        omega_new;
   logic [11:0]        rho_new;
 
-  assign update_first = context_first[error_done_tag];
-  assign update_gain  = context_gain[error_done_tag];
-  assign phase_p      = update_first ? 4'd0 : update_gain[3:0];
-  assign phase_i      = 5'(update_gain[7:4]) + 5'd6;
-  assign slope_p      = update_first ? 4'd0 : update_gain[11:8];
-  assign slope_i      = update_gain[15:12];
-
-  assign theta_new = 16'((context_theta[error_done_tag] + 24'(phase_offset >>> phase_p)) >> 8);
-  assign tau_new   = saturate_16(17'($signed(context_tau[error_done_tag])) + 17'(slope_offset >>> slope_p));
+  assign theta_new = 16'((update_theta + 24'(phase_offset >>> phase_p)) >> 8);
+  assign tau_new   = saturate_16(17'($signed(update_tau)) + 17'(slope_offset));
   assign omega_new = update_first ? 12'd0
-                   : saturate_12(25'($signed(context_omega[error_done_tag])) + 25'(phase_mean >>> phase_i));
+                   : saturate_12(25'($signed(update_omega)) + phase_step);
   assign rho_new   = update_first ? 12'd0
-                   : saturate_12(25'($signed(context_rho[error_done_tag])) + 25'(slope_offset >>> slope_i));
+                   : saturate_12(25'($signed(update_rho)) + 25'(slope_step));
 
   logic        rate_write;
   logic        rate_keep;
@@ -423,9 +440,9 @@ module loop_update
 
   always_ff @(posedge clk) begin
     if (error_done) begin
-      rate_keep        <= context_keep[error_done_tag];
-      rate_parity      <= context_parity[error_done_tag];
-      rate_slot        <= context_slot[error_done_tag];
+      rate_keep        <= update_keep;
+      rate_parity      <= update_parity;
+      rate_slot        <= update_slot;
       correction_entry <= {tau_new, theta_new};
       rate_entry       <= {rho_new, omega_new};
     end

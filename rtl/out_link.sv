@@ -141,28 +141,50 @@ module out_link #(
   // -------------------------------------------------------------------------
   // Credits
   // -------------------------------------------------------------------------
-  // The returned credit goes straight into the count, because a register in
-  // front of it lengthens the credit loop and the receiver's pool falls short
-  logic       credit_returned;
-  logic [5:0] credits_reserved;
-  logic [5:0] held_after_send;
+  // The returned credit is registered at the port, because its input budget
+  // leaves no room for logic. The sequencer sees it in the same cycle as
+  // before through credit_visible, so the credit loop keeps its length. At a
+  // full count it is hidden for that cycle, since it may be the one lost.
+  logic       credit_in;
+  logic       credit_visible;
+  logic       credit_counted;
+  logic [5:0] available;
+  logic [5:0] held_up;
+  logic [5:0] held_down;
+  logic [5:0] available_next;
 
-  assign held_after_send = credits_held - 6'(emit);
-  assign credits_available = credits_held - credits_reserved;
-  assign credit_returned = out_credit && out_link_up;
+  always_ff @(posedge clk) begin
+    if (reset)
+      credit_in <= 1'b0;
+    else
+      credit_in <= out_credit & out_link_up;
+  end
+
+  assign credit_visible    = credit_in && credits_held != 6'd63;
+  assign credits_available = available + 6'(credit_visible);
+
+  // The send comes last, so the held count forms both outcomes and the
+  // send picks one. A credit with a send always counts, since the send
+  // leaves room. The available count is held less reserved, which a send
+  // leaves unchanged.
+  assign held_up        = (credits_held == 6'd63) ? 6'd63 : credits_held + 6'd1;
+  assign held_down      = credits_held - 6'd1;
+  assign credit_counted = credit_in && (emit || credits_held != 6'd63);
+  assign available_next = available - 6'(credit_reserve) + 6'(credit_release);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_link_up <= 1'b0;
       credits_held <= '0;
-      credits_reserved <= '0;
+      available <= '0;
     end else begin
       out_link_up <= 1'b1;
-      if (credit_returned && held_after_send != 6'd63)
-        credits_held <= held_after_send + 6'd1;
-      else
-        credits_held <= held_after_send;
-      credits_reserved <= credits_reserved + 6'(credit_reserve) - 6'(credit_release) - 6'(emit);
+      case ({emit, credit_in})
+        2'b01:   credits_held <= held_up;
+        2'b10:   credits_held <= held_down;
+        default: credits_held <= credits_held;
+      endcase
+      available <= credit_counted ? available_next + 6'd1 : available_next;
     end
   end
 

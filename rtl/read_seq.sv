@@ -112,6 +112,8 @@ module read_seq
     logic [3:0]         mcs;
     logic [11:0]        omega;
     logic [10:0]        tones;
+    logic [10:0]        edge_position;
+    logic [9:0]         beats;
     logic               unit_last_segment;
     logic               symbol_last;
   } segment_t;
@@ -438,7 +440,6 @@ module read_seq
   // Segment preparation: phi(k0 + j) = theta * 2^8 + tau * (k0 + j)
   // -------------------------------------------------------------------------
   logic [2:0]         segment_index;
-  logic signed [10:0] next_first;
   logic [1:0]         segment_count;
   logic               prepare_valid;
   logic               launch;
@@ -464,7 +465,6 @@ module read_seq
   logic               prepare_symbol_last;
 
   assign head_unit = unit_entry[0];
-  assign launch_first = (segment_index == 3'd0) ? head_unit.plan.first : next_first;
   assign launch_last = 4'(segment_index) == head_unit.plan.segments - 4'd1;
   assign more_units = !(finder_empty && in_flight == 2'd0 && unit_count == 3'd1);
   assign launch = active && unit_count != 3'd0
@@ -485,9 +485,21 @@ module read_seq
       segment_index <= '0;
     end else if (launch) begin
       segment_index <= launch_last ? 3'd0 : segment_index + 3'd1;
-      next_first <= segment_first(head_unit.plan.centre, head_unit.plan.block_segments, head_unit.plan.block,
-                                  head_unit.plan.first, segment_index + 3'd1);
     end
+  end
+
+  // The first tone of the next launch stands in a register, so that the
+  // products below start from registers. It follows the head of the unit
+  // queue: the next segment of the head, the unit behind it after a pop, or
+  // the arriving unit when that becomes the head.
+  always_ff @(posedge clk) begin
+    if (launch && !launch_last)
+      launch_first <= segment_first(head_unit.plan.centre, head_unit.plan.block_segments, head_unit.plan.block,
+                                    head_unit.plan.first, segment_index + 3'd1);
+    else if (unit_pop && unit_count > 3'd1)
+      launch_first <= unit_entry[1].plan.first;
+    else if (unit_push && unit_count == 3'(unit_pop))
+      launch_first <= arriving.plan.first;
   end
 
   always_ff @(posedge clk) begin
@@ -513,13 +525,11 @@ module read_seq
     prepare_symbol_last <= !launch || (launch_last && !more_units);
   end
 
-  // The lanes take the derotation angle, the phase negated
+  // The lanes take the derotation angle, the phase negated. Each lane's
+  // reload is one sum, so that it takes a single carry chain.
   logic signed [23:0] tau_wide;
-  logic [23:0]        derotation_base;
 
   assign tau_wide = 24'(prepare_tau);
-  assign derotation_base = 24'd0 - {prepare_theta, 8'd0} - 24'(prepare_product_low)
-                           - (24'(prepare_product_high) << 6);
 
   always_comb begin
     prepared.empty = prepare_empty;
@@ -527,12 +537,15 @@ module read_seq
     prepared.length = prepare_empty ? 11'd0 : prepare_length;
     prepared.last = prepare_first + signed'(prepare_length) - 11'sd1;
     for (int lane = 0; lane < LANES; lane++)
-      prepared.reload[lane] = derotation_base - 24'(lane) * tau_wide;
+      prepared.reload[lane] = 24'd0 - {prepare_theta, 8'd0} - 24'(prepare_product_low)
+                              - (24'(prepare_product_high) << 6) - 24'(lane) * tau_wide;
     prepared.step = 24'(LANES) * tau_wide;
     prepared.user = prepare_user;
     prepared.mcs = prepare_mcs;
     prepared.omega = prepare_omega;
     prepared.tones = prepare_tones;
+    prepared.edge_position = prepare_tones - 11'd3;
+    prepared.beats = 10'((prepare_tones + 11'd3) >> 2);
     prepared.unit_last_segment = prepare_unit_last;
     prepared.symbol_last = prepare_symbol_last;
   end
@@ -639,12 +652,12 @@ module read_seq
 
   assign segment_left = head.length - segment_offset;
   assign lanes_now = (segment_left < 11'(LANES)) ? 2'(segment_left) : 2'(LANES);
-  assign edge_position = head.tones - 11'd3;
+  assign edge_position = head.edge_position;
   assign edge_window = head.unit_last_segment && unit_position <= edge_position
                        && unit_position + 11'(lanes_now) > edge_position;
   assign edge_start = edge_window && upper_boundary;
   assign new_beat = unit_position[1:0] == 2'd0 || 3'(unit_position[1:0]) + 3'(lanes_now) > 3'd4;
-  assign beats_to_end = 10'((head.tones + 11'd3) >> 2) - 10'((unit_position + 11'd3) >> 2);
+  assign beats_to_end = head.beats - 10'((unit_position + 11'd3) >> 2);
 
   // The reservation of the last cycle has not reached the count yet
   logic [5:0] credits_free;

@@ -17,30 +17,33 @@ module rotator_lane
   // -------------------------------------------------------------------------
   // Helpers
   // -------------------------------------------------------------------------
-  // Two CORDIC iterations from iteration first, on {x, y, acc}
-  function automatic logic [63:0] cordic_iterations(input logic [63:0] state, input int first);
+  // Sum of the first count angles, each signed by its direction in pattern
+  function automatic logic signed [23:0] angle_sum(input int count, input int pattern);
+    logic signed [23:0] sum;
+    sum = '0;
+    for (int i = 0; i < count; i++)
+      sum = pattern[i] ? sum + signed'(CORDIC_ANGLE[i]) : sum - signed'(CORDIC_ANGLE[i]);
+    return sum;
+  endfunction
+
+  // x and y after the first four iterations, which start from a constant
+  function automatic logic [39:0] head_vector(input int pattern);
     logic signed [19:0] x;
     logic signed [19:0] y;
     logic signed [19:0] x_next;
-    logic signed [19:0] y_next;
-    logic signed [23:0] acc;
-    x = state[63:44];
-    y = state[43:24];
-    acc = state[23:0];
-    for (int i = first; i < first + 2; i++) begin
-      if (!acc[23]) begin
+    x = CORDIC_START;
+    y = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (pattern[i]) begin
         x_next = x - (y >>> i);
-        y_next = y + (x >>> i);
-        acc = acc - signed'(CORDIC_ANGLE[i]);
+        y = y + (x >>> i);
       end else begin
         x_next = x + (y >>> i);
-        y_next = y - (x >>> i);
-        acc = acc + signed'(CORDIC_ANGLE[i]);
+        y = y - (x >>> i);
       end
       x = x_next;
-      y = y_next;
     end
-    return {x, y, acc};
+    return {x, y};
   endfunction
 
   function automatic logic [15:0] saturate_16(input logic signed [35:0] value);
@@ -72,24 +75,147 @@ module rotator_lane
   end
 
   // -------------------------------------------------------------------------
-  // CORDIC: quadrant fold and sixteen iterations, two a stage
+  // CORDIC directions, one stage ahead of the vector
   // -------------------------------------------------------------------------
-  localparam int STAGES = 8;
+  // The directions depend on the angle alone, so they are formed a stage
+  // ahead and the vector stages take them from registers. The first stage
+  // finds the directions of iterations 0 to 3 by comparing the folded angle
+  // with the partial sums of the first angles, and picks the residual among
+  // its sixteen values. Each later stage takes two directions: the sign of
+  // its residual, and the sign after the first iteration, formed beside both
+  // outcomes of the second.
+  localparam int STAGES = 7;
 
-  logic        fold;
-  logic [63:0] cordic_start;
-  logic [63:0] cordic_state [STAGES];
-  logic        cordic_flip [STAGES];
+  logic                     fold;
+  logic signed [23:0]       angle_start;
+  logic [3:0]               head_up;
+  logic signed [23:0]       head_residual [16];
+  logic signed [23:0]       residual [1:STAGES-1];
+  logic [STAGES-1:1][1:0]   direction;
+  logic [3:0]               head_direction;
+  logic [7:0]               flip_delay;
 
   assign fold = phase_acc[23] ^ phase_acc[22];
-  assign cordic_start = {CORDIC_START, 20'sd0, phase_acc[23] ^ fold, phase_acc[22:0]};
+  assign angle_start = signed'({phase_acc[23] ^ fold, phase_acc[22:0]});
+
+  logic       head_up_0;
+  logic       head_up_1;
+  logic       head_up_2;
+  logic       head_up_3;
+  logic [1:0] reached_1;
+  logic [3:0] reached_2;
+  logic [7:0] reached_3;
+
+  for (genvar pattern = 0; pattern < 8; pattern++) begin : head_thresholds
+    if (pattern < 2) begin : one
+      assign reached_1[pattern] = angle_start >= angle_sum(1, pattern);
+    end
+    if (pattern < 4) begin : two
+      assign reached_2[pattern] = angle_start >= angle_sum(2, pattern);
+    end
+    assign reached_3[pattern] = angle_start >= angle_sum(3, pattern);
+  end
+
+  assign head_up_0 = !angle_start[23];
+  assign head_up_1 = reached_1[head_up_0];
+  assign head_up_2 = reached_2[{head_up_1, head_up_0}];
+  assign head_up_3 = reached_3[{head_up_2, head_up_1, head_up_0}];
+  assign head_up = {head_up_3, head_up_2, head_up_1, head_up_0};
+
+  for (genvar pattern = 0; pattern < 16; pattern++) begin : head_residuals
+    assign head_residual[pattern] = angle_start - angle_sum(4, pattern);
+  end
 
   always_ff @(posedge clk) begin
-    cordic_state[0] <= cordic_iterations(cordic_start, 0);
-    cordic_flip[0] <= fold;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      cordic_state[stage] <= cordic_iterations(cordic_state[stage - 1], 2 * stage);
-      cordic_flip[stage] <= cordic_flip[stage - 1];
+    head_direction <= head_up;
+    residual[1] <= head_residual[head_up];
+    flip_delay <= {flip_delay[6:0], fold};
+  end
+
+  for (genvar stage = 1; stage < STAGES; stage++) begin : directions
+    localparam logic signed [23:0] FIRST  = signed'(CORDIC_ANGLE[2 * stage + 2]);
+    localparam logic signed [23:0] SECOND = signed'(CORDIC_ANGLE[2 * stage + 3]);
+
+    logic signed [23:0] angle;
+    logic               first_up;
+    logic               second_up;
+
+    assign angle = residual[stage];
+    assign first_up = !angle[23];
+    assign second_up = first_up ? angle >= FIRST : angle >= -FIRST;
+
+    always_ff @(posedge clk) begin
+      direction[stage] <= {first_up, second_up};
+    end
+
+    if (stage < STAGES - 1) begin : ahead
+      logic signed [23:0] up_angle;
+      logic signed [23:0] down_angle;
+
+      assign up_angle = first_up ? angle - (FIRST + SECOND) : angle + (FIRST - SECOND);
+      assign down_angle = first_up ? angle - (FIRST - SECOND) : angle + (FIRST + SECOND);
+
+      always_ff @(posedge clk) begin
+        residual[stage + 1] <= second_up ? up_angle : down_angle;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // CORDIC vector, two iterations a stage
+  // -------------------------------------------------------------------------
+  // Iterations 0 to 3 start from a constant, so they are a table. The later
+  // stages add both iterations in one sum: the shifted result of the first
+  // splits into the shifts of its operands and the carry out of their low
+  // bits, so the stage needs one carry chain and not two.
+  logic signed [19:0] vector_x [STAGES];
+  logic signed [19:0] vector_y [STAGES];
+
+  always_ff @(posedge clk) begin
+    {vector_x[0], vector_y[0]} <= head_vector(int'(head_direction));
+  end
+
+  for (genvar stage = 1; stage < STAGES; stage++) begin : vectors
+    localparam int SHIFT = 2 * stage + 2;
+
+    logic               first_up;
+    logic               second_up;
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic signed [19:0] x_term;
+    logic signed [19:0] y_term;
+    logic signed [19:0] x_second;
+    logic signed [19:0] y_second;
+    logic signed [19:0] x_cross;
+    logic signed [19:0] y_cross;
+    logic [SHIFT+1:0]   x_low;
+    logic [SHIFT+1:0]   y_low;
+
+    assign first_up = direction[stage][1];
+    assign second_up = direction[stage][0];
+    assign x = vector_x[stage - 1];
+    assign y = vector_y[stage - 1];
+
+    // first iteration: x + x_term + first_up, y + y_term + !first_up
+    assign x_term = first_up ? ~(y >>> SHIFT) : (y >>> SHIFT);
+    assign y_term = first_up ? (x >>> SHIFT) : ~(x >>> SHIFT);
+
+    // carries out of the low SHIFT + 1 bits of the first iteration's sums
+    assign x_low = {1'b0, x[SHIFT:0]} + {1'b0, x_term[SHIFT:0]} + (SHIFT + 2)'(first_up);
+    assign y_low = {1'b0, y[SHIFT:0]} + {1'b0, y_term[SHIFT:0]} + (SHIFT + 2)'(!first_up);
+
+    // second iteration's terms: the other coordinate and the first
+    // iteration's term, both shifted by SHIFT + 1 and signed by its direction
+    assign x_second = second_up ? (x >>> (SHIFT + 1)) : ~(x >>> (SHIFT + 1));
+    assign y_second = second_up ? ~(y >>> (SHIFT + 1)) : (y >>> (SHIFT + 1));
+    assign x_cross = (first_up ^ second_up) ? (x >>> (2 * SHIFT + 1)) : ~(x >>> (2 * SHIFT + 1));
+    assign y_cross = (first_up ^ second_up) ? (y >>> (2 * SHIFT + 1)) : ~(y >>> (2 * SHIFT + 1));
+
+    always_ff @(posedge clk) begin
+      vector_x[stage] <= x + x_term + y_second + x_cross + 20'(first_up) + 20'(second_up)
+                       + 20'(y_low[SHIFT + 1] ^ second_up);
+      vector_y[stage] <= y + y_term + x_second + y_cross + 20'(!first_up) + 20'(!second_up)
+                       + 20'(!(x_low[SHIFT + 1] ^ second_up));
     end
   end
 
@@ -103,8 +229,8 @@ module rotator_lane
   logic signed [6:0]  cosine_part [3];
   logic signed [6:0]  sine_part [3];
 
-  assign cosine = cordic_state[STAGES - 1][60:44];
-  assign sine = cordic_state[STAGES - 1][40:24];
+  assign cosine = vector_x[STAGES - 1][16:0];
+  assign sine = vector_y[STAGES - 1][16:0];
 
   assign cosine_part[0] = signed'({1'b0, cosine[5:0]});
   assign cosine_part[1] = signed'({1'b0, cosine[11:6]});
@@ -119,7 +245,7 @@ module rotator_lane
   logic signed [22:0] qc [4][3];
 
   always_ff @(posedge clk) begin
-    flip <= cordic_flip[STAGES - 1];
+    flip <= flip_delay[7];
     for (int a = 0; a < 4; a++) begin
       for (int part = 0; part < 3; part++) begin
         ic[a][part] <= signed'(tone_in[32*a +: 16]) * cosine_part[part];

@@ -13,7 +13,7 @@ module zaria_ult_tb;
   localparam int EXPECT_DEPTH      = 1 << 15;
   localparam int TONES             = 2048;
   localparam int LONG_SYMBOL       = 23040;
-  localparam int CREDIT_POOL       = 16;
+  localparam int CREDIT_POOL       = 24;
   localparam int CREDIT_MAX        = 63;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int TX_RESET_CYCLES   = 8;

@@ -82,3 +82,14 @@ report_design_area
 
 write_db  $::env(RESULTS_DIR)/4_place.odb
 write_def $::env(RESULTS_DIR)/4_place.def
+
+# --------------------------------------------------------------------------
+# Gates
+# --------------------------------------------------------------------------
+# The database is written first so that a failing gate can be inspected.
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {[file size $reports/place_check_setup.txt] > 0} {
+  error "unconstrained or badly constrained endpoints, see $reports/place_check_setup.txt"
+}

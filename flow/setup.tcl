@@ -70,8 +70,7 @@ set core_height          200.0
 set east_strip_width     39.0
 set macro_field_west     40.0
 set macro_field_east     300.0
-set tx_pin_west          150.0
-set tx_pin_east          225.0
+set tx_pin_span          75.0
 set min_routing_layer    M2
 set max_routing_layer    M7
 set max_clock_layer      M7

@@ -34,7 +34,7 @@ def read_settings(setup):
     names = [
         "platform_dir", "cell_lefs", "macro_lefs", "tech_lef", "macro_masters",
         "target_utilization", "utilization_margin", "east_strip_width",
-        "macro_field_west", "macro_field_east", "tx_pin_west", "tx_pin_east",
+        "macro_field_west", "macro_field_east", "tx_pin_span",
         "min_routing_layer", "max_routing_layer", "max_clock_layer", "tap_master",
     ]
     script = "source {%s}\n" % setup
@@ -47,7 +47,7 @@ def read_settings(setup):
     for line in result.stdout.splitlines():
         values = tcl_list(line)
         settings[values[0]] = values[1]
-    for name in names[5:12]:
+    for name in names[5:11]:
         settings[name] = float(settings[name])
     for name in ("cell_lefs", "macro_lefs", "macro_masters"):
         settings[name] = tcl_list(settings[name])
@@ -323,6 +323,7 @@ def check(design, masters, settings):
     # Pins
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     tx_x = {}
+    north_west_x = {}
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -337,20 +338,32 @@ def check(design, masters, settings):
             failures.append("pin %s has no side in the plan" % name)
         elif side != wanted:
             failures.append("pin %s is on the %s side, not %s" % (name, side, wanted))
-        if re.match(r"^(alloc_|reg_)", name) and x > settings["tx_pin_west"]:
-            failures.append("pin %s is east of the transmit bus on the north side" % name)
+        if re.match(r"^(alloc_|reg_)", name):
+            north_west_x[name] = x
         if pin["layer"] in LAYER_ORDER and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("M7"):
             failures.append("pin %s is on %s, above M7" % (name, pin["layer"]))
         bus = re.match(r"^(tx_in|tx_out)\[(\d+)\]$", name)
         if bus:
             tx_x[(bus.group(1), int(bus.group(2)))] = x
-            if x < settings["tx_pin_west"] or x > settings["tx_pin_east"]:
-                failures.append("pin %s at x %.3f is outside x %.0f to %.0f"
-                                % (name, x, settings["tx_pin_west"], settings["tx_pin_east"]))
-    third = (die_x1 - die_x0) / 3.0
-    if settings["tx_pin_west"] < die_x0 + third or settings["tx_pin_east"] > die_x1 - third:
-        failures.append("transmit range x %.0f to %.0f is not inside the middle third (%.1f to %.1f) of the south edge"
-                        % (settings["tx_pin_west"], settings["tx_pin_east"], die_x0 + third, die_x1 - third))
+    # The transmit range must lie in the middle third of this outline and of
+    # the revision's, which loses the east strip.
+    if not tx_x:
+        failures.append("no transmit bus pins")
+    else:
+        tx_west = min(tx_x.values())
+        tx_east = max(tx_x.values())
+        width = die_x1 - die_x0
+        for label, edge in (("base", width), ("revision", width - settings["east_strip_width"])):
+            low = die_x0 + edge / 3.0
+            high = die_x0 + 2.0 * edge / 3.0
+            if tx_west < low or tx_east > high:
+                failures.append("transmit pins x %.1f to %.1f are not inside the %s middle third (%.1f to %.1f)"
+                                % (tx_west, tx_east, label, low, high))
+        if tx_east - tx_west > settings["tx_pin_span"] + 0.001:
+            failures.append("transmit pins span %.1f um, more than %.1f" % (tx_east - tx_west, settings["tx_pin_span"]))
+        for name, x in sorted(north_west_x.items()):
+            if x > tx_west:
+                failures.append("pin %s is east of the transmit bus on the north side" % name)
     for (bus, bit), x in sorted(tx_x.items()):
         if bus != "tx_out":
             continue

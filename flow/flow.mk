@@ -84,3 +84,56 @@ check-floorplan: $(RESULTS_DIR)/4_place.odb
 
 flow-clean:
 	rm -rf $(RESULTS_DIR)
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and layout views
+# --------------------------------------------------------------------------
+PYTHON_EXE    ?= python3
+PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CTS_INPUTS    := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(SDC_FILE)
+GROUTE_INPUTS := $(RESULTS_DIR)/5_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
+ROUTE_INPUTS  := $(RESULTS_DIR)/6_groute.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
+FINAL_INPUTS  := $(RESULTS_DIR)/7_route.def $(FLOW_DIR)/stream.py
+PICTURE_DEF   ?= $(RESULTS_DIR)/7_route.def
+
+.PHONY: cts groute route final picture
+
+cts:     $(RESULTS_DIR)/5_cts.odb
+groute:  $(RESULTS_DIR)/6_groute.odb
+route:   $(RESULTS_DIR)/7_route.odb
+final:   $(RESULTS_DIR)/final.gds
+picture: $(ROOT)/doc/layout.png
+
+$(RESULTS_DIR)/5_cts.inputs: $(RESULTS_DIR)/4_place.odb FORCE
+	$(call stamp,5_cts,$(CTS_INPUTS))
+
+$(RESULTS_DIR)/5_cts.odb: $(RESULTS_DIR)/5_cts.inputs
+	$(call layout,$(FLOW_DIR)/cts.tcl,$(LOG_DIR)/5_cts.log)
+
+$(RESULTS_DIR)/6_groute.inputs: $(RESULTS_DIR)/5_cts.odb FORCE
+	$(call stamp,6_groute,$(GROUTE_INPUTS))
+
+$(RESULTS_DIR)/6_groute.odb: $(RESULTS_DIR)/6_groute.inputs
+	ROUTE_STAGE=global $(call layout,$(FLOW_DIR)/route.tcl,$(LOG_DIR)/6_groute.log)
+
+$(RESULTS_DIR)/7_route.inputs: $(RESULTS_DIR)/6_groute.odb FORCE
+	$(call stamp,7_route,$(ROUTE_INPUTS))
+
+$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/7_route.inputs
+	ROUTE_STAGE=detail $(call layout,$(FLOW_DIR)/route.tcl,$(LOG_DIR)/7_route.log)
+
+# Final views: the routed DEF, and the GDS streamed from it with the
+# cells' own layouts
+$(RESULTS_DIR)/8_final.inputs: $(RESULTS_DIR)/7_route.odb FORCE
+	$(call stamp,8_final,$(FINAL_INPUTS))
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/8_final.inputs
+	cp $(RESULTS_DIR)/7_route.def $(RESULTS_DIR)/final.def
+	$(PYTHON_EXE) $(FLOW_DIR)/stream.py --platform $(PLATFORM_DIR) \
+	  --def $(RESULTS_DIR)/final.def --gds $@ > $(LOG_DIR)/8_final.log 2>&1
+
+# Pictures of the layout and of global-route congestion for the documents
+$(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$@ \
+	  CONGESTION_REPORT=$(RESULTS_DIR)/reports/groute_congestion.rpt CONGESTION_FILE=$(ROOT)/doc/congestion.png \
+	  openroad -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1

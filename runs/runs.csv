@@ -5,3 +5,5 @@ flow-trial-3,uncommitted,4_place,-238.1,-354932.2,6.1,0.096,,66070,209402,synthe
 flow-trial-4,uncommitted,4_place,-253.6,-805212.7,8.8,,,68357,,RTL at 206234 synthesized cells; accumulators +11.3 and +31.0 ps
 flow-trial-5,uncommitted,4_place,-201.0,-911443.4,6.8,0.098,,69067,231903,RTL at 208069 synthesized cells; core 590.1 x 199.8 um; accumulators +18.0 and +25.3 ps; SRAM read to row select -85.0 ps
 flow-trial-6,uncommitted,4_place,-150.4,-91306.7,7.6,0.100,,69321,235531,RTL at 207283 synthesized cells; core 588.8 x 199.8 um; accumulators +29.9 and +35.7 ps; SRAM read to row select +12.5 ps; worst end out_credit port
+flow-route-trial-1,uncommitted,5_cts,-114.5,-86806.2,1.5,,,70000,234587,flow trial 6 placement; SLVT BUFx12/16f/24 trees; clk mean latency 420.7 ps at SS with 55.3 ps spread; port registers within 20.8 ps of the mean; clock-pin slew 43.1 ps; SRAM clocks on the register mean
+flow-route-trial-2,uncommitted,6_groute,-452.0,-191595.3,1.6,2292,,70463,240066,overflow in tracks (1851 before repair on global routes); hot spots at the south-east mouth of the macro field and the east end of the transmit-bus fence; detailed route not started

@@ -1,0 +1,235 @@
+# ==========================================================================
+# cts.tcl : clock trees, port budgets and timing repair
+# ==========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_libraries {ss ff}
+read_db $::env(RESULTS_DIR)/4_place.odb
+read_sdc $::env(SDC_FILE)
+load_rc
+set_dont_use $dont_use_cells
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# Left on the clock net, the SRAMs get a tree of their own that runs well
+# ahead of the registers and costs hold buffers on every SRAM input. Their
+# clock pins are taken off before the tree is built and hung on it after.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    dict lappend sram_clock_pins [$inst getName] [[$iterm getMTerm] getName]
+    disconnect_pin [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+puts "SRAM clock pins taken off: [llength [concat {*}[dict values $sram_clock_pins]]]"
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+# Sign-off holds clock-pin slew at typical to 60 ps; the tree is built to
+# that limit at SS, which leaves the typical corner inside it. SLVT
+# buffers cut the insertion at SS by about a third against LVT, for under
+# one percent of the cells.
+set clock_buffers  {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffer   [lindex $clock_buffers 0]
+set clock_pin_slew 60.0
+
+# The plan's skew budget for the read stage
+set tree_skew      30.0
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -max_sink_slew $clock_pin_slew -max_skew $tree_skew
+
+# A clock of ten registers or fewer can be left with no tree, its port
+# driving the registers, which sign-off refuses. One buffer mends that.
+foreach clock_port {clk tx_clk reg_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} { incr direct }
+  }
+  if {$direct} {
+    puts "Clock $clock_port drives $direct pins directly; buffering it"
+    insert_buffer -buffer_cell $clock_buffer -net [$net getName] \
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+  }
+}
+
+# --------------------------------------------------------------------------
+# SRAMs on the register tree
+# --------------------------------------------------------------------------
+# Leaves of the free-running clk tree: buffers that drive register clock
+# pins directly, found by a walk from the port that stops at clock gates.
+set leaves {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $clock_buffers} {
+        lappend next [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { dict set leaves [$driver getInst] 1 }
+      }
+    }
+  }
+  set nets $next
+}
+set leaves [dict keys $leaves]
+puts "Leaf buffers of clk: [llength $leaves]"
+
+# Each SRAM gets a buffer of its own, fed from the level above the nearest
+# leaf. Its clock then arrives at the registers' mean (fed at the leaf's
+# input it came 25 ps late at SS), and the leaves keep their loads.
+dict for {name pins} $sram_clock_pins {
+  set inst [$block findInst $name]
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL"} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
+  set load_pins {}
+  foreach pin $pins {
+    connect_pin [$feed getName] $name/$pin
+    lappend load_pins $name/$pin
+  }
+  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Port budgets from the built tree
+# --------------------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# The margin covers flat timing at the top, which reads hold inside a
+# block 4 to 6 ps worse than the block alone.
+set hold_margin 5.0
+
+set_opt_config -close_reachable 1
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# Mean, spread and worst slew of each clock at its register pins, per
+# corner, and the farthest register on a port path from the mean
+set port_registers {}
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+foreach cell [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+set lines [list [format "%-8s %-6s %6s %8s %8s %8s %8s %8s %8s" \
+  clock corner pins mean_ps min_ps max_ps skew_ps port_ps slew_ps]]
+foreach clock {clk tx_clk reg_clk} {
+  set worst_slew 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set port_offset 0.0
+    dict for {pin time} $pins {
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        set port_offset [expr {max($port_offset, abs($time - $mean))}]
+      }
+    }
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $scene [llength $times] \
+      $mean $low $high [expr {$high - $low}] $port_offset $worst_slew]
+  }
+}
+# SRAM clock pins, hung on the register tree
+foreach scene {ss ff} {
+  set times {}
+  dict for {name pins} $sram_clock_pins {
+    foreach pin $pins {
+      with_output_to_variable text { report_arrival -scene $scene [get_pins $name/$pin] }
+      if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend lines [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s" sram $scene [llength $times] \
+    $mean $low $high [expr {$high - $low}] - -]
+}
+
+set figures [open $reports/cts_clocks.txt w]
+puts $figures [join $lines \n]
+close $figures
+puts [join $lines \n]
+
+# Threshold mix; the specification allows at most 32% SLVT cells
+array set threshold_count {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> threshold]} {
+    incr threshold_count($threshold)
+  }
+}
+set cell_count [expr {$threshold_count(R) + $threshold_count(L) + $threshold_count(SL)}]
+puts [format "Thresholds: RVT %d, LVT %d, SLVT %d (%.1f%% SLVT)" $threshold_count(R) $threshold_count(L) \
+  $threshold_count(SL) [expr {100.0 * $threshold_count(SL) / $cell_count}]]
+
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db  $::env(RESULTS_DIR)/5_cts.odb
+write_def $::env(RESULTS_DIR)/5_cts.def

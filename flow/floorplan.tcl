@@ -54,6 +54,19 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
 
 # --------------------------------------------------------------------------
+# Transmit bus range
+# --------------------------------------------------------------------------
+# The range is centred in the overlap of the middle thirds of this outline
+# and of the revision's, which gives up the east strip, so that the pins
+# keep their place in both.
+set base_third_west     [expr {$die_width / 3.0}]
+set revision_third_east [expr {2.0 * ($die_width - $east_strip_width) / 3.0}]
+set tx_centre           [expr {($base_third_west + $revision_third_east) / 2.0}]
+set tx_pin_west         [expr {round(($tx_centre - $tx_pin_span / 2.0) * 10.0) / 10.0}]
+set tx_pin_east         [expr {$tx_pin_west + $tx_pin_span}]
+puts [format "Transmit pins from x %.1f to %.1f" $tx_pin_west $tx_pin_east]
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 # Macro pins sit on M4 at one vertical edge; N faces them west, MY east.
@@ -148,8 +161,8 @@ set band_south [expr {$south_y + $bank_height + $halo}]
 set band_north [expr {$north_y - $halo}]
 set region [odb::dbRegion_create $block tx_band]
 odb::dbBox_create $region \
-  [expr {round(($margin + $tx_pin_west - 10.0) * $dbu)}] [expr {round($band_south * $dbu)}] \
-  [expr {round(($margin + $tx_pin_east + 10.0) * $dbu)}] [expr {round($band_north * $dbu)}]
+  [expr {round(($tx_pin_west - 10.0) * $dbu)}] [expr {round($band_south * $dbu)}] \
+  [expr {round(($tx_pin_east + 10.0) * $dbu)}] [expr {round($band_north * $dbu)}]
 set group [odb::dbGroup_create $region tx_band]
 set fenced 0
 foreach inst [$block getInsts] {

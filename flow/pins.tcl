@@ -84,19 +84,6 @@ proc place_side {names side layer low high} {
 }
 
 # --------------------------------------------------------------------------
-# Transmit bus range
-# --------------------------------------------------------------------------
-# The range is centred in the overlap of the middle thirds of this outline
-# and of the revision's, which gives up the east strip, so that the pins
-# keep their place in both.
-set base_third_west     [expr {$die_east / 3.0}]
-set revision_third_east [expr {2.0 * ($die_east - $east_strip_width) / 3.0}]
-set tx_centre           [expr {($base_third_west + $revision_third_east) / 2.0}]
-set tx_pin_west         [expr {round(($tx_centre - $tx_pin_span / 2.0) * 10.0) / 10.0}]
-set tx_pin_east         [expr {$tx_pin_west + $tx_pin_span}]
-puts [format "Transmit pins from x %.1f to %.1f" $tx_pin_west $tx_pin_east]
-
-# --------------------------------------------------------------------------
 # West: clock, reset, tones and estimates
 # --------------------------------------------------------------------------
 place_side [ports_named {tone_valid tone_first tone_data*}] west M4 [expr {$die_north / 2 + 3}] [expr {$die_north - 4}]

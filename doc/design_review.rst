@@ -47,9 +47,9 @@ argument.
    R7    medium    The read stage leaves about 330 ps for a     Each row's select is registered beside its      placed timing at SS, flow
                    335 um wire and a 16:1 select, which does    macros, and the lane select follows a cycle     trial record
                    not fit.                                     later.
-   R8    medium    Transmit pins at x 133 to 242 fall outside   Pins at x 150 to 225 on both edges.             floorplan check on the
-                   the middle third of the base and of the                                                      placed DEF
-                   revision.
+   R8    medium    Transmit pins at x 133 to 242 fall outside   A 75 um range centred in the overlap of the     floorplan check on the
+                   the middle third of the base and of the      base and revision middle thirds (x 150 to 225   placed DEF
+                   revision.                                    for the planned 400 um outline).
    R9    medium    Six facing pairs of macros need 260.6 um,    9 um channels and 1 um between pairs            floorplan check, placement
                    more than the field, and the rows touched    (259.6 um), rows at y 1 to 85 and 115 to 199.   legality
                    the band.

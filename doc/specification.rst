@@ -468,3 +468,50 @@ behind a wrapper, with the test enable tied to ``scan_en``. The datapath is
 idle about 95% of the time (about 1,000 of 19,584 cycles a symbol), so the
 lanes, the canceller, the read network and the pilot combiner are gated, and
 synthesis infers gates for the remaining register enables.
+
+11 Floorplan
+============
+
+The outline, regions, macro rows, pins and power grid are derived in the
+Zaria-ULT floorplan document. The core is 199.8 um tall, which holds two rows
+of 84 um banks and the central band, and its width brings cells, taps and
+macros to 60% of the core. The planned 80,000 cells gave about 400 x 200 um.
+The trial netlist gives 498.96 x 199.8 um (section 12), about 2.5:1. The
+late revision gives up an east strip of 39 um, which takes utilization to
+about 66% at that width. The transmit bus pins take a 75 um range centred in
+the overlap of the middle thirds of both outlines (x 200.1 to 275.1 for the
+trial outline), so that they keep their place in the revision.
+
+12 Size
+=======
+
+The plan's size was 80,000 cells at ``LANES`` = 2, with 30,000 cells a lane
+and 20,000 shared. The trial synthesis gives more, as the table below shows.
+The counts are from a synthesis that keeps the hierarchy (run
+``flow-main-1``); the flat synthesis that the flow places has 141,609 cells.
+
+.. table:: Synthesized cells by unit at LANES = 2
+
+   ================================  ========  ========
+   unit                              plan      trial
+   ================================  ========  ========
+   rotator lanes (two)               38,000    41,671
+   leakage canceller                 22,000    65,207
+   pilot combiner                    5,000     9,416
+   bank read and row select          2,000     8,519
+   read sequencer                    2,500     5,607
+   loop updater                      4,000     5,176
+   all others                        6,500     10,688
+   total                             80,000    146,284
+   ================================  ========  ========
+
+The canceller's bit-exact slicer and leakage arithmetic needs about 24
+products of 16 by 16 bits and 48 of 10 by 18 bits for one edge tone a cycle,
+and a multiplier of 16 by 16 bits takes 470 to 700 cells here. Every register
+also carries an inverter, because the scan flops have only an inverted
+output and registers keep their polarity for the equivalence proofs. At
+``LANES`` = 1 the block would be about 120,000 cells and a full symbol would
+take 1,920 cycles, past the limit of 1,024, so ``LANES`` stays at 2 and the
+planned size is corrected to about 140,000 cells. That is above the roughly
+110,000 cells that one sign-off run fits on this machine, so the size stays
+an open item until the canceller and the rotators are made smaller.

@@ -7,3 +7,5 @@ flow-trial-5,uncommitted,4_place,-201.0,-911443.4,6.8,0.098,,69067,231903,RTL at
 flow-trial-6,uncommitted,4_place,-150.4,-91306.7,7.6,0.100,,69321,235531,RTL at 207283 synthesized cells; core 588.8 x 199.8 um; accumulators +29.9 and +35.7 ps; SRAM read to row select +12.5 ps; worst end out_credit port
 flow-route-trial-1,uncommitted,5_cts,-114.5,-86806.2,1.5,,,70000,234587,flow trial 6 placement; SLVT BUFx12/16f/24 trees; clk mean latency 420.7 ps at SS with 55.3 ps spread; port registers within 20.8 ps of the mean; clock-pin slew 43.1 ps; SRAM clocks on the register mean
 flow-route-trial-2,uncommitted,6_groute,-452.0,-191595.3,1.6,2292,,70463,240066,overflow in tracks (1851 before repair on global routes); hot spots at the south-east mouth of the macro field and the east end of the transmit-bus fence; detailed route not started
+flow-main-0,5809c38,4_place,-47.2,-2854.8,5.9,,,59051,156216,141609 synthesized cells; shared canceller engine; transmit pins at x 150 to 225 outside the middle third
+flow-main-1,cd91ef7,4_place,-74.6,-22283.0,6.1,,,58930,155624,same RTL; transmit pins at x 200.1 to 275.1; floorplan check passes; 546 failing endpoints

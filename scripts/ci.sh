@@ -31,6 +31,7 @@ step() {
 step model          make model-check
 step cases          make cases-check
 step signoff_bench  make signoff-bench
+step four_state     make four_state
 step flow           make place
 step early          make signoff-early
 step floorplan      make check-floorplan

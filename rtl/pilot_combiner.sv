@@ -513,6 +513,14 @@ module pilot_combiner
   assign z_q  = 20'(sum_q >>> scale);
   assign flip = sum_i[34];
 
+  // z_q is 0 when sum_q is below 2^scale, tested beside the shift
+  logic [15:0] high_zero;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++)
+      high_zero[b] = (sum_q[33:0] >> b) == 34'd0;
+  end
+
   logic               even_valid;
   logic signed [21:0] even_x;
   logic signed [21:0] even_y;
@@ -522,6 +530,8 @@ module pilot_combiner
   logic signed [21:0] odd_y;
   logic [23:0]        odd_angle;
   logic [3:0]         round;
+  logic               even_up;
+  logic               start_carry;
   logic [7:0][3:0]    group;
 
   logic signed [21:0] even_next_x;
@@ -555,11 +565,16 @@ module pilot_combiner
     return result;
   endfunction
 
-  // Two iterations in one cycle
+  // Two iterations in one cycle. In round 0 the first iteration also adds
+  // the ones that a complemented start leaves out (carry, twice where they
+  // do not cancel, and angle_carry).
   function automatic logic [67:0] iterate_pair(
     input logic signed [21:0] x,
     input logic signed [21:0] y,
     input logic [23:0]        angle,
+    input logic               up,
+    input logic               carry,
+    input logic               angle_carry,
     input logic [3:0][3:0]    select,
     input int                 base
   );
@@ -576,14 +591,14 @@ module pilot_combiner
     logic [23:0]        a2_down;
     logic [23:0]        a2;
 
-    if (!y[21]) begin
-      x1 = x + shift_by(y, select[0], base);
+    if (up) begin
+      x1 = x + shift_by(y, select[0], base) + {20'd0, carry, 1'b0};
       y1 = y - shift_by(x, select[1], base);
-      a1 = angle + angle_of(select[0], base);
+      a1 = angle + angle_of(select[0], base) + 24'(angle_carry);
     end else begin
       x1 = x - shift_by(y, select[0], base);
-      y1 = y + shift_by(x, select[1], base);
-      a1 = angle - angle_of(select[0], base);
+      y1 = y + shift_by(x, select[1], base) + {20'd0, carry, 1'b0};
+      a1 = angle - angle_of(select[0], base) + 24'(angle_carry);
     end
 
     // Both directions of the second iteration are formed, and the sign of
@@ -609,10 +624,12 @@ module pilot_combiner
   endfunction
 
   // even engine: iterations 0-1, 4-5, 8-9, 12-13
-  assign {even_next_x, even_next_y, even_next_angle} = iterate_pair(even_x, even_y, even_angle, group[3:0], 0);
+  assign {even_next_x, even_next_y, even_next_angle} = iterate_pair(even_x, even_y, even_angle, even_up, start_carry,
+                                                                    round == 4'd0, group[3:0], 0);
 
   // odd engine: iterations 2-3, 6-7, 10-11, 14-15
-  assign {odd_next_x, odd_next_y, odd_next_angle} = iterate_pair(odd_x, odd_y, odd_angle, group[7:4], 2);
+  assign {odd_next_x, odd_next_y, odd_next_angle} = iterate_pair(odd_x, odd_y, odd_angle, !odd_y[21], 1'b0, 1'b0,
+                                                                 group[7:4], 2);
 
   // Rounds 0 to 7 alternate between the sets; after round 7 the result
   // stands in the even set with round 8
@@ -642,15 +659,23 @@ module pilot_combiner
     end
   end
 
+  // The start holds the ones' complements of -z and of the prediction,
+  // since a negation's carry chain would follow the normalizing shift and
+  // the prediction's own adder. even_up keeps the sign of the true y, which
+  // the complement of a zero z_q does not give.
   always_ff @(posedge gated_clk) begin
     if (sum_valid) begin
-      even_x     <= flip ? -22'(z_i) : 22'(z_i);
-      even_y     <= flip ? -22'(z_q) : 22'(z_q);
-      even_angle <= (flip ? 24'h800000 : 24'h000000) - prediction;
+      even_x      <= flip ? ~22'(z_i) : 22'(z_i);
+      even_y      <= flip ? ~22'(z_q) : 22'(z_q);
+      even_angle  <= {~prediction[23] ^ flip, ~prediction[22:0]};
+      even_up     <= flip ? sum_q[34] || high_zero[scale] : !sum_q[34];
+      start_carry <= flip;
     end else if (odd_valid) begin
-      even_x     <= odd_next_x;
-      even_y     <= odd_next_y;
-      even_angle <= odd_next_angle;
+      even_x      <= odd_next_x;
+      even_y      <= odd_next_y;
+      even_angle  <= odd_next_angle;
+      even_up     <= !odd_next_y[21];
+      start_carry <= 1'b0;
     end
   end
 

@@ -319,20 +319,16 @@ module read_seq
   always_ff @(posedge clk) begin
     if (reset || finder_flush) begin
       finder_loaded <= 1'b0;
-      remaining <= '0;
       summary_fresh <= 1'b0;
       pick_valid <= 1'b0;
       found_valid <= 1'b0;
     end else if (!finder_loaded) begin
       finder_loaded <= 1'b1;
-      remaining <= unit_start;
       summary_fresh <= 1'b0;
     end else begin
       summary_fresh <= !pick_now;
       if (pick_now) begin
         pick_valid <= 1'b1;
-        pick_slot <= next_slot;
-        remaining[next_slot] <= 1'b0;
       end else if (describe_now) begin
         pick_valid <= 1'b0;
       end
@@ -340,6 +336,26 @@ module read_seq
         found_valid <= 1'b1;
       else if (fetch_take)
         found_valid <= 1'b0;
+    end
+  end
+
+  // The occupancy vector and the picked slot are left alone by a flush, which
+  // keeps the late end of issue (finish) off their enables. The vector is
+  // reloaded in the cycle after a flush and nothing reads it before:
+  // finder_empty is gated by finder_loaded, and the first summary after the
+  // reload is marked stale. The slot is read only while pick_valid is set.
+  always_ff @(posedge clk) begin
+    if (pick_now)
+      pick_slot <= next_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remaining <= '0;
+    end else if (!finder_loaded) begin
+      remaining <= unit_start;
+    end else if (pick_now) begin
+      remaining[next_slot] <= 1'b0;
     end
   end
 
@@ -551,36 +567,44 @@ module read_seq
   end
 
   // -------------------------------------------------------------------------
-  // Segment queue, head at entry 0
+  // Segment queue
   // -------------------------------------------------------------------------
-  segment_t segment_entry [SEGMENT_DEPTH];
-  logic     segment_pop;
-  segment_t head;
+  // The two entries are read and written by pointers, so that the late pop
+  // only turns read_index and does not steer every bit of both entries. The
+  // read pointer is kept in two copies: one for the fields of the issue
+  // decision, one for the fields that only the issue registers take.
+  segment_t           segment_entry [SEGMENT_DEPTH];
+  logic               segment_pop;
+  logic [1:0]         read_index;
+  logic               write_index;
+  // each copy of the head carries only its own fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  segment_t           head;
+  segment_t           head_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [10:0] after_first;
   logic [11:0]        after_omega;
 
-  assign head = segment_entry[0];
-  assign after_first = segment_entry[1].first;
-  assign after_omega = segment_entry[1].omega;
+  assign head = segment_entry[read_index[0]];
+  assign head_data = segment_entry[read_index[1]];
+  assign after_first = segment_entry[!read_index[1]].first;
+  assign after_omega = segment_entry[!read_index[1]].omega;
 
   always_ff @(posedge clk) begin
-    if (reset || abort)
+    if (reset || abort) begin
       segment_count <= '0;
-    else
+      read_index <= '0;
+      write_index <= 1'b0;
+    end else begin
       segment_count <= segment_count + 2'(prepare_valid) - 2'(segment_pop);
+      read_index <= read_index ^ {2{segment_pop}};
+      write_index <= write_index ^ prepare_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_pop) begin
-      segment_entry[0] <= (prepare_valid && segment_count == 2'd1) ? prepared : segment_entry[1];
-      if (prepare_valid && segment_count == 2'd2)
-        segment_entry[1] <= prepared;
-    end else if (prepare_valid) begin
-      if (segment_count == 2'd0)
-        segment_entry[0] <= prepared;
-      else
-        segment_entry[1] <= prepared;
-    end
+    if (prepare_valid)
+      segment_entry[write_index] <= prepared;
   end
 
   // -------------------------------------------------------------------------
@@ -625,7 +649,7 @@ module read_seq
       lower_boundary <= 1'b0;
     end else if (unit_end) begin
       lower_boundary <= upper_boundary;
-      lower_omega <= head.omega;
+      lower_omega <= head_data.omega;
       lower_gap <= upper_gap;
       lower_id <= boundary_id;
       if (upper_boundary)
@@ -726,7 +750,7 @@ module read_seq
     any_low = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       position[lane] = unit_position + 11'(lane);
-      tone[lane] = head.first + signed'(segment_offset) + 11'(lane);
+      tone[lane] = head_data.first + signed'(segment_offset) + 11'(lane);
       if (lower_boundary && position[lane] < 11'd3)
         any_low = 1'b1;
     end
@@ -761,15 +785,15 @@ module read_seq
                                                                               : 2'(position[lane] - edge_position);
       end
       issue_half <= active_parity;
-      issue_user <= head.user;
-      issue_mcs <= head.mcs;
-      issue_omega <= head.omega;
+      issue_user <= head_data.user;
+      issue_mcs <= head_data.mcs;
+      issue_omega <= head_data.omega;
       issue_neighbour_omega <= any_low ? lower_omega : upper_omega;
       issue_gap <= any_low ? lower_gap : upper_gap;
       issue_boundary_id <= any_low ? lower_id : boundary_id;
       issue_cancel_enable <= active_cancel;
-      phase_reload <= head.reload;
-      phase_step <= head.step;
+      phase_reload <= head_data.reload;
+      phase_step <= head_data.step;
     end
   end
 

@@ -327,9 +327,7 @@ The tap from source ``j`` into victim ``k`` is
 ``g = sign(k - j) * ((delta * G(|k - j|)) >>> 18)``
 
 with ``delta = omega(source unit) - omega(victim unit)`` from the rates after
-this symbol's update (note that the sequencer reads the rates from the user
-table, so a link stall that lasts past the next symbol's pilots gives the
-canceller the next symbol's rates), and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
+this symbol's update, and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
 leakage is ``j * g * r_a``, and the victim's sample is
 
 * ``I'' = sat_16(I' - ((sum over sources of (-g * r_aQ)) + 2^14) >>> 15)``
@@ -367,12 +365,16 @@ the wrappers. Every memory is read and written on ``clk``.
                                                      bits 31..0, odd in 63..32
    ==================  ======  ====================  ==============================================
 
-A user table word holds two copies of a unit's allocation fields, in bits 19
-to 0 and 39 to 20 (user 11..0, MCS 15..12, size 18..16, format 19 within a
-copy), ``omega`` in bits 51 to 40 and ``rho`` in 63 to 52. A select bit names
-the current copy, and the pending allocation is written into the other. An
-allocation takes effect by flipping the select bit and the two occupancy
-vectors, so no word is rewritten. Writes use the
+A user table word holds two copies of a unit's user ID, in bits 11 to 0 and
+23 to 12, ``omega`` for even symbols in bits 35 to 24 and for odd symbols in
+47 to 36, and ``rho`` in bits 59 to 48. A select bit names the current copy,
+and the pending allocation is written into the other. The sizes, MCS and
+format of both allocations are held in registers beside the two occupancy
+vectors. An allocation takes effect by flipping the select bit, the
+occupancy vectors and those registers, so no word is rewritten. The phase
+rate is kept for each parity because the canceller reads a unit's rate when
+the sequencer reaches the unit, and a link stall can hold that read past the
+next symbol's update of the same unit. Writes use the
 macro's write mask, so the pending allocation, the rates and the other
 parity's correction are never disturbed by a write of another field. A
 correction entry holds the stored phase in its bits 15 to 0 and the slope in

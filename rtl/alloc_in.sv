@@ -28,7 +28,7 @@ module alloc_in
   // pending copy writes into the user table
   output logic             user_write,
   output logic [6:0]       user_write_slot,
-  output logic [19:0]      user_write_fields,
+  output logic [11:0]      user_write_fields,
   output logic             user_write_copy,
   input  logic             user_write_grant,
 
@@ -36,6 +36,7 @@ module alloc_in
   output logic             alloc_select,
   output logic [73:0]      unit_start,
   output logic [73:0][2:0] unit_size,
+  output logic [73:0][3:0] unit_mcs,
   output logic             alloc_format,
 
   // status
@@ -238,6 +239,8 @@ module alloc_in
   // pending state after this cycle's entry
   logic [73:0]      next_start;
   logic [73:0][2:0] next_size;
+  logic [73:0][3:0] next_mcs;
+  logic [73:0][3:0] pending_mcs;
   logic [73:0]      next_covered;
   logic [6:0]       next_units;
   logic             next_complete;
@@ -248,6 +251,7 @@ module alloc_in
   always_comb begin
     next_start    = pending_start;
     next_size     = pending_size;
+    next_mcs      = pending_mcs;
     next_covered  = pending_covered;
     next_units    = pending_units;
     next_complete = pending_complete;
@@ -266,6 +270,7 @@ module alloc_in
     if (accept) begin
       next_start[s2_slot] = 1'b1;
       next_size[s2_slot]  = s2_size;
+      next_mcs[s2_slot]   = s2_fields[15:12];
       next_covered        = next_covered | unit_cover;
       next_units          = next_units + 7'd1;
       if (!next_named) begin
@@ -314,11 +319,14 @@ module alloc_in
     end
   end
 
-  // Sizes are read only where a start bit is set, so they need no reset
+  // Sizes and MCS are read only where a start bit is set, so they need no reset
   always_ff @(posedge clk) begin
     pending_size <= next_size;
-    if (flip)
+    pending_mcs  <= next_mcs;
+    if (flip) begin
       unit_size <= next_size;
+      unit_mcs  <= next_mcs;
+    end
   end
 
   assign alloc_units_pending    = pending_units;
@@ -347,7 +355,7 @@ module alloc_in
   always_ff @(posedge clk) begin
     if (accept) begin
       user_write_slot   <= s2_slot;
-      user_write_fields <= s2_fields;
+      user_write_fields <= s2_fields[11:0];
       user_write_copy   <= ~alloc_select;
     end
   end

@@ -38,7 +38,7 @@ module loop_update
   // pending allocation writes
   input  logic             user_write,
   input  logic [6:0]       user_write_slot,
-  input  logic [19:0]      user_write_fields,
+  input  logic [11:0]      user_write_fields,
   input  logic             user_write_copy,
   output logic             user_write_grant,
 
@@ -161,8 +161,8 @@ module loop_update
   assign unit_first     = ~history_padded[load_slot[1]];
   assign stored_theta   = current_source ? table_read_correction[47:32] : table_read_correction[15:0];
   assign stored_tau     = $signed(current_source ? table_read_correction[63:48] : table_read_correction[31:16]);
-  assign stored_omega   = $signed(table_read_user[51:40]);
-  assign stored_rho     = $signed(table_read_user[63:52]);
+  assign stored_omega   = $signed(current_source ? table_read_user[47:36] : table_read_user[35:24]);
+  assign stored_rho     = $signed(table_read_user[59:48]);
 
   assign theta_predicted = {stored_theta, 8'd0} + {{6{stored_omega[11]}}, stored_omega, 6'd0};
   assign tau_sum         = 17'(stored_tau) + 17'(stored_rho);
@@ -462,16 +462,21 @@ module loop_update
   assign user_enable      = rate_write | user_write;
   assign user_address     = rate_write ? rate_slot : user_write_slot;
 
+  // The phase rate is kept for each parity, so a later symbol's update never
+  // replaces the rate that the canceller reads for the symbol in process.
   always_comb begin
-    if (rate_write) begin
-      user_data = {rate_entry, 40'd0};
-      user_mask = {24'hFFFFFF, 40'd0};
+    if (rate_write && rate_parity) begin
+      user_data = {4'd0, rate_entry[23:12], rate_entry[11:0], 12'd0, 24'd0};
+      user_mask = {4'h0, 12'hFFF, 12'hFFF, 12'h000, 24'd0};
+    end else if (rate_write) begin
+      user_data = {4'd0, rate_entry[23:12], 12'd0, rate_entry[11:0], 24'd0};
+      user_mask = {4'h0, 12'hFFF, 12'h000, 12'hFFF, 24'd0};
     end else if (user_write_copy) begin
-      user_data = {24'd0, user_write_fields, 20'd0};
-      user_mask = {24'd0, 20'hFFFFF, 20'd0};
+      user_data = {40'd0, user_write_fields, 12'd0};
+      user_mask = {40'd0, 12'hFFF, 12'd0};
     end else begin
-      user_data = {44'd0, user_write_fields};
-      user_mask = {44'd0, 20'hFFFFF};
+      user_data = {52'd0, user_write_fields};
+      user_mask = {52'd0, 12'hFFF};
     end
   end
 

@@ -24,6 +24,7 @@ module read_seq
   input  logic                    alloc_select,
   input  logic [73:0]             unit_start,
   input  logic [73:0][2:0]        unit_size,
+  input  logic [73:0][3:0]        unit_mcs,
   input  logic                    alloc_format,
   input  logic [1:0][73:0]        correction_ready,
 
@@ -398,14 +399,9 @@ module read_seq
 
   always_comb begin
     arriving.plan = tag_plan[1];
-    if (alloc_select) begin
-      arriving.user = table_read_user[31:20];
-      arriving.mcs = table_read_user[35:32];
-    end else begin
-      arriving.user = table_read_user[11:0];
-      arriving.mcs = table_read_user[15:12];
-    end
-    arriving.omega = table_read_user[51:40];
+    arriving.user = alloc_select ? table_read_user[23:12] : table_read_user[11:0];
+    arriving.mcs = unit_mcs[tag_plan[1].slot];
+    arriving.omega = active_parity ? table_read_user[47:36] : table_read_user[35:24];
     if (active_parity) begin
       arriving.theta = table_read_correction[47:32];
       arriving.tau = table_read_correction[63:48];

@@ -127,12 +127,13 @@ module zaria_ult
 
   logic               user_write;
   logic [6:0]         user_write_slot;
-  logic [19:0]        user_write_fields;
+  logic [11:0]        user_write_fields;
   logic               user_write_copy;
   logic               user_write_grant;
   logic               alloc_select;
   logic [73:0]        unit_start;
   logic [73:0][2:0]   unit_size;
+  logic [73:0][3:0]   unit_mcs;
   logic               alloc_format;
   logic [6:0]         alloc_units_current;
   logic [6:0]         alloc_units_pending;
@@ -221,6 +222,7 @@ module zaria_ult
     .alloc_select           (alloc_select),
     .unit_start             (unit_start),
     .unit_size              (unit_size),
+    .unit_mcs               (unit_mcs),
     .alloc_format           (alloc_format),
     .alloc_units_current    (alloc_units_current),
     .alloc_units_pending    (alloc_units_pending),
@@ -407,6 +409,7 @@ module zaria_ult
     .alloc_select           (alloc_select),
     .unit_start             (unit_start),
     .unit_size              (unit_size),
+    .unit_mcs               (unit_mcs),
     .alloc_format           (alloc_format),
     .correction_ready       (correction_ready),
     .table_read_request     (table_read_request),

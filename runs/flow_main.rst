@@ -51,7 +51,37 @@ The register port's worst paths run from the held write strobe
 one ``clk`` period (-51.3 ps). Capturing the held address and data in core
 registers after the synchronized request, before decoding, removes them.
 
-3 Next
+3 Run flow-main-2
+================
+
+Commit ``e1dc1f3`` no longer clears the sequencer's unit finder on a flush,
+reads the segment queue by pointers, loads the pilot CORDIC's start values as
+ones' complements, and keeps the phase rate for each symbol parity (about 600
+more registers for MCS). The same flow then places at -3.8 ps.
+
+.. table:: Placement at SS before and after
+
+   ======================  =============  =============
+   figure                  flow-main-1    flow-main-2
+   ======================  =============  =============
+   synthesized cells       141,609        146,344
+   setup WNS               -74.6 ps       -3.8 ps
+   setup TNS               -22.3 ns       -9.2 ps
+   failing endpoints       546            3
+   hold WNS                +6.1 ps        +6.9 ps
+   SLVT share              22.1%          19.8%
+   accumulators            +82.1, +33.2   +60.3, +63.0
+   ======================  =============  =============
+
+The three failing endpoints are the canceller's matched filter sums::
+
+   u_leak_cancel.match_i[35]$_DFF_P_/D  648.3  652.1  -3.8 (VIOLATED)
+   u_leak_cancel.match_q[35]$_DFF_P_/D  648.4  651.3  -3.0 (VIOLATED)
+
+A trial that split those sums (registered 8-term partial sums) passed the
+testbench but placed worse in three runs, so it was not kept.
+
+4 Next
 ======
 
 The rotator's product stage, the combiner's CORDIC stages, the sequencer's

@@ -50,8 +50,9 @@ cases-check:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# the bench passes, so its mutants run with it
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants

@@ -10,3 +10,5 @@ flow-route-trial-2,uncommitted,6_groute,-452.0,-191595.3,1.6,2292,,70463,240066,
 flow-main-0,5809c38,4_place,-47.2,-2854.8,5.9,,,59051,156216,141609 synthesized cells; shared canceller engine; transmit pins at x 150 to 225 outside the middle third
 flow-main-1,cd91ef7,4_place,-74.6,-22283.0,6.1,,,58930,155624,same RTL; transmit pins at x 200.1 to 275.1; floorplan check passes; 546 failing endpoints
 flow-main-2,e1dc1f3,4_place,-3.8,-9.2,6.9,,,59562,159742,146344 synthesized cells; sequencer flush and pilot CORDIC mended; rate per parity; transmit pins at x 203.3 to 278.3; 3 failing endpoints in the canceller matched filter
+flow-main-2-cts,3f029b9,5_cts,-35.6,-69.7,5.2,,,,164492,clk skew 65.5 ps at SS (mean 393 ps); port registers within 20.3 ps of the mean; clock-pin slew 43.5 ps at SS
+flow-main-2-groute,3f029b9,6_groute,-217.8,-12523.3,6.0,137,,,,worst paths SRAM read into the row select registers of bank_read; overflow at the south macro row's channel mouths; detailed route not started

@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. flow_main_route.rst : clock tree and global route of the trial netlist
+.. ===========================================================================
+
+==============================================
+Run record: clock tree and global route
+==============================================
+
+1 Run
+=====
+
+The placement of run ``flow-main-2`` (RTL of commit ``e1dc1f3``) was taken
+through the clock tree and global route at 6 threads (flow files of commit
+``3f029b9``). Detailed routing was not started, because global route still
+overflows and setup misses by far.
+
+.. table:: Clock tree at SS and FF
+
+   ========  ======  =====  =========  =========  ============  =========
+   clock     corner  sinks  mean (ps)  skew (ps)  ports (ps)    slew (ps)
+   ========  ======  =====  =========  =========  ============  =========
+   clk       SS      23086  393.2      65.5       20.3          43.5
+   clk       FF      23086  271.1      56.1       13.2          43.5
+   tx_clk    SS      579    175.0      8.5        4.5           43.6
+   reg_clk   SS      74     206.3      4.9        2.9           24.0
+   SRAMs     SS      30     388.3      44.3       n/a           n/a
+   ========  ======  =====  =========  =========  ============  =========
+
+The ports column is the largest distance of a port register from the mean
+arrival, against the 5% (34.7 ps) of the sign-off command.
+
+.. table:: Timing at SS by stage
+
+   ==============  ==========  ===========  ========  ==========
+   stage           WNS (ps)    TNS (ps)     hold      overflow
+   ==============  ==========  ===========  ========  ==========
+   placement       -3.8        -9.2         +6.9      n/a
+   clock tree      -35.6       -69.7        +5.2      n/a
+   global route    -217.8      -12,523      +6.0      137 tracks
+   ==============  ==========  ===========  ========  ==========
+
+2 Diagnosis
+===========
+
+The worst paths at global route all start at a bank's read data and end at
+its row select register in the read network::
+
+   -217.8 u_bank_read.u_sym_b_bank0.u_macro -> u_bank_read.row_symbol[120]
+   -185.1 u_bank_read.u_est_bank0.u_macro   -> u_bank_read.row_estimate[170]
+   -176.1 u_bank_read.macro_half            -> u_bank_read.row_symbol[51]
+
+This is the read stage that the plan names as the hardest cycle. Placement
+estimates the wires of these nets as straight, while the global routes leave
+the macros' pin channels through crowded mouths at the south row, where the
+remaining overflow lies (``doc/congestion.png``). Slew on some of these nets
+reaches 547 ps against a limit of 320 ps.
+
+3 Next
+======
+
+The row select registers of each bank row need a placement region in the
+central band beside their macros, and the pin channels need soft blockages
+that keep other logic out of their mouths. Both are floorplan changes to be
+judged again at global route before detailed routing is started.

@@ -28,3 +28,5 @@ RANDOM_START_OPTIONS := --two-state=random:%s --two-state-module zaria_ult
 .PHONY: four_state
 four_state:
 	SIM='$(FOUR_STATE_SIM)' SIM_RANDOM_START='$(RANDOM_START_OPTIONS)' sh tests/four_state.sh
+
+include $(ROOT)/tools/equiv.mk

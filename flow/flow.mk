@@ -137,3 +137,19 @@ $(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$@ \
 	  CONGESTION_REPORT=$(RESULTS_DIR)/reports/groute_congestion.rpt CONGESTION_FILE=$(ROOT)/doc/congestion.png \
 	  openroad -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Netlist of the placed design
+# --------------------------------------------------------------------------
+# The scan flops and chains exist only from placement on, so this is the
+# netlist that the equivalence proof reads.
+NETLIST_INPUTS := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/netlist.tcl
+
+.PHONY: netlist
+netlist: $(RESULTS_DIR)/4_place.v
+
+$(RESULTS_DIR)/4_netlist.inputs: $(RESULTS_DIR)/4_place.odb FORCE
+	$(call stamp,4_netlist,$(NETLIST_INPUTS))
+
+$(RESULTS_DIR)/4_place.v: $(RESULTS_DIR)/4_netlist.inputs
+	$(call layout,$(FLOW_DIR)/netlist.tcl,$(LOG_DIR)/4_netlist.log)

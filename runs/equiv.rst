@@ -13,8 +13,8 @@ Run ``equiv-1`` proves the placed netlist of commit ``e0b0c63`` equal to
 its RTL, with the scan chains stitched and held off. The placed database is
 written as Verilog by the netlist stage of the flow (``4_place.v``), and
 ``make equiv`` compares it with a reference read from ``rtl/files.f``. The
-28 SRAM macros are compared at their pins. The tool and its job file are
-described in ``tools/README.rst``.
+28 SRAM macros are compared at their pins. The commands and the job stand
+in the tool layer of the flow (Tools, section 2).
 
 The proof runs in functional mode under the settings below.
 
@@ -67,9 +67,8 @@ The figures below were measured with 4 threads.
    ==============================  ===========================
 
 A first attempt without the synthesis stages as hints ran 17 minutes and
-ended with no answer (exit 2). With 4,791 registers it found no partner
-for, mostly the RTL's arrays, which synthesis turns into registers of its
-own names. The stages name them, and the proof now takes one minute.
+ended with no answer (exit 2). It found no partner for 4,791 registers,
+mostly those of the RTL's arrays, which synthesis names in its own way. The stages name them, and the proof now takes one minute.
 
 3 Planted faults
 ================
@@ -79,14 +78,27 @@ gate changed from ``AND2x2`` to ``OR2x2``. Both runs failed ``make equiv``.
 
 .. table:: Runs on a changed netlist
 
-   ==============================  ==============  ==========  =============
-   gate changed                    unit            exit        wall, memory
-   ==============================  ==============  ==========  =============
-   ``_156504_``, partial product   ``u_leak_cancel``  2, no answer   571 s, 4.8 GB
-   ``_225234_``, ``out_valid`` D   ``u_out_link``  LINK_EXIT   LINK_TIME
-   ==============================  ==============  ==========  =============
+   =======================  =================  ============  =====  ======
+   gate changed             unit               exit          wall   memory
+   =======================  =================  ============  =====  ======
+   ``_156504_`` (product)   ``u_leak_cancel``  2, no answer  571 s  4.8 GB
+   ``_225234_`` (output D)  ``u_out_link``     1, different  474 s  4.9 GB
+   =======================  =================  ============  =====  ======
 
-LINK_TEXT
+The first gate forms a carry of the matched filter's partial products, which
+reaches ``match_part[5]`` and the bits above. The search found registers that
+differ, but no port that showed it before the 600 s budget ran out, so the
+run ended with no answer. That is a failure of ``make equiv`` as well, because
+only exit 0 passes. The second gate drives the D pin of the ``out_valid``
+register, and the run gave a trace of eight frames::
+
+   Found difference for PO: out_valid (index 0)
+   the designs differ at out_valid in frame 8
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+A fault costs far more time than a pass, because the hints no longer pair the
+registers around it. A failing run can take the whole budget of 600 s, which
+CI allows.
 
 4 Not covered
 =============

@@ -33,6 +33,7 @@ step cases          make cases-check
 step signoff_bench  make signoff-bench
 step four_state     make four_state
 step flow           make place
+step equiv          make equiv
 step early          make signoff-early
 step floorplan      make check-floorplan
 

@@ -15,6 +15,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 
 SYMBOL_SPACING = 19584
 DRAIN_TIMEOUT = 50000
+ABORT_DELAYS = range(16, 34)
 CHANNEL_RMS = 900
 WIDE_RMS = 3000
 NOISE_STEP = 14
@@ -577,8 +578,94 @@ def case_overrun():
     case.write_files()
 
 
+def case_real_pilots():
+    case = Case("real_pilots", 909, "Pilot products on the negative real axis")
+    he = model.HE
+    slots = list(range(9))
+    units = [model.Unit(600 + slot, slot % 8, model.SIZE_26, he, slot_start(he, slot)) for slot in slots]
+    case.allocate([unit.entry() for unit in units])
+    owner = {}
+    for place, unit in enumerate(units):
+        for tone in unit.tones:
+            owner[tone] = place
+    pilots = {tone for unit in units for tone, _ in unit.pilots}
+
+    # real estimates of 4,096 to 4,352, and pilot samples whose product sums
+    # to between -2^27 and -2^26 with no imaginary part
+    channel = [4096 + 32 * place for place in range(len(units))]
+    level = [4200 + 400 * place for place in range(len(units))]
+    case.drain()
+    for index in range(model.TONES):
+        place = owner.get(index - 1024)
+        if place is None:
+            samples = [(gauss(case.rng, 3), gauss(case.rng, 3)) for _ in range(model.ANTENNAS)]
+        else:
+            samples = [(channel[place], 0)] * model.ANTENNAS
+        word = model.pack_word(samples)
+        case.emit(model.OP_ESTIMATE_FIRST if index == 0 else model.OP_ESTIMATE, word)
+        case.block.estimate(word, index == 0)
+
+    for symbol in range(4):
+        value = model.pilot_value(symbol, 0)
+        words = []
+        for index in range(model.TONES):
+            tone = index - 1024
+            place = owner.get(tone)
+            if place is None:
+                samples = [(gauss(case.rng, 3), gauss(case.rng, 3)) for _ in range(model.ANTENNAS)]
+            elif tone in pilots:
+                samples = [(-value * level[place], 0)] * model.ANTENNAS
+            else:
+                samples = [(case.rng.randint(-2000, 2000), case.rng.randint(-2000, 2000))
+                           for _ in range(model.ANTENNAS)]
+            words.append(model.pack_word(samples))
+        for index, word in enumerate(words):
+            case.emit(model.OP_TONE_FIRST if index == 0 else model.OP_TONE, word)
+            case.block.tone(word, index == 0)
+        case.tone_firsts += 1
+        case.busy = True
+    case.drain()
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.note("Nine HE 26-tone units whose estimates are real (4,096 to 4,352 on every antenna)")
+    case.note("and whose pilot samples are real and opposite to the pilot value, so every pilot")
+    case.note("product lies on the negative real axis at 2^26 to 2^27 with no imaginary part.")
+    case.note("The normalization then shifts by 8 and the angle starts from x < 0, y = 0, the")
+    case.note("corner in which the sign of the shifted imaginary part is taken from the unshifted")
+    case.note("sum. Four back-to-back symbols of random data tones.")
+    case.write_files()
+
+
+def case_abort():
+    case = Case("abort", 1010, "Early estimates during processing")
+    he = model.HE
+    case.allocate([entry(700 + slot, slot % 8, model.SIZE_26, he, slot_start(he, slot))
+                   for slot in (17, 19, 54, 56)]
+                  + [entry(718, 3, model.SIZE_26, he, -528), entry(755, 6, model.SIZE_26, he, 496)])
+    case.start_ppdu(strong=True)
+    for delay in ABORT_DELAYS:
+        case.symbol()
+        case.idle(delay)
+        # the next estimate set starts while the symbol is processed
+        case.busy = False
+        case.start_ppdu(strong=True)
+    case.symbol()
+    case.drain()
+    case.note("Six HE 26-tone units at slots 17, 18 (centre), 19, 54, 55 (centre) and 56, so")
+    case.note("both centre units have boundaries on both sides and an odd-length segment.")
+    case.note("Each of the first %d PPDUs has one symbol, and the next estimate set starts %d to"
+              % (len(ABORT_DELAYS), ABORT_DELAYS[0]))
+    case.note("%d idle cycles after that symbol's last tone, while it is being processed. Each abort"
+              % ABORT_DELAYS[-1])
+    case.note("falls one cycle later in the sequencer's walk. The model has no processing time,")
+    case.note("so its beats give every aborted symbol whole. The testbench compares the beats")
+    case.note("that the block sends as a prefix of them and checks the closing beat. The last")
+    case.note("PPDU's symbol is not aborted.")
+    case.write_files()
+
+
 CASE_MAKERS = [case_workload, case_mixed, case_wide, case_errors, case_next_alloc,
-               case_edge_ready, case_timeout, case_overrun]
+               case_edge_ready, case_timeout, case_overrun, case_real_pilots,
+               case_abort]
 
 
 def main(arguments):

@@ -336,6 +336,15 @@ module zaria_ult_tb;
   int     hold_cycles;
   int     stall_left;
 
+  // early estimate during processing
+  bit     abort_active;
+  int     abort_end;
+  bit     abort_beats;
+  bit     abort_closed;
+  int     aborts_in_case;
+  int     completed_in_case;
+  int     ended_in_case;
+
   // input monitor
   bit     receiving;
   int     tone_count;
@@ -387,6 +396,10 @@ module zaria_ult_tb;
       expect_index++;
       return;
     end
+    if (abort_active) begin
+      check_aborted_beat();
+      return;
+    end
     line = expected[expect_index];
     flags = line[535:532];
     if (line[519])
@@ -413,12 +426,98 @@ module zaria_ult_tb;
     end
     if (flags[2]) begin
       symbol_open = 0;
+      ended_in_case++;
       if (figures_enabled && cycle - symbol_first_cycle > longint'(worst_symbol))
         worst_symbol = int'(cycle - symbol_first_cycle);
     end
     beat_in_unit++;
     expect_index++;
   endtask
+
+  // tones of a unit, from its plan
+  function automatic int unit_tone_count(input int user);
+    int count;
+    count = 0;
+    while (count < TONES && unit_tone(user_size[user], user_format[user], user_start[user], count) != 9999)
+      count++;
+    return count;
+  endfunction
+
+  // An aborted symbol sends a prefix of its beats. The beat that ends the
+  // prefix carries out_last and may be short, or hold no tone at all when the
+  // abort fell on a beat boundary. The last three tones of a unit are not
+  // compared, because their leakage sources above may never have been issued.
+  task automatic check_aborted_beat();
+    logic [535:0] line;
+    logic [3:0]   flags;
+    bit           closing;
+    bit           bad;
+    int           count;
+    line = expected[expect_index];
+    flags = line[535:532];
+    if (line[519])
+      beat_in_unit = 0;
+    if (flags[3]) begin
+      symbols_in_case++;
+      symbol_open = 1;
+    end
+    closing = out_last === 1'b1 && !(out_tones == line[517:515] && line[518]);
+    bad = out_user !== line[531:520] || out_first !== line[519];
+    if (!closing)
+      bad = bad || out_last !== line[518] || out_tones !== line[517:515];
+    else if (out_tones > line[517:515])
+      bad = 1;
+    count = unit_tone_count(int'(line[531:520]));
+    for (int i = 0; i < 4; i++) begin
+      if (i >= int'(out_tones))
+        bad = bad || out_data[128*i +: 128] !== 128'd0;
+      else if (4 * beat_in_unit + i < count - 3)
+        bad = bad || out_data[128*i +: 128] !== line[128*i +: 128];
+    end
+    if (bad) begin
+      mismatches++;
+      case_mismatches++;
+      fail($sformatf("case %s: beat %0d of an aborted symbol is not a prefix of the model's", current_case, expect_index));
+      show_mismatch(line);
+    end
+    abort_beats = 1;
+    abort_closed = (out_last === 1'b1);
+    if (closing || flags[2])
+      end_abort();
+    else begin
+      beat_in_unit++;
+      expect_index++;
+    end
+  endtask
+
+  function automatic void end_abort();
+    abort_active = 0;
+    symbol_open = 0;
+    ended_in_case++;
+    expect_index = abort_end + 1;
+  endfunction
+
+  // an estimate set that starts while a symbol is processed aborts it
+  function automatic void start_abort();
+    int index;
+    index = expect_index;
+    while (index < expect_count && !expected[index][534])
+      index++;
+    abort_active = 1;
+    abort_end = index;
+    abort_beats = 0;
+    abort_closed = 0;
+    aborts_in_case++;
+  endfunction
+
+  // the aborted symbol has sent all that it will
+  function automatic void close_abort();
+    if (!abort_active)
+      return;
+    if (abort_beats && !abort_closed)
+      fail($sformatf("case %s: the unit open at an abort was not closed with out_last", current_case));
+    end_abort();
+  endfunction
 
   always @(posedge clk) begin
     cycle++;
@@ -470,7 +569,7 @@ module zaria_ult_tb;
     if (receiving && cycle >= tone_first_cycle + READY_GRACE && cycle < tone_first_cycle + LONG_SYMBOL
         && alloc_ready === 1'b1)
       fail($sformatf("alloc_ready high while a symbol is received (tone %0d)", tone_count));
-    if (symbol_open && alloc_ready === 1'b1)
+    if (symbol_open && !abort_active && alloc_ready === 1'b1)
       fail("alloc_ready high while a symbol is sent");
 
     // output beats
@@ -513,6 +612,7 @@ module zaria_ult_tb;
           receiving = 0;
           completion_cycle = cycle;
           completions++;
+          completed_in_case++;
         end
       end
       if (receiving && cycle >= tone_first_cycle + LONG_SYMBOL)
@@ -809,6 +909,8 @@ module zaria_ult_tb;
     repeat (4) @(negedge clk);
     waited = 0;
     while (!(alloc_ready === 1'b1 && credits_owed == 0 && quiet_cycles >= 4 && !symbol_open)) begin
+      if (abort_active && quiet_cycles >= QUIET_CYCLES)
+        close_abort();
       @(negedge clk);
       waited++;
       if (waited > timeout) begin
@@ -849,6 +951,10 @@ module zaria_ult_tb;
     symbol_open = 0;
     beat_in_unit = 0;
     case_mismatches = 0;
+    abort_active = 0;
+    aborts_in_case = 0;
+    completed_in_case = 0;
+    ended_in_case = 0;
     stopped = 0;
     expect_open = 1;
     index = 0;
@@ -869,12 +975,18 @@ module zaria_ult_tb;
         OP_ALLOC:
           send_alloc(payload[63:0], payload[64]);
         OP_EST, OP_EST_FIRST: begin
+          // alloc_ready seen now is what the next edge samples
+          if (op == OP_EST_FIRST && !receiving && alloc_ready !== 1'b1 && completed_in_case > ended_in_case
+              && !abort_active)
+            start_abort();
           est_valid <= 1'b1;
           est_first <= (op == OP_EST_FIRST);
           est_data <= payload;
           @(negedge clk);
         end
         OP_TONE, OP_TONE_FIRST: begin
+          if (op == OP_TONE_FIRST)
+            close_abort();
           tone_valid <= 1'b1;
           tone_first <= (op == OP_TONE_FIRST);
           tone_data <= payload;
@@ -924,8 +1036,13 @@ module zaria_ult_tb;
     drain(FINAL_WAIT);
     repeat (QUIET_CYCLES) @(negedge clk);
     expect_open = 0;
-    $display("case %s: %0d beats, %0d symbols, %0d beats differ from the model",
-             current_case, case_beats, symbols_in_case, case_mismatches);
+    // every credit reserved for an aborted symbol must come back
+    if (aborts_in_case > 0) begin
+      reg_check(ADDR_CREDITS, CREDIT_POOL);
+      to_clk();
+    end
+    $display("case %s: %0d beats, %0d symbols, %0d aborted, %0d beats differ from the model",
+             current_case, case_beats, symbols_in_case, aborts_in_case, case_mismatches);
   endtask
 
   // =========================================================================
@@ -994,11 +1111,16 @@ module zaria_ult_tb;
   function automatic void cases_of(input string test, ref string names [$]);
     names.delete();
     case (test)
-      "workload", "mixed", "wide", "next_alloc", "edge_ready", "timeout":
+      "workload", "mixed", "wide", "edge_ready", "timeout":
         names.push_back(test);
+      "next_alloc": begin
+        names.push_back("next_alloc");
+        names.push_back("abort");
+      end
       "errors": begin
         names.push_back("errors");
         names.push_back("overrun");
+        names.push_back("real_pilots");
       end
       default: ;
     endcase

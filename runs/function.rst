@@ -45,3 +45,13 @@ credit for an aborted unit (no run aborts a symbol while it is processed), a
 stuck enable of one symbol bank, a stuck bit of the pilot product's
 normalization, and a stuck term of the output link's first-beat flag. Each
 wants a better test.
+
+4 Run ci-2
+==========
+
+A run of ``make ci`` in a fresh clone of commit ``19d8d3e`` with an empty
+``HOME`` passed all eight steps in 17 minutes. Its mutants check, with the
+abort and real-pilot cases added to the bench, caught 90.0% of all mutants
+and 85.0% in control logic. The normalization survivor is caught now, and
+six remain: the closing credit of an aborted unit, reached but not caught,
+and five that the bench notes argue no input can show.

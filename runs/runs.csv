@@ -14,3 +14,4 @@ flow-main-2-cts,3f029b9,5_cts,-35.6,-69.7,5.2,,,,164492,clk skew 65.5 ps at SS (
 flow-main-2-groute,3f029b9,6_groute,-217.8,-12523.3,6.0,137,,,,worst paths SRAM read into the row select registers of bank_read; overflow at the south macro row's channel mouths; detailed route not started
 equiv-1,e0b0c63,4_place,,,,,,,155624,placed netlist equal to the RTL (exit 0) in 62 s and 4.1 GB at 4 threads; scan_en held at 0; 28 macros at their pins; two planted faults fail (exit 2 and 1)
 equiv-2,ffc723e,4_place,,,,,,,,placed netlist of flow-main-2 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 59 s at 4.2 GB
+ci-2,19d8d3e,4_place,,,,,,,,make ci in a fresh clone with an empty HOME: 8 passed 0 failed in 17 minutes; mutants 90.0% and 85.0% with 6 survivors; equivalence exit 0; early sign-off and floorplan check pass

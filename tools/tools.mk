@@ -30,3 +30,4 @@ four_state:
 	SIM='$(FOUR_STATE_SIM)' SIM_RANDOM_START='$(RANDOM_START_OPTIONS)' sh tests/four_state.sh
 
 include $(ROOT)/tools/equiv.mk
+include $(ROOT)/tools/scan.mk

@@ -65,3 +65,15 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_SHIFT_DIR ?= build/scan_shift
+
+.PHONY: scan-shift
+scan-shift: $(RESULTS_DIR)/4_place.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS_DIR)/4_place.v \
+	  --chains $(RESULTS_DIR)/reports/scan_chains.txt \
+	  --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --macros tb/macros \
+	  --out $(SCAN_SHIFT_DIR)

@@ -34,6 +34,7 @@ step signoff_bench  make signoff-bench
 step four_state     make four_state
 step flow           make place
 step equiv          make equiv
+step scan_shift     make scan-shift
 step early          make signoff-early
 step floorplan      make check-floorplan
 

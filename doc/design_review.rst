@@ -44,9 +44,10 @@ argument.
                    overwrite unread words with no error, and    are defined, dropped or aborted, and counted.   STATUS and counters read
                    an estimate stream during processing                                                         back
                    collides with lane reads.
-   R7    medium    The read stage leaves about 330 ps for a     Each row's select is registered beside its      placed timing at SS (met in
-                   335 um wire and a 16:1 select, which does    macros, and the lane select follows a cycle     flow-main-2); still open at
-                   not fit.                                     later.                                          global route (-217.8 ps)
+   R7    medium    The read stage leaves about 330 ps for a     Each bank index's read data is registered       global route: -217.8 ps with
+                   335 um wire and a 16:1 select, which does    beside its macros, and the lane select          row registers (flow-main-2),
+                   not fit.                                     follows a cycle later.                          -82.7 ps with bank registers
+                                                                                                                (flow-main-3), still open
    R8    medium    Transmit pins at x 133 to 242 fall outside   A 75 um range centred in the overlap of the     floorplan check on the
                    the middle third of the base and of the      base and revision middle thirds (x 150 to 225   placed DEF
                    revision.                                    for the planned 400 um outline).

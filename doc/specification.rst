@@ -400,6 +400,11 @@ the symbol's last tone is in and its first unit's correction is ready, and it
 issues a unit's tones only when the corrections of the unit and of the unit
 above it at a boundary are ready.
 
+Each bank index's read data is registered beside its three macros, with only
+the half select ahead of the register, because an SRAM read leaves too little
+of the cycle for a wire along the 260 um row. The lane select follows from
+these registers in the next cycle.
+
 Credits are reserved when tones are issued, so the pipeline behind the
 sequencer never stalls. Before the first edge tone of a boundary is issued,
 the credits for every beat that holds the boundary's six edge tones are
@@ -418,7 +423,7 @@ first corrected tone at the output pins, without backpressure.
    symbol end, sequencer start                     2
    user and correction reads                       2
    phase reload                                    2
-   address, SRAM read, row select register         2
+   address, SRAM read, bank register               2
    lane select and transport to the east region    1
    rotator: sine and cosine, multiply, rounding    8
    canceller: slice, remodulate, hold, subtract    13

@@ -412,15 +412,18 @@ module bank_read
   );
 
   // -------------------------------------------------------------------------
-  // Row select, registered in each row (south banks 0 to 3, north 4 to 7)
+  // Bank registers, one beside each bank index's three macros
   // -------------------------------------------------------------------------
+  // Each bank index's read data is registered next to its own macros, with
+  // only the half select ahead of it, because an SRAM read leaves too little
+  // of the cycle for a wire along the row. The lane select then starts from
+  // these registers.
   logic [LANES-1:0][2:0] address_bank;
   logic                  address_half;
   logic [LANES-1:0][2:0] macro_bank;
   logic                  macro_half;
-  logic [LANES-1:0]      row_north;
-  logic [1:0][LANES-1:0][127:0] row_symbol;
-  logic [1:0][LANES-1:0][127:0] row_estimate;
+  logic [7:0][127:0]     bank_symbol;
+  logic [7:0][127:0]     bank_estimate;
 
   always_ff @(posedge read_clk) begin
     for (int lane = 0; lane < LANES; lane++)
@@ -431,26 +434,25 @@ module bank_read
   end
 
   always_ff @(posedge read_clk) begin
-    for (int row = 0; row < 2; row++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (macro_half)
-          row_symbol[row][lane] <= sym_b_read[4 * row + int'(macro_bank[lane][1:0])];
-        else
-          row_symbol[row][lane] <= sym_a_read[4 * row + int'(macro_bank[lane][1:0])];
-        row_estimate[row][lane] <= est_bank_read[4 * row + int'(macro_bank[lane][1:0])];
-      end
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_symbol[bank] <= macro_half ? sym_b_read[bank] : sym_a_read[bank];
+      bank_estimate[bank] <= est_bank_read[bank];
     end
-    for (int lane = 0; lane < LANES; lane++)
-      row_north[lane] <= macro_bank[lane][2];
   end
 
   // -------------------------------------------------------------------------
   // Lane select
   // -------------------------------------------------------------------------
+  logic [LANES-1:0][2:0] select_bank;
+
+  always_ff @(posedge read_clk) begin
+    select_bank <= macro_bank;
+  end
+
   always_ff @(posedge read_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_symbol[lane] <= row_symbol[row_north[lane]][lane];
-      read_estimate[lane] <= row_estimate[row_north[lane]][lane];
+      read_symbol[lane] <= bank_symbol[select_bank[lane]];
+      read_estimate[lane] <= bank_estimate[select_bank[lane]];
     end
   end
 

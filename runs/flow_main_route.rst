@@ -52,7 +52,7 @@ its row select register in the read network::
 This is the read stage that the plan names as the hardest cycle. Placement
 estimates the wires of these nets as straight, while the global routes leave
 the macros' pin channels through crowded mouths at the south row, where the
-remaining overflow lies (``doc/congestion.png``). Slew on some of these nets
+remaining overflow lies. Slew on some of these nets
 reaches 547 ps against a limit of 320 ps.
 
 3 Next
@@ -62,3 +62,37 @@ The row select registers of each bank row need a placement region in the
 central band beside their macros, and the pin channels need soft blockages
 that keep other logic out of their mouths. Both are floorplan changes to be
 judged again at global route before detailed routing is started.
+
+4 Run flow-main-3
+=================
+
+Commit ``915b063`` registers each bank index's read data beside its three
+macros, with only the half select ahead of the register, and moves the lane
+select to the next cycle, so the latency stays at 37 cycles. The same flow
+then gives the figures below.
+
+.. table:: Read stage change, by stage at SS
+
+   ==============  ======================  ======================
+   stage           flow-main-2 (rows)      flow-main-3 (banks)
+   ==============  ======================  ======================
+   placement       -3.8 ps, TNS -9.2 ps    -151.2 ps, TNS -67.6 ns
+   clock tree      -35.6 ps, TNS -69.7 ps  -58.9 ps, TNS -214.7 ps
+   global route    -217.8 ps, TNS -12.5 ns -82.7 ps, TNS -0.38 ns
+   overflow        137 tracks              321 tracks
+   clk skew        65.5 ps                 44.4 ps
+   ==============  ======================  ======================
+
+At global route the SRAM read paths are gone from the worst list, which now
+starts at a bank register into the lane select (-82.7 ps) and the
+sequencer's read index (-47.0 ps). The placement figure got worse in
+datapath stages that the change did not touch (canceller, lanes, pilot
+combiner): the placement of this netlist varies by up to 150 ps between
+runs, because synthesis misses the clock by about 129 ps and then aims at a
+longer period, so the netlist shifts with every edit (its note names an
+inferred clock gate's enable in the sequencer as the latest path). Mending
+that path in the RTL, so that synthesis aims at 694 ps, is the next step,
+together with the channel-mouth blockages for the overflow.
+
+The congestion picture (``doc/congestion.png``) is of run
+``flow-main-3-groute``.

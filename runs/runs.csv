@@ -15,3 +15,6 @@ flow-main-2-groute,3f029b9,6_groute,-217.8,-12523.3,6.0,137,,,,worst paths SRAM 
 equiv-1,e0b0c63,4_place,,,,,,,155624,placed netlist equal to the RTL (exit 0) in 62 s and 4.1 GB at 4 threads; scan_en held at 0; 28 macros at their pins; two planted faults fail (exit 2 and 1)
 equiv-2,ffc723e,4_place,,,,,,,,placed netlist of flow-main-2 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 59 s at 4.2 GB
 ci-2,19d8d3e,4_place,,,,,,,,make ci in a fresh clone with an empty HOME: 8 passed 0 failed in 17 minutes; mutants 90.0% and 85.0% with 6 survivors; equivalence exit 0; early sign-off and floorplan check pass
+flow-main-3,915b063,4_place,-151.2,-67612.8,9.3,,,59905,161776,147098 synthesized cells; bank registers beside the macros; 1159 failing endpoints (canceller 540, lanes 367, pilot combiner 166)
+flow-main-3-cts,915b063,5_cts,-58.9,-214.7,5.1,,,60769,168201,clk skew 44.4 ps at SS (mean 399 ps); port registers within 18.4 ps of the mean; clock-pin slew 43.3 ps
+flow-main-3-groute,915b063,6_groute,-82.7,-378.9,6.3,321,,61075,,worst path bank register to lane select register (-82.7 ps); then the sequencer's read index (-47.0 ps); detailed route not started

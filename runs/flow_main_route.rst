@@ -95,4 +95,8 @@ that path in the RTL, so that synthesis aims at 694 ps, is the next step,
 together with the channel-mouth blockages for the overflow.
 
 The congestion picture (``doc/congestion.png``) is of run
-``flow-main-3-groute``.
+``flow-main-3-groute``. The overflow has moved to the east end of the macro
+field, in the last pin channel of both rows and in the central band beside
+it: the eight bank registers now send 2,048 bits east to the lane select,
+where the row registers sent 1,024. Selecting within each row before the
+bus leaves the field would halve that bus again.

@@ -55,3 +55,12 @@ abort and real-pilot cases added to the bench, caught 90.0% of all mutants
 and 85.0% in control logic. The normalization survivor is caught now, and
 six remain: the closing credit of an aborted unit, reached but not caught,
 and five that the bench notes argue no input can show.
+
+5 Run ci-3
+==========
+
+The CI run of commit ``c5277b6`` (bank registers in the read network) passed
+all nine steps. Its mutants check caught 93.3% of all mutants and 85.0% in
+control logic, with five survivors: the aborted unit's closing credit and the
+four listed as unreachable in the bench notes. Its placement repeated run
+``flow-main-3`` to the picosecond.

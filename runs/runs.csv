@@ -18,3 +18,4 @@ ci-2,19d8d3e,4_place,,,,,,,,make ci in a fresh clone with an empty HOME: 8 passe
 flow-main-3,915b063,4_place,-151.2,-67612.8,9.3,,,59905,161776,147098 synthesized cells; bank registers beside the macros; 1159 failing endpoints (canceller 540, lanes 367, pilot combiner 166)
 flow-main-3-cts,915b063,5_cts,-58.9,-214.7,5.1,,,60769,168201,clk skew 44.4 ps at SS (mean 399 ps); port registers within 18.4 ps of the mean; clock-pin slew 43.3 ps
 flow-main-3-groute,915b063,6_groute,-82.7,-378.9,6.3,321,,61075,,worst path bank register to lane select register (-82.7 ps); then the sequencer's read index (-47.0 ps); detailed route not started
+ci-3,c5277b6,4_place,-151.2,-67612.8,,,,,,make ci in a fresh clone with an empty HOME: 9 passed 0 failed in about 15 minutes; placement equals flow-main-3; mutants 93.3% and 85.0% with 5 survivors; equivalence exit 0; scan shift 16 chains pass

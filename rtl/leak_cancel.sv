@@ -66,8 +66,6 @@ module leak_cancel
   localparam logic [2:0] CLASS_64QAM = 3'd3;
   localparam logic [2:0] CLASS_NONE  = 3'd4;
 
-  localparam logic signed [27:0] ROUNDING = 28'sd16384;
-
   // -------------------------------------------------------------------------
   // Helpers
   // -------------------------------------------------------------------------
@@ -98,19 +96,24 @@ module leak_cancel
     return result;
   endfunction
 
-  // H * N, with N (16384, 11585, 5181 or 2528) written as its signed digits
-  function automatic logic [30:0] level_scaled(input logic [2:0] class_code, input logic signed [15:0] value);
-    logic signed [30:0] wide;
-    logic [30:0]        result;
-    wide = 31'(value);
-    case (class_code)
-      CLASS_BPSK:  result = wide <<< 14;
-      CLASS_QPSK:  result = (wide <<< 13) + (wide <<< 12) - (wide <<< 10) + (wide <<< 8) + (wide <<< 6) + wide;
-      CLASS_16QAM: result = (wide <<< 12) + (wide <<< 10) + (wide <<< 6) - (wide <<< 2) + wide;
-      CLASS_64QAM: result = (wide <<< 11) + (wide <<< 9) - (wide <<< 5);
-      default:     result = 31'd0;
-    endcase
-    return result;
+  // N * value, with N (16384, 11585, 5181 or 2528) written as its signed
+  // digits. The class, one-hot in the order BPSK, QPSK, 16-QAM and 64-QAM,
+  // selects the shift of each row. A negative row is inverted, and its carry
+  // is the same single bit in every class but BPSK.
+  function automatic logic [31:0] level_scaled(input logic [3:0] select, input logic signed [19:0] value);
+    logic [31:0]      wide;
+    logic [5:0][31:0] rows;
+    wide = 32'(value);
+    rows[0] = ({32{select[0]}} & (wide << 14)) | ({32{select[1]}} & (wide << 13))
+            | ({32{select[2]}} & (wide << 12)) | ({32{select[3]}} & (wide << 11));
+    rows[1] = ({32{select[1]}} & (wide << 12)) | ({32{select[2]}} & (wide << 10))
+            | ({32{select[3]}} & (wide << 9));
+    rows[2] = ({32{select[1]}} & ~(wide << 10)) | ({32{select[2]}} & (wide << 6))
+            | ({32{select[3]}} & ~(wide << 5));
+    rows[3] = ({32{select[1]}} & (wide << 8)) | ({32{select[2]}} & ~(wide << 2));
+    rows[4] = ({32{select[1]}} & (wide << 6)) | ({32{select[2]}} & wide);
+    rows[5] = {32{select[1]}} & wide;
+    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + 32'(select[3:1] != 3'b000);
   endfunction
 
   // Level of one axis: sign(u) * (1 + 2t), or 0
@@ -134,8 +137,18 @@ module leak_cancel
   endfunction
 
   // -------------------------------------------------------------------------
-  // Sideband delay
+  // Sideband and rotated tone delay
   // -------------------------------------------------------------------------
+  // The library's registers have only an inverted output, so the delay
+  // lines hold their value inverted in every other stage. A stage then
+  // takes the output of the one before it without an inverter. A sideband
+  // stage is inverted when it lies an odd number of stages before
+  // OUTPUT_STAGE, and a rotated tone stage when it lies an odd number after
+  // stage 13.
+  function automatic logic side_inverted(input int stage);
+    return (OUTPUT_STAGE - stage) % 2 == 1;
+  endfunction
+
   logic [LANES-1:0]      valid_stage [10:OUTPUT_STAGE];
   logic [LANES-1:0]      first_stage [10:OUTPUT_STAGE];
   logic [LANES-1:0]      last_stage [10:OUTPUT_STAGE];
@@ -144,56 +157,67 @@ module leak_cancel
   logic [LANES-1:0]      victim_stage [10:OUTPUT_STAGE-2];
   logic [LANES-1:0]      low_stage [10:OUTPUT_STAGE-2];
   logic [LANES-1:0][1:0] index_stage [10:OUTPUT_STAGE-2];
+  logic [LANES-1:0]      victim_in;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 10; stage <= OUTPUT_STAGE; stage++) begin
-        valid_stage[stage] <= '0;
-        marker_stage[stage] <= '0;
+        valid_stage[stage] <= {LANES{side_inverted(stage)}};
+        marker_stage[stage] <= {2{side_inverted(stage)}};
       end
     end else begin
-      valid_stage[10] <= lane_valid;
-      marker_stage[10] <= {symbol_end, close};
+      valid_stage[10] <= lane_valid ^ {LANES{side_inverted(10)}};
+      marker_stage[10] <= {symbol_end, close} ^ {2{side_inverted(10)}};
       for (int stage = 11; stage <= OUTPUT_STAGE; stage++) begin
-        valid_stage[stage] <= valid_stage[stage - 1];
-        marker_stage[stage] <= marker_stage[stage - 1];
+        valid_stage[stage] <= ~valid_stage[stage - 1];
+        marker_stage[stage] <= ~marker_stage[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    first_stage[10] <= unit_first;
-    last_stage[10] <= unit_last;
-    user_stage[10] <= user;
+    first_stage[10] <= unit_first ^ {LANES{side_inverted(10)}};
+    last_stage[10] <= unit_last ^ {LANES{side_inverted(10)}};
+    user_stage[10] <= user ^ {12{side_inverted(10)}};
     for (int stage = 11; stage <= OUTPUT_STAGE; stage++) begin
-      first_stage[stage] <= first_stage[stage - 1];
-      last_stage[stage] <= last_stage[stage - 1];
-      user_stage[stage] <= user_stage[stage - 1];
+      first_stage[stage] <= ~first_stage[stage - 1];
+      last_stage[stage] <= ~last_stage[stage - 1];
+      user_stage[stage] <= ~user_stage[stage - 1];
     end
   end
 
   // a victim is an edge tone of a symbol with the canceller enabled
+  assign victim_in = lane_valid & (low_edge | high_edge) & {LANES{cancel_enable}};
+
   always_ff @(posedge clk) begin
-    victim_stage[10] <= lane_valid & (low_edge | high_edge) & {LANES{cancel_enable}};
-    low_stage[10] <= low_edge;
-    index_stage[10] <= edge_index;
+    victim_stage[10] <= victim_in ^ {LANES{side_inverted(10)}};
+    low_stage[10] <= low_edge ^ {LANES{side_inverted(10)}};
+    index_stage[10] <= edge_index ^ {(2 * LANES){side_inverted(10)}};
     for (int stage = 11; stage <= OUTPUT_STAGE - 2; stage++) begin
-      victim_stage[stage] <= victim_stage[stage - 1];
-      low_stage[stage] <= low_stage[stage - 1];
-      index_stage[stage] <= index_stage[stage - 1];
+      victim_stage[stage] <= ~victim_stage[stage - 1];
+      low_stage[stage] <= ~low_stage[stage - 1];
+      index_stage[stage] <= ~index_stage[stage - 1];
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Rotated tone delay
-  // -------------------------------------------------------------------------
   logic [LANES-1:0][127:0] rotated_stage [13:OUTPUT_STAGE];
 
   always_ff @(posedge clk) begin
     rotated_stage[13] <= rotated;
     for (int stage = 14; stage <= OUTPUT_STAGE; stage++)
-      rotated_stage[stage] <= rotated_stage[stage - 1];
+      rotated_stage[stage] <= ~rotated_stage[stage - 1];
   end
+
+  // true values at the stages that are read
+  logic [LANES-1:0]        victim_out;
+  logic [LANES-1:0]        low_out;
+  logic [LANES-1:0][1:0]   index_out;
+  logic [LANES-1:0][127:0] rotated_out;
+
+  assign victim_out = victim_stage[OUTPUT_STAGE-2] ^ {LANES{side_inverted(OUTPUT_STAGE-2)}};
+  assign low_out = low_stage[OUTPUT_STAGE-2] ^ {LANES{side_inverted(OUTPUT_STAGE-2)}};
+  assign index_out = index_stage[OUTPUT_STAGE-2] ^ {(2 * LANES){side_inverted(OUTPUT_STAGE-2)}};
+  assign rotated_out = rotated_stage[OUTPUT_STAGE] ^ {(128 * LANES){(OUTPUT_STAGE - 13) % 2 == 1}};
 
   // -------------------------------------------------------------------------
   // Edge tones waiting for the slicer
@@ -209,6 +233,7 @@ module leak_cancel
   logic [3:0]              wait_gap [0:WAIT];
   logic [WAIT:0][LANES-1:0] pick;
   logic [LANES-1:0][127:0]  tone_view [0:WAIT];
+  localparam int            WAIT_BITS = 131 * LANES + 32;
 
   assign wait_estimate[0] = estimate;
   assign wait_edge[0] = lane_valid & (low_edge | high_edge);
@@ -221,7 +246,7 @@ module leak_cancel
   assign tone_view[0] = rotated;
 
   for (genvar w = 1; w <= WAIT; w++) begin : waits
-    assign tone_view[w] = rotated_stage[12 + w];
+    assign tone_view[w] = (w % 2 == 1) ? rotated_stage[12 + w] : ~rotated_stage[12 + w];
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -230,15 +255,22 @@ module leak_cancel
         wait_edge[w] <= wait_edge[w - 1] & ~pick[w - 1];
     end
 
-    always_ff @(posedge clk) begin
-      wait_estimate[w] <= wait_estimate[w - 1];
-      wait_low[w] <= wait_low[w - 1];
-      wait_index[w] <= wait_index[w - 1];
-      wait_mcs[w] <= wait_mcs[w - 1];
-      wait_omega[w] <= wait_omega[w - 1];
-      wait_neighbour[w] <= wait_neighbour[w - 1];
-      wait_gap[w] <= wait_gap[w - 1];
+    // every second wait stage holds its value inverted
+    logic [WAIT_BITS-1:0] stored;
+
+    if (w == 1) begin : first
+      always_ff @(posedge clk) begin
+        stored <= {wait_estimate[0], wait_low[0], wait_index[0], wait_mcs[0], wait_omega[0], wait_neighbour[0],
+                   wait_gap[0]};
+      end
+    end else begin : later
+      always_ff @(posedge clk) begin
+        stored <= ~waits[w - 1].stored;
+      end
     end
+
+    assign {wait_estimate[w], wait_low[w], wait_index[w], wait_mcs[w], wait_omega[w], wait_neighbour[w],
+            wait_gap[w]} = (w % 2 == 0) ? ~stored : stored;
   end
 
   // oldest first, then the lowest lane
@@ -271,11 +303,12 @@ module leak_cancel
   logic                      step_valid [0:SUM_STEP-1];
   logic                      step_side [0:SUM_STEP-1];
   logic                      step_open [0:SUM_STEP-1];
-  logic [1:0]                step_index [0:3];
-  logic [2:0]                step_class [0:5];
-  logic signed [12:0]        step_delta [0:5];
-  logic [3:0]                step_gap [0:3];
-  logic [127:0]              step_estimate [0:5];
+  logic [1:0]                step_index [0:4];
+  logic [2:0]                step_class [0:6];
+  logic signed [12:0]        step_delta [0:6];
+  logic [3:0]                step_gap [0:4];
+  logic [127:0]              step_estimate [0:6];
+  logic [127:0]              estimate_stored [0:6];
   logic [WAIT:0][LANES-1:0]  step_pick [0:1];
   logic [127:0]              picked_estimate;
   logic                      picked_low;
@@ -326,22 +359,29 @@ module leak_cancel
     step_class[0] <= slicer_class(picked_mcs);
     step_delta[0] <= 13'(signed'(picked_omega)) - 13'(signed'(picked_neighbour));
     step_gap[0] <= picked_gap;
-    step_estimate[0] <= picked_estimate;
+    estimate_stored[0] <= ~picked_estimate;
     step_pick[0] <= pick;
     step_pick[1] <= step_pick[0];
     for (int step = 1; step < SUM_STEP; step++) begin
       step_side[step] <= step_side[step - 1];
       step_open[step] <= step_open[step - 1];
     end
-    for (int step = 1; step <= 3; step++) begin
+    for (int step = 1; step <= 4; step++) begin
       step_index[step] <= step_index[step - 1];
       step_gap[step] <= step_gap[step - 1];
     end
-    for (int step = 1; step <= 5; step++) begin
+    for (int step = 1; step <= 6; step++) begin
       step_delta[step] <= step_delta[step - 1];
-      step_class[step] <= step_class[step - 1];
-      step_estimate[step] <= step_estimate[step - 1];
+      estimate_stored[step] <= ~estimate_stored[step - 1];
     end
+    for (int step = 1; step <= 6; step++)
+      step_class[step] <= step_class[step - 1];
+  end
+
+  // Like the delay lines, the estimate is held inverted at every other step
+  always_comb begin
+    for (int step = 0; step <= 6; step++)
+      step_estimate[step] = estimate_stored[step] ^ {128{step % 2 == 0}};
   end
 
   // The rotated tone is read at step 2, three cycles after the pick
@@ -352,18 +392,27 @@ module leak_cancel
   end
 
   // -------------------------------------------------------------------------
-  // Estimate power P and the slicer thresholds, steps 1 to 4
+  // Estimate power P and the slicer thresholds, steps 2 to 4
   // -------------------------------------------------------------------------
+  // The three 64-QAM constants are 1, 2 and 3 times THRESHOLD_64QAM_1, so
+  // the second threshold is the first one shifted, with one more bit below
+  // it. Only 64-QAM reads the second and third thresholds, and the top bit
+  // of the first one is then always 0.
+  localparam logic [15:0] THRESHOLD_64QAM_3X = 16'(3 * THRESHOLD_64QAM_1);
+
   logic [7:0][30:0] square;
   logic [33:0]      power;
-  logic [33:0]      threshold_16qam;
-  logic [49:0]      power_64qam;
-  logic [33:0]      threshold_64qam_3;
+  logic [33:0]      power_16qam;
+  logic [34:0]      power_64qam;
+  logic [33:0]      power_64qam_3x;
+  logic [33:0]      threshold_first;
+  logic             threshold_second_low;
+  logic [33:0]      threshold_third;
   logic [2:0][33:0] threshold;
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 8; part++)
-      square[part] <= 31'(sample(step_estimate[1], part) * sample(step_estimate[1], part));
+      square[part] <= 31'(sample(step_estimate[2], part) * sample(step_estimate[2], part));
   end
 
   always_ff @(posedge clk) begin
@@ -371,19 +420,20 @@ module leak_cancel
            + 34'(square[4]) + 34'(square[5]) + 34'(square[6]) + 34'(square[7]);
   end
 
-  always_ff @(posedge clk) begin
-    threshold_16qam <= 34'((50'(power) * 50'(THRESHOLD_16QAM)) >> 16);
-    power_64qam <= 50'(power) * 50'(THRESHOLD_64QAM_1);
-  end
-
-  // The three 64-QAM constants are 1, 2 and 3 times THRESHOLD_64QAM_1
-  assign threshold_64qam_3 = 34'(((50'(power_64qam) << 1) + power_64qam) >> 16);
+  // (P * K) >> 16, and one bit more for the first 64-QAM threshold
+  assign power_16qam = 34'((50'(power) * 50'(THRESHOLD_16QAM)) >> 16);
+  assign power_64qam = 35'((50'(power) * 50'(THRESHOLD_64QAM_1)) >> 15);
+  assign power_64qam_3x = 34'((50'(power) * 50'(THRESHOLD_64QAM_3X)) >> 16);
 
   always_ff @(posedge clk) begin
-    threshold[0] <= (step_class[4] == CLASS_16QAM) ? threshold_16qam : power_64qam[49:16];
-    threshold[1] <= power_64qam[48:15];
-    threshold[2] <= threshold_64qam_3;
+    threshold_first <= (step_class[4] == CLASS_16QAM) ? power_16qam : power_64qam[34:1];
+    threshold_second_low <= power_64qam[0];
+    threshold_third <= power_64qam_3x;
   end
+
+  assign threshold[0] = threshold_first;
+  assign threshold[1] = {threshold_first[32:0], threshold_second_low};
+  assign threshold[2] = threshold_third;
 
   // -------------------------------------------------------------------------
   // Matched output m = sum conj(H) * Y', steps 2 to 4
@@ -438,84 +488,102 @@ module leak_cancel
     end
   end
 
-  logic signed [35:0] product_sum [3];
+  // Each output is one sum of the halves of its two products
+  function automatic logic signed [35:0] product_term(input logic [1:0][25:0] halves);
+    return (36'(signed'(halves[1])) <<< 8) + 36'(signed'(halves[0]));
+  endfunction
+
+  logic signed [35:0] match_sum_i;
+  logic signed [35:0] match_sum_q;
 
   always_comb begin
-    for (int product = 0; product < 3; product++) begin
-      product_sum[product] = 36'sd0;
-      for (int antenna = 0; antenna < 4; antenna++)
-        product_sum[product] = product_sum[product]
-                             + (36'(signed'(match_part[antenna][product][1])) <<< 8)
-                             + 36'(signed'(match_part[antenna][product][0]));
+    match_sum_i = 36'sd0;
+    match_sum_q = 36'sd0;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      match_sum_i = match_sum_i + product_term(match_part[antenna][0]) + product_term(match_part[antenna][2]);
+      match_sum_q = match_sum_q + product_term(match_part[antenna][0]) + product_term(match_part[antenna][1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    match_i <= product_sum[0] + product_sum[2];
-    match_q <= product_sum[0] + product_sum[1];
+    match_i <= match_sum_i;
+    match_q <= match_sum_q;
   end
 
   // -------------------------------------------------------------------------
-  // Decisions and H * N, step 5
+  // Decisions, step 5
   // -------------------------------------------------------------------------
-  // Each sample of the remodulation has its own copy of the decision, to
-  // keep the fanout of the level bits low
-  logic signed [3:0]        level_i;
-  logic signed [3:0]        level_q;
-  logic [7:0][3:0]          decision_i;
-  logic [7:0][3:0]          decision_q;
-  logic [7:0][30:0]         scaled;
+  logic signed [3:0] level_i;
+  logic signed [3:0] level_q;
+  logic signed [3:0] decision_i;
+  logic signed [3:0] decision_q;
 
   assign level_i = axis_level(step_class[5], match_i, threshold, 1'b1);
   assign level_q = axis_level(step_class[5], match_q, threshold, step_class[5] != CLASS_BPSK);
 
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 8; part++) begin
-      decision_i[part] <= level_i;
-      decision_q[part] <= level_q;
-      scaled[part] <= level_scaled(step_class[5], sample(step_estimate[5], part));
-    end
+    decision_i <= level_i;
+    decision_q <= level_q;
   end
 
   // -------------------------------------------------------------------------
-  // Remodulation r = (H * N * d) >>> 14, step 6
+  // Remodulation r = (N * H * d) >>> 14, steps 6 and 7
   // -------------------------------------------------------------------------
-  logic signed [34:0] level_product [8][2];
-  logic [7:0][17:0]   remodulated;
-
-  always_comb begin
-    for (int part = 0; part < 8; part++) begin
-      level_product[part][0] = 35'(signed'(scaled[part])) * 35'(signed'(decision_i[part]));
-      level_product[part][1] = 35'(signed'(scaled[part])) * 35'(signed'(decision_q[part]));
-    end
-  end
+  // H * d is formed first and scaled by N in the next step. Both products
+  // are exact, so the order does not change r.
+  logic [7:0][19:0] level_sum;
+  logic [7:0][3:0]  scale_select;
+  logic [7:0][31:0] level_scaled_sum;
+  logic [7:0][17:0] remodulated;
 
   always_ff @(posedge clk) begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      remodulated[2*antenna] <= 18'((level_product[2*antenna][0] - level_product[2*antenna+1][1]) >>> 14);
-      remodulated[2*antenna+1] <= 18'((level_product[2*antenna][1] + level_product[2*antenna+1][0]) >>> 14);
+      level_sum[2*antenna] <= 20'(sample(step_estimate[6], 2*antenna) * decision_i)
+                            - 20'(sample(step_estimate[6], 2*antenna+1) * decision_q);
+      level_sum[2*antenna+1] <= 20'(sample(step_estimate[6], 2*antenna) * decision_q)
+                              + 20'(sample(step_estimate[6], 2*antenna+1) * decision_i);
     end
   end
 
+  // one copy of the class per sample, to keep the fanout low
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++) begin
+      scale_select[part][0] <= step_class[6] == CLASS_BPSK;
+      scale_select[part][1] <= step_class[6] == CLASS_QPSK;
+      scale_select[part][2] <= step_class[6] == CLASS_16QAM;
+      scale_select[part][3] <= step_class[6] == CLASS_64QAM;
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 8; part++)
+      level_scaled_sum[part] = level_scaled(scale_select[part], signed'(level_sum[part]));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++)
+      remodulated[part] <= level_scaled_sum[part][31:14];
+  end
+
   // -------------------------------------------------------------------------
-  // Leakage taps g = sign(k - j) * ((delta * G(|k - j|)) >>> 18), steps 3 to 6
+  // Leakage taps g = sign(k - j) * ((delta * G(|k - j|)) >>> 18), steps 4 to 7
   // -------------------------------------------------------------------------
   // Each source feeds the three edge tones of the other side. The Q sample
   // of a victim takes g * rI and the I sample -g * rQ, so both signs of g
   // are kept.
   logic [2:0][3:0]   distance;
   logic [2:0][15:0]  tap_scale;
-  logic [2:0][21:0]  tap_low;
-  logic [2:0][20:0]  tap_high;
-  logic [2:0][10:0]  gain_q;
-  logic [2:0][10:0]  gain_i;
+  logic [2:0][9:0]   tap;
+  logic [2:0][4:0]   gain_one;
+  logic [2:0][4:0]   gain_two;
+  logic [2:0][4:0]   gain_negative;
 
   always_ff @(posedge clk) begin
     for (int victim = 0; victim < 3; victim++) begin
-      if (step_side[3])
-        distance[victim] <= step_gap[3] + 4'(step_index[3]) + 4'd2 - 4'(victim);
+      if (step_side[4])
+        distance[victim] <= step_gap[4] + 4'(step_index[4]) + 4'd2 - 4'(victim);
       else
-        distance[victim] <= step_gap[3] + 4'(victim) + 4'd2 - 4'(step_index[3]);
+        distance[victim] <= step_gap[4] + 4'(victim) + 4'd2 - 4'(step_index[4]);
     end
   end
 
@@ -524,87 +592,101 @@ module leak_cancel
       tap_scale[victim] <= LEAK_TAP[distance[victim] - 4'd1];
   end
 
-  // G is split into bytes, both unsigned
+  // |delta| is below 2^12 and G at most 2^15, so the tap lies in -512 to
+  // 511 and fits 10 bits
   always_ff @(posedge clk) begin
-    for (int victim = 0; victim < 3; victim++) begin
-      tap_low[victim] <= 22'(step_delta[5] * signed'({1'b0, tap_scale[victim][7:0]}));
-      tap_high[victim] <= 21'(step_delta[5] * signed'({1'b0, tap_scale[victim][15:8]}));
-    end
+    for (int victim = 0; victim < 3; victim++)
+      tap[victim] <= 10'((29'(step_delta[6]) * 29'(signed'({1'b0, tap_scale[victim]}))) >>> 18);
   end
 
-  logic signed [28:0] tap_product [3];
-  logic signed [10:0] tap [3];
+  // The tap is kept as radix-4 digits, so that the leakage product needs no
+  // encoder in its step. The digits are those of the I sample's gain, which
+  // is -g for a victim above its source, and the Q sample's gain -g * rI
+  // inverts their signs.
+  logic [10:0] tap_bits [3];
 
   always_comb begin
-    for (int victim = 0; victim < 3; victim++) begin
-      tap_product[victim] = (29'(signed'(tap_high[victim])) <<< 8) + 29'(signed'(tap_low[victim]));
-      tap[victim] = 11'(tap_product[victim] >>> 18);
-    end
+    for (int victim = 0; victim < 3; victim++)
+      tap_bits[victim] = {tap[victim], 1'b0};
   end
-
-  // victims below their source take the negative tap
-  always_ff @(posedge clk) begin
-    for (int victim = 0; victim < 3; victim++) begin
-      gain_q[victim] <= step_side[6] ? 11'sd0 - tap[victim] : tap[victim];
-      gain_i[victim] <= step_side[6] ? tap[victim] : 11'sd0 - tap[victim];
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Leakage products and sums, steps 7 and 8
-  // -------------------------------------------------------------------------
-  // Each product is split on r into its low nine bits (unsigned) and its
-  // high nine bits (signed), and the sum adds both halves
-  logic [2:0][7:0][19:0]      leakage_low;
-  logic [2:0][7:0][19:0]      leakage_high;
-  logic [1:0][2:0][7:0][27:0] leakage_sum;
-
-  function automatic logic signed [9:0] remodulated_part(input logic [17:0] value, input logic high);
-    logic signed [9:0] result;
-    if (high)
-      result = 10'(signed'(value[17:9]));
-    else
-      result = signed'({1'b0, value[8:0]});
-    return result;
-  endfunction
 
   always_ff @(posedge clk) begin
     for (int victim = 0; victim < 3; victim++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        leakage_low[victim][2*antenna] <= 20'(signed'(gain_i[victim]) * remodulated_part(remodulated[2*antenna+1], 1'b0));
-        leakage_high[victim][2*antenna] <= 20'(signed'(gain_i[victim]) * remodulated_part(remodulated[2*antenna+1], 1'b1));
-        leakage_low[victim][2*antenna+1] <= 20'(signed'(gain_q[victim]) * remodulated_part(remodulated[2*antenna], 1'b0));
-        leakage_high[victim][2*antenna+1] <= 20'(signed'(gain_q[victim]) * remodulated_part(remodulated[2*antenna], 1'b1));
+      for (int digit = 0; digit < 5; digit++) begin
+        gain_one[victim][digit] <= tap_bits[victim][2*digit+1] ^ tap_bits[victim][2*digit];
+        gain_two[victim][digit] <= (tap_bits[victim][2*digit+2] ^ tap_bits[victim][2*digit+1])
+                                 & !(tap_bits[victim][2*digit+1] ^ tap_bits[victim][2*digit]);
+        gain_negative[victim][digit] <= tap_bits[victim][2*digit+2] ^ !step_side[7];
       end
     end
   end
 
-  logic signed [27:0] leakage [3][8];
+  // -------------------------------------------------------------------------
+  // Leakage products and sums, step 8
+  // -------------------------------------------------------------------------
+  // Rows of g * r from the digits of g. A row is a 19-bit signed multiple
+  // of r, inverted for a negative digit. Its sign bit is inverted and a
+  // constant row takes back the weight that this adds, so that no row is
+  // sign-extended. The constant row also holds each negative digit's carry.
+  localparam logic [27:0] ROW_SIGNS = 28'h5540000;
+
+  function automatic logic [5:0][27:0] leakage_rows(input logic [17:0] value, input logic [4:0] one,
+                                                    input logic [4:0] two, input logic [4:0] negative);
+    logic [18:0]      wide;
+    logic [18:0]      row;
+    logic [5:0][27:0] rows;
+    wide = 19'(signed'(value));
+    rows[5] = 28'd0 - ROW_SIGNS;
+    for (int digit = 0; digit < 5; digit++) begin
+      row = (({19{one[digit]}} & wide) | ({19{two[digit]}} & (wide << 1))) ^ {19{negative[digit]}};
+      rows[digit] = 28'({!row[18], row[17:0]}) << (2 * digit);
+      rows[5][2 * digit] = negative[digit];
+    end
+    return rows;
+  endfunction
+
+  logic [5:0][27:0] leakage [3][8];
 
   always_comb begin
-    for (int victim = 0; victim < 3; victim++)
-      for (int part = 0; part < 8; part++)
-        leakage[victim][part] = (28'(signed'(leakage_high[victim][part])) <<< 9) + 28'(signed'(leakage_low[victim][part]));
+    for (int victim = 0; victim < 3; victim++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        leakage[victim][2*antenna] = leakage_rows(remodulated[2*antenna+1], gain_one[victim], gain_two[victim],
+                                                  gain_negative[victim]);
+        leakage[victim][2*antenna+1] = leakage_rows(remodulated[2*antenna], gain_one[victim], gain_two[victim],
+                                                    ~gain_negative[victim]);
+      end
+    end
   end
 
   // The first source of a boundary starts both sides' sums from the rounding
   // constant, so a source that was never issued adds nothing. One set of
   // sums serves every boundary, because the next boundary opens them at
   // least nine cycles later, after the last victim has taken its correction.
+  localparam logic [27:0] ROUNDING = 28'd16384;
+
+  logic [1:0][2:0][7:0][27:0] leakage_sum;
+  logic [2:0][7:0][27:0]      next_sum;
+  logic                       target;
+
+  assign target = !step_side[8];
+
+  always_comb begin
+    for (int victim = 0; victim < 3; victim++) begin
+      for (int part = 0; part < 8; part++) begin
+        next_sum[victim][part] = step_open[8] ? ROUNDING : leakage_sum[target][victim][part];
+        for (int row = 0; row < 6; row++)
+          next_sum[victim][part] = next_sum[victim][part] + leakage[victim][part][row];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step_valid[8]) begin
-      for (int side = 0; side < 2; side++) begin
-        for (int victim = 0; victim < 3; victim++) begin
-          for (int part = 0; part < 8; part++) begin
-            if (side != int'(step_side[8])) begin
-              if (step_open[8])
-                leakage_sum[side][victim][part] <= ROUNDING + leakage[victim][part];
-              else
-                leakage_sum[side][victim][part] <= leakage_sum[side][victim][part] + leakage[victim][part];
-            end else if (step_open[8]) begin
-              leakage_sum[side][victim][part] <= ROUNDING;
-            end
-          end
+      for (int victim = 0; victim < 3; victim++) begin
+        for (int part = 0; part < 8; part++) begin
+          leakage_sum[target][victim][part] <= next_sum[victim][part];
+          if (step_open[8])
+            leakage_sum[!target][victim][part] <= ROUNDING;
         end
       end
     end
@@ -619,8 +701,8 @@ module leak_cancel
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       correction_select[lane] <= '0;
-      if (victim_stage[OUTPUT_STAGE-2][lane])
-        correction_select[lane][low_stage[OUTPUT_STAGE-2][lane]][index_stage[OUTPUT_STAGE-2][lane]] <= 1'b1;
+      if (victim_out[lane])
+        correction_select[lane][low_out[lane]][index_out[lane]] <= 1'b1;
     end
   end
 
@@ -640,14 +722,14 @@ module leak_cancel
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       for (int part = 0; part < 8; part++)
-        tone_data[lane][16*part +: 16] = saturate_16(18'(sample(rotated_stage[OUTPUT_STAGE][lane], part))
+        tone_data[lane][16*part +: 16] = saturate_16(18'(sample(rotated_out[lane], part))
                                                      - 18'(signed'(correction[lane][part])));
   end
 
-  assign tone_valid = valid_stage[OUTPUT_STAGE];
-  assign tone_unit_first = first_stage[OUTPUT_STAGE];
-  assign tone_unit_last = last_stage[OUTPUT_STAGE];
-  assign tone_user = user_stage[OUTPUT_STAGE];
-  assign {tone_symbol_end, tone_close} = marker_stage[OUTPUT_STAGE];
+  assign tone_valid = valid_stage[OUTPUT_STAGE] ^ {LANES{side_inverted(OUTPUT_STAGE)}};
+  assign tone_unit_first = first_stage[OUTPUT_STAGE] ^ {LANES{side_inverted(OUTPUT_STAGE)}};
+  assign tone_unit_last = last_stage[OUTPUT_STAGE] ^ {LANES{side_inverted(OUTPUT_STAGE)}};
+  assign tone_user = user_stage[OUTPUT_STAGE] ^ {12{side_inverted(OUTPUT_STAGE)}};
+  assign {tone_symbol_end, tone_close} = marker_stage[OUTPUT_STAGE] ^ {2{side_inverted(OUTPUT_STAGE)}};
 
 endmodule

@@ -27,11 +27,11 @@ module rotator_lane
   endfunction
 
   // x and y after the first four iterations, which start from a constant
-  function automatic logic [39:0] head_vector(input int pattern);
-    logic signed [19:0] x;
-    logic signed [19:0] y;
-    logic signed [19:0] x_next;
-    x = CORDIC_START;
+  function automatic logic [33:0] head_vector(input int pattern);
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic signed [16:0] x_next;
+    x = 17'(CORDIC_START);
     y = '0;
     for (int i = 0; i < 4; i++) begin
       if (pattern[i]) begin
@@ -46,11 +46,11 @@ module rotator_lane
     return {x, y};
   endfunction
 
-  function automatic logic [15:0] saturate_16(input logic signed [35:0] value);
+  function automatic logic [15:0] saturate_16(input logic signed [18:0] value);
     logic [15:0] result;
-    if (value > 36'sd32767)
+    if (value > 19'sd32767)
       result = 16'h7fff;
-    else if (value < -36'sd32768)
+    else if (value < -19'sd32768)
       result = 16'h8000;
     else
       result = value[15:0];
@@ -80,16 +80,16 @@ module rotator_lane
   // The directions depend on the angle alone, so they are formed a stage
   // ahead and the vector stages take them from registers. The first stage
   // finds the directions of iterations 0 to 3 by comparing the folded angle
-  // with the partial sums of the first angles, and picks the residual among
-  // its sixteen values. Each later stage takes two directions: the sign of
-  // its residual, and the sign after the first iteration, formed beside both
-  // outcomes of the second.
+  // with the partial sums of the first angles, and subtracts the sum of
+  // their four angles, picked among sixteen constants. Each later stage
+  // takes two directions: the sign of its residual, and the sign after the
+  // first iteration, formed beside both outcomes of the second.
   localparam int STAGES = 7;
 
   logic                     fold;
   logic signed [23:0]       angle_start;
   logic [3:0]               head_up;
-  logic signed [23:0]       head_residual [16];
+  logic signed [23:0]       head_sum [16];
   logic signed [23:0]       residual [1:STAGES-1];
   logic [STAGES-1:1][1:0]   direction;
   logic [3:0]               head_direction;
@@ -122,25 +122,27 @@ module rotator_lane
   assign head_up_3 = reached_3[{head_up_2, head_up_1, head_up_0}];
   assign head_up = {head_up_3, head_up_2, head_up_1, head_up_0};
 
-  for (genvar pattern = 0; pattern < 16; pattern++) begin : head_residuals
-    assign head_residual[pattern] = angle_start - angle_sum(4, pattern);
+  for (genvar pattern = 0; pattern < 16; pattern++) begin : head_sums
+    assign head_sum[pattern] = angle_sum(4, pattern);
   end
 
   always_ff @(posedge clk) begin
     head_direction <= head_up;
-    residual[1] <= head_residual[head_up];
+    residual[1] <= angle_start - head_sum[head_up];
     flip_delay <= {flip_delay[6:0], fold};
   end
 
   for (genvar stage = 1; stage < STAGES; stage++) begin : directions
     localparam logic signed [23:0] FIRST  = signed'(CORDIC_ANGLE[2 * stage + 2]);
     localparam logic signed [23:0] SECOND = signed'(CORDIC_ANGLE[2 * stage + 3]);
+    // the residual here is below 2^(21 - 2 * stage) in magnitude
+    localparam int                 RESIDUAL_BITS = 22 - 2 * stage;
 
     logic signed [23:0] angle;
     logic               first_up;
     logic               second_up;
 
-    assign angle = residual[stage];
+    assign angle = 24'(signed'(residual[stage][RESIDUAL_BITS-1:0]));
     assign first_up = !angle[23];
     assign second_up = first_up ? angle >= FIRST : angle >= -FIRST;
 
@@ -149,14 +151,19 @@ module rotator_lane
     end
 
     if (stage < STAGES - 1) begin : ahead
-      logic signed [23:0] up_angle;
-      logic signed [23:0] down_angle;
+      logic signed [23:0] turn;
 
-      assign up_angle = first_up ? angle - (FIRST + SECOND) : angle + (FIRST - SECOND);
-      assign down_angle = first_up ? angle - (FIRST - SECOND) : angle + (FIRST + SECOND);
+      always_comb begin
+        case ({first_up, second_up})
+          2'b11:   turn = FIRST + SECOND;
+          2'b10:   turn = FIRST - SECOND;
+          2'b01:   turn = SECOND - FIRST;
+          default: turn = -FIRST - SECOND;
+        endcase
+      end
 
       always_ff @(posedge clk) begin
-        residual[stage + 1] <= second_up ? up_angle : down_angle;
+        residual[stage + 1] <= angle - turn;
       end
     end
   end
@@ -168,8 +175,9 @@ module rotator_lane
   // stages add both iterations in one sum: the shifted result of the first
   // splits into the shifts of its operands and the carry out of their low
   // bits, so the stage needs one carry chain and not two.
-  logic signed [19:0] vector_x [STAGES];
-  logic signed [19:0] vector_y [STAGES];
+  // x and y stay within 32,773 in magnitude, so 17 bits hold them
+  logic signed [16:0] vector_x [STAGES];
+  logic signed [16:0] vector_y [STAGES];
 
   always_ff @(posedge clk) begin
     {vector_x[0], vector_y[0]} <= head_vector(int'(head_direction));
@@ -180,14 +188,14 @@ module rotator_lane
 
     logic               first_up;
     logic               second_up;
-    logic signed [19:0] x;
-    logic signed [19:0] y;
-    logic signed [19:0] x_term;
-    logic signed [19:0] y_term;
-    logic signed [19:0] x_second;
-    logic signed [19:0] y_second;
-    logic signed [19:0] x_cross;
-    logic signed [19:0] y_cross;
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic signed [16:0] x_term;
+    logic signed [16:0] y_term;
+    logic signed [16:0] x_second;
+    logic signed [16:0] y_second;
+    logic signed [16:0] x_cross;
+    logic signed [16:0] y_cross;
     logic [SHIFT+1:0]   x_low;
     logic [SHIFT+1:0]   y_low;
 
@@ -212,93 +220,163 @@ module rotator_lane
     assign y_cross = (first_up ^ second_up) ? (y >>> (2 * SHIFT + 1)) : ~(y >>> (2 * SHIFT + 1));
 
     always_ff @(posedge clk) begin
-      vector_x[stage] <= x + x_term + y_second + x_cross + 20'(first_up) + 20'(second_up)
-                       + 20'(y_low[SHIFT + 1] ^ second_up);
-      vector_y[stage] <= y + y_term + x_second + y_cross + 20'(!first_up) + 20'(!second_up)
-                       + 20'(!(x_low[SHIFT + 1] ^ second_up));
+      vector_x[stage] <= x + x_term + y_second + x_cross + 17'(first_up) + 17'(second_up)
+                       + 17'(y_low[SHIFT + 1] ^ second_up);
+      vector_y[stage] <= y + y_term + x_second + y_cross + 17'(!first_up) + 17'(!second_up)
+                       + 17'(!(x_low[SHIFT + 1] ^ second_up));
     end
   end
 
   // -------------------------------------------------------------------------
-  // Rotation: partial products on three parts of x and y
+  // Rotation: input stage
   // -------------------------------------------------------------------------
-  // The fold's negation of c and s is taken at the sum, where it costs no stage
-  logic signed [16:0] cosine;
-  logic signed [16:0] sine;
-  logic               flip;
-  logic signed [6:0]  cosine_part [3];
-  logic signed [6:0]  sine_part [3];
+  // The tone is only registered here with its triple, because its input
+  // delay leaves too little of the cycle for a product. c and s are kept as
+  // their six radix-8 digits, one-hot by magnitude, and each pair of digits
+  // is one part of c or s.
+  logic [7:0][15:0] tone;
+  logic [7:0][17:0] triple;
+  logic [1:0]       flip;
+  logic [5:0][3:0]  cosine_magnitude;
+  logic [5:0]       cosine_negative;
+  logic [5:0][3:0]  sine_magnitude;
+  logic [5:0]       sine_negative;
+  logic [2:0][4:0]  carry_i;
+  logic [2:0][4:0]  carry_q;
 
-  assign cosine = vector_x[STAGES - 1][16:0];
-  assign sine = vector_y[STAGES - 1][16:0];
+  // sign and one-hot magnitude (1 to 4) of one radix-8 digit
+  function automatic logic [4:0] radix8_digit(input logic [16:0] value, input int digit);
+    logic [19:0] bits;
+    logic [2:0]  low;
+    logic [2:0]  magnitude;
+    logic [3:0]  one_hot;
+    bits = {value[16], value[16], value, 1'b0};
+    low = 3'(bits[3*digit+2]) * 3'd2 + 3'(bits[3*digit+1]) + 3'(bits[3*digit]);
+    magnitude = bits[3*digit+3] ? 3'd4 - low : low;
+    for (int level = 0; level < 4; level++)
+      one_hot[level] = magnitude == 3'(level + 1);
+    return {bits[3*digit+3], one_hot};
+  endfunction
 
-  assign cosine_part[0] = signed'({1'b0, cosine[5:0]});
-  assign cosine_part[1] = signed'({1'b0, cosine[11:6]});
-  assign cosine_part[2] = 7'(signed'(cosine[16:12]));
-  assign sine_part[0] = signed'({1'b0, sine[5:0]});
-  assign sine_part[1] = signed'({1'b0, sine[11:6]});
-  assign sine_part[2] = 7'(signed'(sine[16:12]));
+  logic [5:0][4:0] next_cosine;
+  logic [5:0][4:0] next_sine;
 
-  logic signed [22:0] ic [4][3];
-  logic signed [22:0] qs [4][3];
-  logic signed [22:0] is [4][3];
-  logic signed [22:0] qc [4][3];
+  always_comb begin
+    for (int digit = 0; digit < 6; digit++) begin
+      next_cosine[digit] = radix8_digit(vector_x[STAGES - 1], digit);
+      next_sine[digit] = radix8_digit(vector_y[STAGES - 1], digit);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    flip <= flip_delay[7];
-    for (int a = 0; a < 4; a++) begin
-      for (int part = 0; part < 3; part++) begin
-        ic[a][part] <= signed'(tone_in[32*a +: 16]) * cosine_part[part];
-        qs[a][part] <= signed'(tone_in[32*a+16 +: 16]) * sine_part[part];
-        is[a][part] <= signed'(tone_in[32*a +: 16]) * sine_part[part];
-        qc[a][part] <= signed'(tone_in[32*a+16 +: 16]) * cosine_part[part];
-      end
+    flip <= {flip[0], flip_delay[7]};
+    for (int sample = 0; sample < 8; sample++) begin
+      tone[sample] <= tone_in[16*sample +: 16];
+      triple[sample] <= 18'(signed'(tone_in[16*sample +: 16])) * 18'sd3;
+    end
+    for (int digit = 0; digit < 6; digit++) begin
+      {cosine_negative[digit], cosine_magnitude[digit]} <= next_cosine[digit];
+      {sine_negative[digit], sine_magnitude[digit]} <= next_sine[digit];
+    end
+  end
+
+  // carries of the inverted rows of each part, for I c - Q s and I s + Q c
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 3; part++) begin
+      carry_i[part] <= 5'(next_cosine[2*part][4]) + 5'(!next_sine[2*part][4])
+                     + ((5'(next_cosine[2*part+1][4]) + 5'(!next_sine[2*part+1][4])) << 3);
+      carry_q[part] <= 5'(next_sine[2*part][4]) + 5'(next_cosine[2*part][4])
+                     + ((5'(next_sine[2*part+1][4]) + 5'(next_cosine[2*part+1][4])) << 3);
     end
   end
 
   // -------------------------------------------------------------------------
-  // Rotation: sums with the rounding constant
+  // Rotation: partial sums on three parts of c and s
   // -------------------------------------------------------------------------
-  // A subtracted term is inverted and its carry comes back in the constant.
-  // The fold negates c and s, which inverts the other terms instead, so I
-  // always carries three such carries and Q six or none.
-  logic signed [35:0] rotated_i [4];
-  logic signed [35:0] rotated_q [4];
-  logic signed [35:0] term_i [4][6];
-  logic signed [35:0] term_q [4][6];
-  logic signed [35:0] rounding_i;
-  logic signed [35:0] rounding_q;
+  // A part of c is the digit pair on bits 0 to 5, 5 to 11 or 11 to 16, and
+  // lies within -32 to 32, so a part sum fits 23 bits. A row is a 19-bit
+  // signed multiple of a sample, inverted for a negative digit. Its sign bit
+  // is inverted and ROW_SIGNS takes back the weight that this adds, so that
+  // no row is sign-extended.
+  localparam logic [22:0] ROW_SIGNS = 23'h480000;
 
-  assign rounding_i = 36'sd16387;
-  assign rounding_q = flip ? 36'sd16390 : 36'sd16384;
+  function automatic logic [22:0] booth_row(input logic [15:0] sample, input logic [17:0] sample_triple,
+                                            input logic [3:0] magnitude, input logic negative, input int digit);
+    logic [18:0] once;
+    logic [18:0] thrice;
+    logic [18:0] row;
+    once = 19'(signed'(sample));
+    thrice = 19'(signed'(sample_triple));
+    row = (({19{magnitude[0]}} & once) | ({19{magnitude[1]}} & (once << 1))
+         | ({19{magnitude[2]}} & thrice) | ({19{magnitude[3]}} & (once << 2))) ^ {19{negative}};
+    return 23'({!row[18], row[17:0]}) << (3 * digit);
+  endfunction
+
+  logic [22:0] part_i [4][3];
+  logic [22:0] part_q [4][3];
+  logic [22:0] next_part_i [4][3];
+  logic [22:0] next_part_q [4][3];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int part = 0; part < 3; part++) begin
-        term_i[a][part] = (36'(ic[a][part]) <<< (6 * part)) ^ {36{flip}};
-        term_i[a][part + 3] = (36'(qs[a][part]) <<< (6 * part)) ^ {36{!flip}};
-        term_q[a][part] = (36'(is[a][part]) <<< (6 * part)) ^ {36{flip}};
-        term_q[a][part + 3] = (36'(qc[a][part]) <<< (6 * part)) ^ {36{flip}};
+        next_part_i[a][part] = 23'(carry_i[part]) - ROW_SIGNS;
+        next_part_q[a][part] = 23'(carry_q[part]) - ROW_SIGNS;
+        for (int digit = 0; digit < 2; digit++) begin
+          next_part_i[a][part] = next_part_i[a][part]
+                               + booth_row(tone[2*a], triple[2*a], cosine_magnitude[2*part+digit],
+                                           cosine_negative[2*part+digit], digit)
+                               + booth_row(tone[2*a+1], triple[2*a+1], sine_magnitude[2*part+digit],
+                                           !sine_negative[2*part+digit], digit);
+          next_part_q[a][part] = next_part_q[a][part]
+                               + booth_row(tone[2*a], triple[2*a], sine_magnitude[2*part+digit],
+                                           sine_negative[2*part+digit], digit)
+                               + booth_row(tone[2*a+1], triple[2*a+1], cosine_magnitude[2*part+digit],
+                                           cosine_negative[2*part+digit], digit);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_i <= next_part_i;
+    part_q <= next_part_q;
+  end
+
+  // -------------------------------------------------------------------------
+  // Rotation: sums, fold and saturation
+  // -------------------------------------------------------------------------
+  // The fold negates the sum in place of c and s. For a sum D the result
+  // -D + 2^14 equals ~(D - 2^14 - 1), and the inversion commutes with the
+  // shift by 15, so only the constant depends on the fold, and the shifted
+  // sum is inverted after it.
+  function automatic logic signed [33:0] part_term(input logic [22:0] value, input int part);
+    logic signed [33:0] term;
+    term = 34'(signed'(value)) <<< (6 * part);
+    return term;
+  endfunction
+
+  logic signed [33:0] sum_i [4];
+  logic signed [33:0] sum_q [4];
+  logic signed [33:0] rounding;
+
+  assign rounding = flip[1] ? -34'sd16385 : 34'sd16384;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      sum_i[a] = rounding;
+      sum_q[a] = rounding;
+      for (int part = 0; part < 3; part++) begin
+        sum_i[a] = sum_i[a] + part_term(part_i[a][part], part);
+        sum_q[a] = sum_q[a] + part_term(part_q[a][part], part);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
-      rotated_i[a] <= term_i[a][0] + term_i[a][1] + term_i[a][2] + term_i[a][3] + term_i[a][4] + term_i[a][5]
-                    + rounding_i;
-      rotated_q[a] <= term_q[a][0] + term_q[a][1] + term_q[a][2] + term_q[a][3] + term_q[a][4] + term_q[a][5]
-                    + rounding_q;
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Rounding and saturation
-  // -------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 4; a++) begin
-      tone_out[32*a +: 16] <= saturate_16(rotated_i[a] >>> 15);
-      tone_out[32*a+16 +: 16] <= saturate_16(rotated_q[a] >>> 15);
+      tone_out[32*a +: 16] <= saturate_16(signed'(sum_i[a][33:15] ^ {19{flip[1]}}));
+      tone_out[32*a+16 +: 16] <= saturate_16(signed'(sum_q[a][33:15] ^ {19{flip[1]}}));
     end
   end
 

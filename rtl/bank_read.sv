@@ -449,10 +449,29 @@ module bank_read
     select_bank <= macro_bank;
   end
 
+  // Each macro row first selects among its own four bank registers, and
+  // only the two rows' results cross the east end of the macro field, so
+  // that bus is half the width of the bank registers.
+  logic [1:0][LANES-1:0][127:0] row_symbol;
+  logic [1:0][LANES-1:0][127:0] row_estimate;
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        row_symbol[row][lane] = '0;
+        row_estimate[row][lane] = '0;
+        if (select_bank[lane][2] == row[0]) begin
+          row_symbol[row][lane] = bank_symbol[4 * row + int'(select_bank[lane][1:0])];
+          row_estimate[row][lane] = bank_estimate[4 * row + int'(select_bank[lane][1:0])];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge read_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_symbol[lane] <= bank_symbol[select_bank[lane]];
-      read_estimate[lane] <= bank_estimate[select_bank[lane]];
+      read_symbol[lane] <= row_symbol[0][lane] | row_symbol[1][lane];
+      read_estimate[lane] <= row_estimate[0][lane] | row_estimate[1][lane];
     end
   end
 

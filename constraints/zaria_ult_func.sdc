@@ -14,6 +14,10 @@ set_clock_uncertainty -setup 31.25 [get_clocks tx_clk]
 set_clock_uncertainty -setup 120.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold  8.0   [get_clocks {clk tx_clk reg_clk}]
 
+# Slew on every clock-tree pin, held at SS to sign-off's clock-pin limit,
+# which it applies at typical
+set_max_transition -clock_path 60.0 [get_clocks {clk tx_clk reg_clk}]
+
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------

@@ -13,6 +13,10 @@ create_clock -name reg_clk -period 10000.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {clk tx_clk reg_clk}]
 set_clock_uncertainty -hold  8.0   [get_clocks {clk tx_clk reg_clk}]
 
+# Slew on every clock-tree pin, held at SS to sign-off's clock-pin limit,
+# which it applies at typical
+set_max_transition -clock_path 60.0 [get_clocks {clk tx_clk reg_clk}]
+
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------

@@ -33,6 +33,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# The sequencer's issue and boundary registers take their enables from the
+# segment entry that the read index selects in the same cycle; a gate's clock
+# pin sits about 190 ps up the tree from the registers, which such an enable
+# cannot meet, so these keep their multiplexers.
+set_clock_gating -except {u_read_seq.issue_* u_read_seq.upper_* u_read_seq.lower_* u_read_seq.phase_*}
+
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------

@@ -17,8 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# The core height follows the two macro rows and the central band, and the
-# width brings cells, taps and macros to the target utilization.
+# Cells, taps and macros fill the target share of a core about twice as
+# wide as tall; the height then leaves the central band between the two
+# macro rows for the read buses that leave the field.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,9 +37,9 @@ set row_height 0.270
 set margin     1.080
 set tap_share  0.0045
 
-set rows        [expr {int($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
 set core_area   [expr {($cell_area * $placement_growth + $macro_area) / ($target_utilization - $tap_share)}]
+set rows        [expr {int(round(sqrt($core_area / $outline_aspect) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(ceil($core_area / $core_height / $site_width / 8.0)) * 8}]
 set core_width  [expr {$sites * $site_width}]
 

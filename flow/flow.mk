@@ -93,14 +93,16 @@ PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CTS_INPUTS    := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(SDC_FILE)
 GROUTE_INPUTS := $(RESULTS_DIR)/5_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
 ROUTE_INPUTS  := $(RESULTS_DIR)/6_groute.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
-FINAL_INPUTS  := $(RESULTS_DIR)/7_route.def $(FLOW_DIR)/stream.py
-PICTURE_DEF   ?= $(RESULTS_DIR)/7_route.def
+ECO_INPUTS    := $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl
+FINAL_INPUTS  := $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.py
+PICTURE_DEF   ?= $(RESULTS_DIR)/final.def
 
-.PHONY: cts groute route final picture
+.PHONY: cts groute route eco final picture
 
 cts:     $(RESULTS_DIR)/5_cts.odb
 groute:  $(RESULTS_DIR)/6_groute.odb
 route:   $(RESULTS_DIR)/7_route.odb
+eco:     $(RESULTS_DIR)/7_eco.odb
 final:   $(RESULTS_DIR)/final.gds
 picture: $(ROOT)/doc/layout.png
 
@@ -122,15 +124,37 @@ $(RESULTS_DIR)/7_route.inputs: $(RESULTS_DIR)/6_groute.odb FORCE
 $(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/7_route.inputs
 	ROUTE_STAGE=detail $(call layout,$(FLOW_DIR)/route.tcl,$(LOG_DIR)/7_route.log)
 
-# Final views: the routed DEF, and the GDS streamed from it with the
-# cells' own layouts
-$(RESULTS_DIR)/8_final.inputs: $(RESULTS_DIR)/7_route.odb FORCE
+# The nets that detailed routing left with markers are routed again
+$(RESULTS_DIR)/7_eco.inputs: $(RESULTS_DIR)/7_route.odb FORCE
+	$(call stamp,7_eco,$(ECO_INPUTS))
+
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/7_eco.inputs
+	$(call layout,$(FLOW_DIR)/eco.tcl,$(LOG_DIR)/7_eco.log)
+
+# Final views: the routed DEF, its netlist and parasitics, and the GDS
+# streamed from it with the cells' own layouts
+$(RESULTS_DIR)/8_final.inputs: $(RESULTS_DIR)/7_eco.odb FORCE
 	$(call stamp,8_final,$(FINAL_INPUTS))
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/8_final.inputs
-	cp $(RESULTS_DIR)/7_route.def $(RESULTS_DIR)/final.def
+	cp $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/final.def
+	$(call layout,$(FLOW_DIR)/final.tcl,$(LOG_DIR)/8_final_views.log)
 	$(PYTHON_EXE) $(FLOW_DIR)/stream.py --platform $(PLATFORM_DIR) \
 	  --def $(RESULTS_DIR)/final.def --gds $@ > $(LOG_DIR)/8_final.log 2>&1
+
+$(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/final.gds
+
+# --------------------------------------------------------------------------
+# Route gate
+# --------------------------------------------------------------------------
+# Router markers, antenna faults and negative slack after detailed routing
+# fail unless signoff/pending lists them
+.PHONY: route-gate
+route-gate: $(RESULTS_DIR)/final.gds
+	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --summary $(RESULTS_DIR)/reports/route_summary.txt \
+	  --summary $(RESULTS_DIR)/reports/eco_summary.txt --pending $(ROOT)/signoff/pending
+	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --expect-fail \
+	  --summary $(ROOT)/tests/cases/route_summary_bad.txt --pending $(ROOT)/tests/cases/route_pending_bad
 
 # Pictures of the layout and of global-route congestion for the documents
 $(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.tcl

@@ -86,6 +86,9 @@ if {$stage eq "global"} {
   detailed_placement
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report
+  if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+  }
   write_guides $::env(RESULTS_DIR)/6_groute.guide
   check_placement
   global_connect
@@ -120,11 +123,14 @@ if {$stage eq "global"} {
   # with its markers left, and the marker count fails the flow.
   set route_time_limit 3600
 
+  # Overflow left by global route goes to the route gate, which fails
+  # unless the pending list names it
   set congestion_report $reports/groute_congestion.rpt
-  lassign [overflow_of $congestion_report] tracks gcells
-  if {$tracks > 0} {
-    error "global route overflows by $tracks tracks in $gcells gcells: detailed routing is not started"
+  if {![file exists $congestion_report]} {
+    error "no global route congestion report: detailed routing is not started"
   }
+  lassign [overflow_of $congestion_report] overflow_tracks overflow_gcells
+  puts "Global route overflow: $overflow_tracks tracks in $overflow_gcells gcells"
 
   detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
   set markers [detailed_route_num_drvs]
@@ -172,4 +178,14 @@ if {$stage eq "global"} {
   report_tns -digits 1
   report_worst_slack -min -digits 1
   report_design_area
+
+  # Figures that the route gate reads
+  set summary [open $reports/route_summary.txt w]
+  puts $summary [format "overflow     %d" $overflow_tracks]
+  puts $summary [format "markers      %d" $markers]
+  puts $summary [format "antennas     %d" $antennas]
+  puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+  puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $summary [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
+  close $summary
 }

@@ -66,8 +66,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* D
 # --------------------------------------------------------------------------
 set target_utilization   0.60
 set utilization_margin   0.03
-set core_height          200.0
-set east_strip_width     39.0
+set outline_aspect       2.0
+set east_strip_width     41.0
 set macro_field_west     40.0
 set macro_field_east     300.0
 set tx_pin_span          75.0
@@ -87,8 +87,8 @@ set grid_straps {
   M5     0.12    0.072    10.80   1.00
   M6     0.288   0.096    10.80   1.50
   M7     0.544   0.192    21.60   3.00
-  M8     1.60    0.80     21.60   6.00
-  M9     1.60    0.80     21.60   12.00
+  M8     1.60    1.20     21.60   6.00
+  M9     1.60    1.20     21.60   12.00
 }
 
 # --------------------------------------------------------------------------

@@ -1,0 +1,54 @@
+# ==========================================================================
+# eco.tcl : reroute the nets that the detailed route left with markers
+# ==========================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_libraries {ss ff}
+read_db $::env(RESULTS_DIR)/7_route.odb
+load_rc
+set block   [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+
+# Signal nets named by the router's markers
+set marked {}
+set channel [open $reports/route_drc.rpt]
+foreach line [split [read $channel] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni {VDD VSS}} { dict set marked $name 1 }
+  }
+}
+close $channel
+set marked [dict keys $marked]
+puts "Nets with markers: [llength $marked] ([join [lrange $marked 0 9] { }])"
+
+# --------------------------------------------------------------------------
+# Reroute
+# --------------------------------------------------------------------------
+# Each marked net loses its wires and is routed again from new guides, with
+# its neighbours free to move aside.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
+if {[llength $marked]} {
+  global_route -start_incremental
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "marked net $name is not in the database" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+} else {
+  close [open $reports/eco_drc.rpt w]
+}
+set markers [detailed_route_num_drvs]
+puts "Router markers after the reroute: $markers"
+puts "Wiring faults: [check_wiring]"
+
+# The route gate reads the markers that are left after this stage in place
+# of the detailed route's
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "markers      %d" $markers]
+close $summary
+
+write_db  $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def

@@ -14,6 +14,8 @@ PYTHON         ?= python3
 
 all: place
 
+include $(ROOT)/scripts/targets.mk
+
 # ----------------------------------------------------------------------------
 # RTL and model
 # ----------------------------------------------------------------------------
@@ -45,14 +47,14 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x README.rst -x '*.def' tests/cases build/cases
+	diff -r -q -x README.rst -x '*.def' -x 'route_*' tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # the bench passes, so its mutants run with it
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants
@@ -60,8 +62,13 @@ signoff-mutants:
 signoff-early: $(RESULTS_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS_DIR)/4_place.def --out $(SIGNOFF_OUT)/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+# The whole run takes fewer cores than the partial runs, to stay within the
+# machine's memory at this size
+SIGNOFF_FULL_CORES ?= 3
+
+signoff: $(RESULTS_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(SIGNOFF_OUT)/full; \
+	  status=$$?; $(MAKE) check-targets || status=1; exit $$status
 
 ci:
 	bash scripts/ci.sh
@@ -72,8 +79,8 @@ ci:
 SCAN_SHIFT_DIR ?= build/scan_shift
 
 .PHONY: scan-shift
-scan-shift: $(RESULTS_DIR)/4_place.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS_DIR)/4_place.v \
+scan-shift: $(RESULTS_DIR)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS_DIR)/final.v \
 	  --chains $(RESULTS_DIR)/reports/scan_chains.txt \
 	  --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --macros tb/macros \
 	  --out $(SCAN_SHIFT_DIR)

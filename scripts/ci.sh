@@ -32,11 +32,13 @@ step model          make model-check
 step cases          make cases-check
 step signoff_bench  make signoff-bench
 step four_state     make four_state
-step flow           make place
+step flow           make final
+step route_gate     make route-gate
 step equiv          make equiv
 step scan_shift     make scan-shift
 step early          make signoff-early
 step floorplan      make check-floorplan
+step targets        make check-targets-selftest
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

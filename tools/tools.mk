@@ -2,7 +2,7 @@
 # tools.mk : commands of the synthesis, layout, simulation and proof tools
 # ==========================================================================
 
-TOOL_THREADS ?= 8
+TOOL_THREADS ?= 6
 
 SYNTH_TOOL   := gatesyn
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl

@@ -37,11 +37,52 @@ if {[llength $marked]} {
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
 } else {
   close [open $reports/eco_drc.rpt w]
+  set markers 0
 }
-set markers [detailed_route_num_drvs]
 puts "Router markers after the reroute: $markers"
+
+# Where a marked net alone finds no clean access, the nets whose wires
+# pass within 1.5 um of a marker are routed again with it
+if {$markers > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.5 * $dbu)}]
+  set boxes {}
+  set channel [open $reports/eco_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+  }
+  close $channel
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    if {$box eq "NULL"} continue
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+        lappend neighbours $net
+        break
+      }
+    }
+  }
+  puts "Nets near the markers: [llength $neighbours]"
+  global_route -start_incremental
+  foreach net $neighbours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "Router markers after the second reroute: $markers"
+}
 puts "Wiring faults: [check_wiring]"
 
 # The route gate reads the markers that are left after this stage in place

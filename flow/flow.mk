@@ -145,6 +145,24 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/8_final.inputs
 $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/final.gds
 
 # --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# LEF, Liberty for each corner, netlist, SPEF, SDC and GDS of the routed block
+VIEW_CORNERS := ss tt ff
+VIEW_DIR     := $(RESULTS_DIR)/views
+
+.PHONY: views
+views: $(RESULTS_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/zaria_ult_view.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/zaria_ult_view.sdc \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/9_views_$$corner.log) || exit 1; \
+	done
+	cp $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(VIEW_DIR)/
+	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(VIEW_DIR)/
+
+# --------------------------------------------------------------------------
 # Route gate
 # --------------------------------------------------------------------------
 # Router markers, antenna faults and negative slack after detailed routing

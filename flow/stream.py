@@ -21,13 +21,19 @@ arguments = parser.parse_args()
 # Routed DEF
 # --------------------------------------------------------------------------
 # The technology file names its LEF relative to the DEF's folder, and a GDS
-# streamed from elsewhere would lose its vias. The LEF is given by its full
-# path instead, and the layer map is the technology file's own. Placement
-# blockages and regions are no mask data and stay out of the GDS.
+# streamed from elsewhere would lose its vias. The LEFs are given by their
+# full paths instead, and the layer map is the technology file's own. The
+# cells' and macros' LEFs give their sizes, without which every flipped
+# instance lands one row height off its place. Placement blockages and
+# regions are no mask data and stay out of the GDS.
 technology = db.Technology()
 technology.load(str(arguments.platform / "KLayout" / "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [str(arguments.platform / "lef" / "asap7_tech_1x_201209.lef")]
+lef_folder = arguments.platform / "lef"
+options.lefdef_config.lef_files = (
+    [str(lef_folder / "asap7_tech_1x_201209.lef")]
+    + [str(lef_folder / f"asap7sc7p5t_28_{threshold}_1x_220121a.lef") for threshold in ("R", "L", "SL")]
+    + [str(lef_folder / f"{macro}.lef") for macro in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")])
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 

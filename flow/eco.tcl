@@ -1,13 +1,18 @@
 # ==========================================================================
-# eco.tcl : reroute the nets that the detailed route left with markers
+# eco.tcl : port buffers, slew repair, reroute of marked nets
 # ==========================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 load_libraries {ss ff}
 read_db $::env(RESULTS_DIR)/7_route.odb
 load_rc
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set block   [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
 
 # Signal nets named by the router's markers
 set marked {}
@@ -21,27 +26,55 @@ close $channel
 set marked [dict keys $marked]
 puts "Nets with markers: [llength $marked] ([join [lrange $marked 0 9] { }])"
 
+remove_fillers
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# A port that switches meets a buffer, an inverter, a register or a macro
+# first. Repair
+# buffered most of them; the few whose nets reach logic directly get one here.
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk tx_clk reg_clk}} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|HB|DFF|SDF|ICG)} [$master getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  incr buffered
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+}
+puts "Ports buffered: $buffered"
+
+# --------------------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+check_placement
+
 # --------------------------------------------------------------------------
 # Reroute
 # --------------------------------------------------------------------------
-# Each marked net loses its wires and is routed again from new guides, with
-# its neighbours free to move aside.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
-if {[llength $marked]} {
-  global_route -start_incremental
-  foreach name $marked {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "marked net $name is not in the database" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set markers [detailed_route_num_drvs]
-} else {
-  close [open $reports/eco_drc.rpt w]
-  set markers 0
+# Each marked net loses its wires and is routed again with the new cells'
+# nets, its neighbours free to move aside
+foreach name $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "marked net $name is not in the database" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set markers [detailed_route_num_drvs]
 puts "Router markers after the reroute: $markers"
 
 # Where a marked net alone finds no clean access, the nets whose wires
@@ -85,11 +118,36 @@ if {$markers > 0} {
 }
 puts "Wiring faults: [check_wiring]"
 
-# The route gate reads the markers that are left after this stage in place
-# of the detailed route's
-set summary [open $reports/eco_summary.txt w]
-puts $summary [format "markers      %d" $markers]
-close $summary
+# --------------------------------------------------------------------------
+# Fill and supply pins
+# --------------------------------------------------------------------------
+set fill_cells {}
+foreach threshold {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$threshold
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
 
 write_db  $::env(RESULTS_DIR)/7_eco.odb
 write_def $::env(RESULTS_DIR)/7_eco.def
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+# The route gate reads these figures in place of the detailed route's
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "markers      %d" $markers]
+puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
+close $summary

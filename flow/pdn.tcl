@@ -38,9 +38,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-# The core's M5 straps run over every macro and drop onto its M4 rails.
+# Each macro gets M5 straps of its own every 2.16 um, which drop onto its M4
+# rails and rise to the core's M6. The core's straps alone, 10.8 um apart,
+# left one or none over an 8.36 um register file, which then dropped 8%.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -75,7 +75,9 @@ if {$stage eq "global"} {
   # Placement estimates miss the detours around crowded places, which reach
   # five times a net's length, so slew, setup and hold are mended again on
   # the global routes and the touched nets routed again.
-  set hold_margin 5.0
+  # Sign-off's extraction reads hold into the SRAMs a few picoseconds worse
+  # than the flow's (-1.3 ps at FF where the flow read +6.3 ps)
+  set hold_margin 10.0
 
   estimate_parasitics -global_routing
   global_route -start_incremental

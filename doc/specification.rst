@@ -479,46 +479,70 @@ synthesis infers gates for the remaining register enables.
 11 Floorplan
 ============
 
-The outline, regions, macro rows, pins and power grid are derived in the
-Zaria-ULT floorplan document. The core is 199.8 um tall, which holds two rows
-of 84 um banks and the central band, and its width brings cells, taps and
-macros to 60% of the core. The planned 80,000 cells gave about 400 x 200 um.
-The trial netlist gives 498.96 x 199.8 um (section 12), about 2.5:1. The
-late revision gives up an east strip of 39 um, which takes utilization to
-about 66% at that width. The transmit bus pins take a 75 um range centred in
-the overlap of the middle thirds of both outlines (x 200.1 to 275.1 for the
-trial outline), so that they keep their place in the revision.
+The regions, macro rows, pins and power grid are derived in the Zaria-ULT
+floorplan document. The outline is derived from the first full pass (run
+``flow-full-1``, commit ``9a59a2b``), whose synthesis gave 18,449 um2 of
+standard cells. With 18% growth from synthesis to placement and 35,674 um2
+of SRAMs, 60% utilization (taps take another 0.45%) needs a core of
+96,535 um2. The flow computes the outline from the netlist in this way, so
+the frozen RTL always gives the outline below.
+
+.. table:: Outline
+
+   ==================================  ==================  ===================
+   figure                              base                late revision
+   ==================================  ==================  ===================
+   core width x height (um)            439.776 x 219.510   399.762 x 219.510
+   rows x sites                        813 x 8,144         813 x 7,403
+   die (1.08 um margin each side)      441.936 x 221.670   401.922 x 221.670
+   utilization at the same cells       60%                 66%
+   transmit pins (x, um)               169.8 to 244.8      169.8 to 244.8
+   ==================================  ==================  ===================
+
+The revision gives up an east strip of :math:`W (1 - 0.60 / 0.66)` = 40.0 um
+(741 sites), which takes the same cells to 66%. The transmit bus pins take a
+75 um range centred in the overlap of the middle thirds of both outlines, so
+that they keep their place in the revision. The flow centred the range for a
+strip of 41 um, an estimate made before the derivation. The range lies well
+inside both middle thirds (x 147.3 to 294.6 for the base, 134.0 to 267.9 for
+the revision), so the pins stay where they are. The routed base layout fills
+60.4% of its core (run ``targets-1``). The height leaves a central band of
+45.6 um between the two macro rows, which carries the read buses out of the
+macro field.
 
 12 Size
 =======
 
 The plan's size was 80,000 cells at ``LANES`` = 2, with 30,000 cells a lane
-and 20,000 shared. The trial synthesis gives more, as the table below shows.
-The counts are from a synthesis that keeps the hierarchy (run
-``flow-main-1``); the flat synthesis that the flow places has 141,609 cells.
+and 20,000 shared. The first synthesis gave 147,098 cells, mostly in the
+canceller's bit-exact slicer and leakage products. The canceller and the
+rotator lanes were then rebuilt for area with the same function (commit
+``d4a6652``). The table below gives the count by unit from a synthesis that
+keeps the hierarchy. The flat synthesis that the flow places has 124,005
+cells, 22,718 of them registers.
 
 .. table:: Synthesized cells by unit at LANES = 2
 
-   ================================  ========  ========
-   unit                              plan      trial
-   ================================  ========  ========
-   rotator lanes (two)               38,000    41,671
-   leakage canceller                 22,000    65,207
-   pilot combiner                    5,000     9,416
-   bank read and row select          2,000     8,519
-   read sequencer                    2,500     5,607
-   loop updater                      4,000     5,176
-   all others                        6,500     10,688
-   total                             80,000    146,284
-   ================================  ========  ========
+   ================================  ========  ===========  ===========
+   unit                              plan      first count  first pass
+   ================================  ========  ===========  ===========
+   rotator lanes (two)               38,000    41,671       33,546
+   leakage canceller                 22,000    65,207       51,717
+   pilot combiner                    5,000     9,416        9,136
+   bank read and row select          2,000     8,519        9,066
+   read sequencer                    2,500     5,607        5,605
+   loop updater                      4,000     5,176        5,195
+   all others                        6,500     10,688       12,240
+   total                             80,000    146,284      126,505
+   ================================  ========  ===========  ===========
 
-The canceller's bit-exact slicer and leakage arithmetic needs about 24
-products of 16 by 16 bits and 48 of 10 by 18 bits for one edge tone a cycle,
-and a multiplier of 16 by 16 bits takes 470 to 700 cells here. Every register
-also carries an inverter, because the scan flops have only an inverted
-output and registers keep their polarity for the equivalence proofs. At
-``LANES`` = 1 the block would be about 120,000 cells and a full symbol would
-take 1,920 cycles, past the limit of 1,024, so ``LANES`` stays at 2 and the
-planned size is corrected to about 140,000 cells. That is above the roughly
-110,000 cells that one sign-off run fits on this machine, so the size stays
-an open item until the canceller and the rotators are made smaller.
+The canceller's slicer and leakage arithmetic needs about 24 products of
+16 by 16 bits and 24 of 10 by 18 bits for one edge tone a cycle, and a
+multiplier of 16 by 16 bits takes 470 to 700 cells here. Every register
+also carries an inverter unless the stage after it takes the inverted
+value, because the scan flops have only an inverted output. At ``LANES`` = 1
+the block would be about 100,000 cells and a full symbol would take 1,920
+cycles, past the limit of 1,024, so ``LANES`` stays at 2 and the planned size
+is corrected to about 124,000 cells. That is above the roughly 110,000 cells
+that one sign-off run fits on this machine with every core, so the whole
+run takes three.

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl : port buffers, slew repair, reroute of marked nets
+# eco.tcl : port buffers and reroute of marked nets
 # ==========================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -53,11 +53,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Ports buffered: $buffered"
 
-# --------------------------------------------------------------------------
-# Slew
-# --------------------------------------------------------------------------
-estimate_parasitics -global_routing
-repair_design
+# The new buffers go to legal places; slew and setup are left to the stages
+# before, since a repair here resized over 2,000 cells and the reroute of
+# their nets did not converge.
 detailed_placement
 check_placement
 

@@ -19,3 +19,13 @@ flow-main-3,915b063,4_place,-151.2,-67612.8,9.3,,,59905,161776,147098 synthesize
 flow-main-3-cts,915b063,5_cts,-58.9,-214.7,5.1,,,60769,168201,clk skew 44.4 ps at SS (mean 399 ps); port registers within 18.4 ps of the mean; clock-pin slew 43.3 ps
 flow-main-3-groute,915b063,6_groute,-82.7,-378.9,6.3,321,,61075,,worst path bank register to lane select register (-82.7 ps); then the sequencer's read index (-47.0 ps); detailed route not started
 ci-3,c5277b6,4_place,-151.2,-67612.8,,,,,,make ci in a fresh clone with an empty HOME: 9 passed 0 failed in about 15 minutes; placement equals flow-main-3; mutants 93.3% and 85.0% with 5 survivors; equivalence exit 0; scan shift 16 chains pass
+flow-floor-1,uncommitted,6_groute,-131.3,-670.6,5.8,220,,,,row select on the 506 x 200 um outline; overflow at the east mouth of the central band
+flow-floor-2,uncommitted,6_groute,-122.9,-697.9,2.7,39,,,,outline about 2:1 (450 x 225 um); worst paths sequencer read index into inferred clock gates
+flow-floor-3,uncommitted,6_groute,,,,17017,,,,bank registers fenced along the whole central band; overflow before repair; stopped
+flow-floor-4,uncommitted,6_groute,-122.3,-13632.5,2.8,177,,,,one fence per bank index beside its macros; overflow along the band near the transmit fence
+flow-floor-5,uncommitted,6_groute,-26.4,-1563.7,5.5,14,,,,no bank fence; sequencer issue registers keep multiplexers
+route-trial-1,uncommitted,7_route,-14.6,-363.7,0.6,14,32,,,detailed route of flow-floor-5 in 43 s; all 32 markers between M8 and M9 supply straps 0.8 um apart
+flow-full-1,9a59a2b,7_route,7.0,0.0,6.3,36,3,58339,147033,124005 synthesized cells; clk skew 74.0 ps and port registers within 34.2 ps at SS; ECO reroute of one net clears the 3 markers; rebuilt byte for byte from 8420cde
+targets-1,9a59a2b,final,,,,,,,147033,utilization 60.4%; SLVT 29.9%; clk insertion 412.3 ps at SS; clock-tree slew 75.9 ps at SS on SRAM clock buffer inputs (17 pins over 60 ps)
+flow-full-2,uncommitted,7_route,0.3,0.0,5.3,69,3,58348,,40 um strip and SRAM clock buffers beside their feeds; register clock slew 204.9 ps; not taken
+flow-full-3,uncommitted,7_route,-7.0,-17.4,3.8,47,0,,,40 um strip with the old clock buffers; clk port registers 44.2 ps from the mean; not taken

@@ -80,8 +80,8 @@ index share their address and write-data wires.
 Macro               Count    Place                                   Size (um)
 ==================  =======  ======================================  ==========
 fakeram_256x128     24       two rows, die y 2.16 and 133.92         16.72 x 84
-fakeram_256x64      2        input column, south, backs to the field 16.72 x 42
-fakeregfile_128x64  2        input column, north, backs to the field 8.36 x 33.6
+fakeram_256x64      2        input column south, backs to the field  16.72 x 42
+fakeregfile_128x64  2        input column north, backs to the field  8.36 x 33.6
 ==================  =======  ======================================  ==========
 
 A facing pair is an MY macro and an N macro with a 9.0 um pin channel between
@@ -133,17 +133,18 @@ whole core, macros included. Each macro also gets M5 straps of its own every
 because at a 10.8 um pitch one strap or none crossed an 8.36 um register
 file, and its static drop reached 8% (run ``signoff-full-1``).
 
-=====  =========  ===========  =========  ==========  ======================
-Layer  Width (um) Spacing (um) Pitch (um) Direction   Connects to
-=====  =========  ===========  =========  ==========  ======================
-M1     0.018      rails        0.54       horizontal  cells
-M2     0.018      rails        0.54       horizontal  M1, M5
-M5     0.120      0.072        10.80      vertical    M2, M4 of the macros
-M6     0.288      0.096        10.80      horizontal  M5, M7
-M7     0.544      0.192        21.60      vertical    M6, M8
-M8     1.600      1.200        10.80      horizontal  M7, M9
-M9     1.600      1.200        10.80      vertical    block pins
-=====  =========  ===========  =========  ==========  ======================
+======  ==========  ============  ==========  ==========  ======================
+Layer   Width (um)  Spacing (um)  Pitch (um)  Direction   Connects to
+======  ==========  ============  ==========  ==========  ======================
+M1      0.018       rails         0.54        horizontal  cells
+M2      0.018       rails         0.54        horizontal  M1, M5
+M5      0.120       0.072         10.80       vertical    M2, M4 of the macros
+M5      0.120       0.072         2.16        vertical    each macro's M4, M6
+M6      0.288       0.096         10.80       horizontal  M5, M7
+M7      0.544       0.192         21.60       vertical    M6, M8
+M8      1.600       1.200         10.80       horizontal  M7, M9
+M9      1.600       1.200         10.80       vertical    block pins
+======  ==========  ============  ==========  ==========  ======================
 
 Vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.08 um, and from M8
 to M9 0.114 um, because the default arrays break the cut spacing rules of

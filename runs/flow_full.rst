@@ -49,16 +49,16 @@ flow's own, at SS for setup and at SS and FF for hold.
 
 .. table:: Run flow-full-1 by stage
 
-   =============  ===========  ===========  =========  ========  ==============
-   stage          setup WNS    setup TNS    hold WNS   overflow  cells
-   =============  ===========  ===========  =========  ========  ==============
-   synthesis      -108 (est.)  n/a          n/a        n/a       124,005
-   placement      -92.6 ps     -122.3 ns    +9.8 ps    n/a       138,582
-   clock tree     -12.6 ps     -43.5 ps     +5.5 ps    n/a       144,590
-   global route   0.0 ps       0.0 ps       +6.5 ps    36        n/a
-   detail route   +7.0 ps      0.0 ps       +6.3 ps    3 markers 147,033
-   ECO            n/a          n/a          n/a        0 markers 147,033
-   =============  ===========  ===========  =========  ========  ==============
+   =============  ===========  ===========  =========  ==========  =======
+   stage          setup WNS    setup TNS    hold WNS   overflow    cells
+   =============  ===========  ===========  =========  ==========  =======
+   synthesis      -108 (est.)  n/a          n/a        n/a         124,005
+   placement      -92.6 ps     -122.3 ns    +9.8 ps    n/a         138,582
+   clock tree     -12.6 ps     -43.5 ps     +5.5 ps    n/a         144,590
+   global route   0.0 ps       0.0 ps       +6.5 ps    36 tracks   n/a
+   detail route   +7.0 ps      0.0 ps       +6.3 ps    3 markers   147,033
+   ECO            n/a          n/a          n/a        0 markers   147,033
+   =============  ===========  ===========  =========  ==========  =======
 
 The clock tree gave ``clk`` a mean insertion of 373.7 ps at SS with 74.0 ps
 of skew, and the port registers lie within 34.2 ps of the mean, against the

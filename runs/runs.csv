@@ -29,3 +29,9 @@ flow-full-1,9a59a2b,7_route,7.0,0.0,6.3,36,3,58339,147033,124005 synthesized cel
 targets-1,9a59a2b,final,,,,,,,147033,utilization 60.4%; SLVT 29.9%; clk insertion 412.3 ps at SS; clock-tree slew 75.9 ps at SS on SRAM clock buffer inputs (17 pins over 60 ps)
 flow-full-2,uncommitted,7_route,0.3,0.0,5.3,69,3,58348,,40 um strip and SRAM clock buffers beside their feeds; register clock slew 204.9 ps; not taken
 flow-full-3,uncommitted,7_route,-7.0,-17.4,3.8,47,0,,,40 um strip with the old clock buffers; clk port registers 44.2 ps from the mean; not taken
+function-2,1bf0249,rtl,,,,,,,,sign-off lock design bench coverage mutants on the frozen RTL: lines 99.6% branches 98.9%; mutants 93.3% and 85.0% with 5 survivors; latency 37 cycles; worst symbol 994 cycles
+signoff-full-1,9a59a2b,final,13.3,,-1.3,,,,123980,whole sign-off run at -j 3 in 2 h 12 min: FAIL with 20 passed; failed structure crossings ir (8.0%) drc lvs (GDS flips) slack (hold FF) clocks (36.8 ps) electrical record
+flow-full-4,09f614f,7_eco,-14.7,-17.1,6.1,56,0,,,macro straps and 10.8 um M8 and M9 pitch; hold margin 10 ps at global route; ECO buffers 6 ports and reroutes 3 marked nets; rebuilt byte for byte by the CI dry run
+targets-2,09f614f,final,,,,,,,,utilization 60.3%; SLVT 31.9%; clk insertion 391.4 ps at SS; clock-tree slew 94.5 ps at SS on SRAM clock buffer inputs (18 pins over 60 ps)
+equiv-3,09f614f,final,,,,,,,,routed netlist of flow-full-4 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 76 s at 3.9 GB
+ci-4,71ee91d,final,-14.7,-17.1,6.1,56,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in 27 minutes; flow to GDS equal to flow-full-4 byte for byte; route gate passes on the pending list; equivalence exit 0; scan shift 16 chains pass

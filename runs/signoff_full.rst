@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. signoff_full.rst : sign-off runs on the routed layouts
+.. ===========================================================================
+
+=====================================
+Run record: sign-off of the full pass
+=====================================
+
+1 Run signoff-full-1
+====================
+
+The whole sign-off run (``signoff run signoff/zaria_ult.toml -j 3``, no
+``--only``) judged the routed layout of run ``flow-full-1`` (commit
+``9a59a2b``) in modes ``func`` and ``shift`` at SS, TT and FF. It took 2 h
+12 min, most of it in the DRC deck and the gate-level simulations, and used
+up to 24 GB. The verdict was ``SIGNOFF FAIL``: 20 checks passed, 9 failed.
+
+.. table:: Checks of signoff-full-1
+
+   ===========  ======  ==========================================================
+   check        result  reading
+   ===========  ======  ==========================================================
+   bench        pass    17 items; latency 37 cycles, full symbol 962 cycles
+   coverage     pass    3 items
+   mutants      pass    5 survivors, as listed in the bench notes
+   gatesim      pass    24 items, synthesized and final netlists
+   equiv, rtl   pass    final netlist equal to the synthesized one and to the RTL
+   size         pass    123,980 logic cells against 1.5 times the setting
+   structure    fail    51 input bits that no logic reads, not yet listed
+   crossings    fail    the register port's crossings, not yet listed
+   slack        fail    hold at FF -1.3 ps on two SRAM data pins; setup +13.3 ps
+   clocks       fail    one port register of clk 36.8 ps from the mean (34.7)
+   electrical   fail    57 pins over 320 ps slew at SS; 6 ports without a buffer
+   ir           fail    8.0% on VDD and 8.3% on VSS at the register files
+   lvs, drc     fail    every flipped cell one row off in the streamed GDS
+   record       error   no row in runs/signoff.csv
+   ===========  ======  ==========================================================
+
+Excerpts from the report::
+
+   FAIL  ir           0 of 2 items passed, 2957 s
+           fail drop/VDD: 8.0019 % (at most 3), 56 mV at u_loop_update.u_corr_table.u_macro (35.932, 200.544)
+   FAIL  slack        34 of 36 items passed, 2423 s
+           fail hold/func/FF: -0.001278 ns (at least 0), u_bank_read.symbol_write_data[76]$_DFFE_PP_/QN to u_bank_read.u_sym_b_bank5.u_macro/wd_in[76]
+   FAIL  clocks       21 of 22 items passed, 7633 s
+           fail port_skew/func/SS/clk: 0.036802 ns (at most 0.0347), u_out_link.credit_in$_SDFF_PP0_/CLK at 0.3916, mean 0.3548
+   figures: ... power_mw=221.06 period_ns=0.694 setup_slack_ns=0.0133 hold_slack_ns=-0.001278
+
+The streamer had read only the technology LEF, so KLayout placed each
+flipped cell without its height, one row below its place. The DRC deck's
+ACTIVE and LIG spacing markers (about 387,000, in rules that stock blocks
+do not break) come from those overlaps and say nothing of the layout
+itself. The streamer now reads the cells' and macros' LEFs (commit
+``8420cde``).
+
+2 Changes after signoff-full-1
+==============================
+
+Each failure led to one change, and none to a change of the RTL:
+
+* the register port's crossings and the ignored input bits were listed in
+  the configuration, with their reasons from the interface specification;
+* each macro got M5 straps every 2.16 um, and the M8 and M9 straps a
+  10.8 um pitch;
+* global route repairs hold to 10 ps in place of 5 ps;
+* the ECO stage buffers the ports that meet logic directly.
+
+3 Run signoff-full-2
+====================
+
+The routed layout of run ``flow-full-4`` (commit ``09f614f``) was judged by
+every check but bench, coverage, mutants, gatesim and DRC, which the
+session's time did not allow (the RTL is unchanged since ``signoff-full-1``,
+whose bench, coverage and mutants stand; gatesim and DRC of this layout are
+not run).
+
+The results so far are given in the table below.
+
+.. table:: Checks of signoff-full-2
+
+   ===========  ======  ==========================================================
+   check        result  reading
+   ===========  ======  ==========================================================
+   structure    pass    the 51 ignored input bits listed
+   crossings    pass    the register port's crossings listed
+   equiv, rtl   pass    final netlist equal to the synthesized one and to the RTL
+   lvs          pass    the streamed GDS matches the database
+   power        pass    workload power of the final netlist
+   routing      pass    no open, short or rule fault
+   slack        fail    setup at SS -11.0 ps on two SRAM reads; hold met
+   electrical   fail    13 pins over 320 ps slew at SS; rst_n and reg_rst_n
+                        meet logic before a buffer
+   ir           fail    4.66% on VDD and 4.33% on VSS at a register file
+   ===========  ======  ==========================================================
+
+Excerpts from the report::
+
+   FAIL  slack        35 of 36 items passed, 806 s
+           fail setup/func/SS: -0.011046 ns (at least 0), u_bank_read.u_est_bank0.u_macro/rd_out[7] to u_bank_read.bank_estimate[7]$_DFF_P_/D; 2 of 50277 endpoints miss, by 0.01377 ns in all
+   FAIL  ir           0 of 2 items passed, 1662 s
+           fail drop/VDD: 4.6594 % (at most 3), 32.6 mV at u_loop_update.u_corr_table.u_macro (35.932, 200.544)
+
+The hold misses are gone and the setup miss moved to the SRAM read into
+its bank register, which placement decides: the grid change moved the
+placement (placed WNS -57.1 ps against -92.6 ps). The drop halved but stays
+over the limit at the register files of the input column, whose current
+still enters through their own M4 rails. The reset ports drive the D pin of
+their synchronizers' first scan flops directly; the ECO's port check takes
+a register as a port's first cell, while the sign-off command asks for a
+buffer there too.

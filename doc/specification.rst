@@ -454,6 +454,14 @@ of 8 ps, which is checked at FF too.
    all       10.0 ns     300 ps                mode ``shift``
    ========  ==========  ====================  ===========================================
 
+The clock trees are budgeted for the top as follows. The insertion delay at
+SS is at most 450 ps on ``clk`` and 300 ps on ``tx_clk`` and ``reg_clk``, and
+the slew at every pin of a clock tree is at most 60 ps at every corner, which
+the SDC states. The project's own checks measure both on the final layout.
+Registers at ports sit within 5% of the period of their clock's mean
+arrival, which the sign-off command's clock check measures, so the project
+has no check of its own for it.
+
 The only crossing is the register port between ``reg_clk`` and ``clk``. Its
 request and acknowledge each pass a two-flop synchronizer, and the address,
 write data and read data are held stable while they cross. The transmit bus

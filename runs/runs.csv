@@ -35,3 +35,4 @@ flow-full-4,09f614f,7_eco,-14.7,-17.1,6.1,56,0,,,macro straps and 10.8 um M8 and
 targets-2,09f614f,final,,,,,,,,utilization 60.3%; SLVT 31.9%; clk insertion 391.4 ps at SS; clock-tree slew 94.5 ps at SS on SRAM clock buffer inputs (18 pins over 60 ps)
 equiv-3,09f614f,final,,,,,,,,routed netlist of flow-full-4 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 76 s at 3.9 GB
 ci-4,71ee91d,final,-14.7,-17.1,6.1,56,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in 27 minutes; flow to GDS equal to flow-full-4 byte for byte; route gate passes on the pending list; equivalence exit 0; scan shift 16 chains pass
+signoff-full-2,09f614f,final,-11.0,-13.8,6.4,,,,123980,sign-off of flow-full-4 without bench coverage mutants gatesim drc at -j 5: 19 passed; failed slack (setup SS) electrical (13 slew pins and 2 reset ports) ir (4.66%) and goals (no bench figures); clocks crossings structure lvs pass

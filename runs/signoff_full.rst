@@ -74,7 +74,8 @@ session's time did not allow (the RTL is unchanged since ``signoff-full-1``,
 whose bench, coverage and mutants stand; gatesim and DRC of this layout are
 not run).
 
-The results so far are given in the table below.
+The run ended with 19 checks passed and ``SIGNOFF FAIL`` on four. The
+table below gives the checks that changed or failed.
 
 .. table:: Checks of signoff-full-2
 
@@ -91,6 +92,8 @@ The results so far are given in the table below.
    electrical   fail    13 pins over 320 ps slew at SS; rst_n and reg_rst_n
                         meet logic before a buffer
    ir           fail    4.66% on VDD and 4.33% on VSS at a register file
+   clocks       pass    every port register within 5% of the mean arrival
+   goals        error   no bench figures, since the bench was left out
    ===========  ======  ==========================================================
 
 Excerpts from the report::

@@ -91,9 +91,16 @@ while {[llength $nets]} {
 set leaves [dict keys $leaves]
 puts "Leaf buffers of clk: [llength $leaves]"
 
-# Each SRAM gets a buffer of its own, fed from the level above the nearest
-# leaf. Its clock then arrives at the registers' mean (fed at the leaf's
-# input it came 25 ps late at SS), and the leaves keep their loads.
+# Each SRAM gets a buffer of its own at its clock pin, at the depth of the
+# register leaves, so that its clock arrives at the registers' mean (fed at a
+# leaf's input it came 25 ps late at SS). Hung straight on the net above the
+# nearest leaf, up to eight SRAM branches of 130 um lay on one net and its
+# pins saw 94 ps of slew at SS against the 60 ps limit. So the SRAMs that
+# share that net and a row of the macro field share a feed buffer instead:
+# it hangs one level higher, beside the buffer that drives that net, and the
+# SRAM buffers hang on it; the depth stays that of the registers.
+set row_pitch [expr {60.0 * $dbu}]
+set groups {}
 dict for {name pins} $sram_clock_pins {
   set inst [$block findInst $name]
   set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
@@ -110,18 +117,64 @@ dict for {name pins} $sram_clock_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  set row [expr {int(round($pin_y / $row_pitch))}]
+  dict lappend groups [list [$feed getName] $row] [list $name $pins $pin_x $pin_y]
+}
+
+set feed_buffer [lindex $clock_buffers 1]
+set feeds 0
+dict for {key members} $groups {
+  lassign $key feed_name row
+  set feed [$block findNet $feed_name]
   set parent [$feed getFirstOutput]
-  if {$parent ne "NULL"} {
-    set feed [[[$parent getInst] findITerm A] getNet]
-  }
   set load_pins {}
-  foreach pin $pins {
-    connect_pin [$feed getName] $name/$pin
-    lappend load_pins $name/$pin
+  if {$parent ne "NULL" && [[[$parent getInst] getMaster] getName] in $clock_buffers} {
+    # One level up, beside the buffer that drives the leaves' net
+    set upper [[[$parent getInst] findITerm A] getNet]
+    lassign [[$parent getInst] getLocation] feed_x feed_y
+    foreach member $members {
+      lassign $member name pins
+      foreach pin $pins {
+        connect_pin [$upper getName] $name/$pin
+        lappend load_pins $name/$pin
+      }
+    }
+    insert_buffer -buffer_cell $feed_buffer -load_pins $load_pins \
+      -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]] \
+      -buffer_name sram_clock_feed -net_name sram_clock_feed
+    incr feeds
+  } else {
+    # The leaves' net comes from the port: hang on it as the leaves do
+    foreach member $members {
+      lassign $member name pins
+      foreach pin $pins {
+        connect_pin $feed_name $name/$pin
+      }
+    }
   }
-  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  foreach member $members {
+    lassign $member name pins pin_x pin_y
+    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap pin $pins { string cat $name/$pin }] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+  }
+}
+puts "SRAM clock feed buffers: $feeds for [dict size $sram_clock_pins] SRAMs"
+
+# --------------------------------------------------------------------------
+# Clock port buffers
+# --------------------------------------------------------------------------
+# The port's driver (the SDC's BUFx2) saw the wire to the tree's root, which
+# stands at the middle of its registers: tx_clk read 67 ps of slew at SS
+# against the SDC's 60 ps clock-path limit. A clock buffer at each clock
+# port drives that wire instead.
+foreach clock_port {clk tx_clk reg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell $clock_buffer -net [[$bterm getNet] getName] \
+    -location [list $port_x $port_y] -buffer_name ${clock_port}_port -net_name ${clock_port}_port
 }
 
 detailed_placement

@@ -32,19 +32,22 @@ global_route -start_incremental
 # --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
-# A port that switches meets a buffer, an inverter, a register or a macro
-# first. Repair
-# buffered most of them; the few whose nets reach logic directly get one here.
+# A port that switches meets a buffer, an inverter or a macro first. Repair
+# buffered most of them; the few whose nets reach logic directly get one
+# here. An input that drives a register's D pin gets one too: sign-off
+# counts no register as a port's buffer (the two reset ports drive their
+# synchronizers' first stages).
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
   if {[$bterm getName] in {clk tx_clk reg_clk}} continue
+  set first_cells [expr {[$bterm getIoType] eq "INPUT" ? {^(BUF|INV|HB)} : {^(BUF|INV|HB|DFF|SDF|ICG)}}]
   set direct 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|INV|HB|DFF|SDF|ICG)} [$master getName]]} { set direct 1 }
+    if {![$master isBlock] && ![regexp $first_cells [$master getName]]} { set direct 1 }
   }
   if {!$direct} continue
   incr buffered
@@ -117,6 +120,27 @@ if {$markers > 0} {
 puts "Wiring faults: [check_wiring]"
 
 # --------------------------------------------------------------------------
+# Repair on extracted wires
+# --------------------------------------------------------------------------
+# The global route's estimate read every clk path met (+0.9 ps) where the
+# extracted wires missed by 14.7 ps, on an SRAM read that runs 230 um
+# unbuffered to its register, and sign-off's extraction read 13 data pins
+# over the 320 ps slew limit where the flow's read two. The routed repair
+# times the extracted wires, buffers and sizes, routes again and keeps a
+# round only where it gains. The flow asks 300 ps of slew and 5 ps of setup
+# for the difference between the two extractions.
+set flow_slew_limit 300.0
+set_max_transition $flow_slew_limit [current_design]
+set rcx_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -setup_margin 5.0 -hold_margin 5.0 -extract_args $rcx_args
+drt::check_drc -output_file $reports/eco_check_drc.rpt
+set channel [open $reports/eco_check_drc.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $channel]]]
+close $channel
+puts "Router markers after the routed repair: $markers"
+puts "Wiring faults after the routed repair: [check_wiring]"
+
+# --------------------------------------------------------------------------
 # Fill and supply pins
 # --------------------------------------------------------------------------
 set fill_cells {}
@@ -140,6 +164,10 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+# The scan enable's tree, which the case analysis hides from the report above
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_scan_en.txt
+set_case_analysis 0 [get_ports scan_en]
 report_wns -digits 1
 report_worst_slack -min -digits 1
 

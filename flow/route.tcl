@@ -82,6 +82,14 @@ if {$stage eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
+
+  # Under the SDC's case analysis the scan enable's nets are constant, and
+  # the repair leaves their slew alone, while sign-off reads 340 ps on its
+  # tree at SS in both modes. With the case lifted the repair sees the
+  # tree's edges; it times nothing, so the lifted case changes no path.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   set_opt_config -close_reachable 1
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

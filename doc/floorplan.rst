@@ -141,7 +141,9 @@ M2      0.018       rails         0.54        horizontal  M1, M5
 M5      0.120       0.072         10.80       vertical    M2, M4 of the macros
 M5      0.120       0.072         2.16        vertical    each macro's M4, M6
 M6      0.288       0.096         10.80       horizontal  M5, M7
-M7      0.544       0.192         21.60       vertical    M6, M8
+M6      0.288       0.096         4.32        horizontal  register files' M5, M7
+M7      0.544       0.192         10.80       vertical    M6, M8
+M7      0.544       0.192         4.32        vertical    register files' M6, M8
 M8      1.600       1.200         10.80       horizontal  M7, M9
 M9      1.600       1.200         10.80       vertical    block pins
 ======  ==========  ============  ==========  ==========  ======================
@@ -151,7 +153,7 @@ to M9 0.114 um, because the default arrays break the cut spacing rules of
 V6 to V8. Straps of M8 and M9 wider than 1 um need 1 um between them, so they
 keep 1.2 um apart (at 0.8 um the router marked all 32 pairs).
 
-The static drop is estimated layer by layer. A strap of pitch :math:`P` and
+The static drop was first estimated layer by layer, for the grid before the changes below. A strap of pitch :math:`P` and
 resistance :math:`r` per um collects :math:`J P` per um of its length and is
 fed by the next layer every :math:`P_{next}`, so its worst drop is
 :math:`J P r P_{next}^2 / 8`. The current density is taken as 3 uA/um2 at
@@ -178,6 +180,16 @@ the standard cells beside the register files, with 0.221 W in all. The
 estimate had taken the macros' current as spread over the grid, while each
 register file draws it through the few straps that cross it. The M8 and M9
 pitch was then halved to 10.8 um, since those layers carry supply alone.
+
+With the macro straps and that pitch, sign-off read 4.66% (VDD) and 4.33%
+(VSS) at the register files (run ``signoff-full-2``). Each draws 7.9 mW at
+the workload on 281 um2, and the segment currents of that run's grid
+(``signoff-check-1``) showed their current running up to 10 um along the
+core's M6 straps to M7 straps 21.6 um apart. The register files then got
+M6 and M7 straps of their own 4.32 um apart, joined to the core's M8, and
+the core's M7 pitch was halved to 10.8 um (M7 carried 21% of its tracks in
+signal wires at global route, M6 35%). Sign-off then read 1.91% on VDD and
+2.03% on VSS (run ``signoff-check-3``, layout ``flow-full-6``).
 
 6. Placement
 ============

@@ -36,3 +36,10 @@ targets-2,09f614f,final,,,,,,,,utilization 60.3%; SLVT 31.9%; clk insertion 391.
 equiv-3,09f614f,final,,,,,,,,routed netlist of flow-full-4 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 76 s at 3.9 GB
 ci-4,71ee91d,final,-14.7,-17.1,6.1,56,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in 27 minutes; flow to GDS equal to flow-full-4 byte for byte; route gate passes on the pending list; equivalence exit 0; scan shift 16 chains pass
 signoff-full-2,09f614f,final,-11.0,-13.8,6.4,,,,123980,sign-off of flow-full-4 without bench coverage mutants gatesim drc at -j 5: 19 passed; failed slack (setup SS) electrical (13 slew pins and 2 reset ports) ir (4.66%) and goals (no bench figures); clocks crossings structure lvs pass
+signoff-check-1,54c35be,final,-11.0,-13.8,6.4,,,,123980,sign-off power ir electrical slack on the layout of flow-full-4: ir 4.66% VDD 4.33% VSS; the drop sits on the core's M6 straps between M7 straps 21.6 um apart at the register files (7.9 mW each); electrical 13 slew pins on the scan enable tree
+flow-full-5,uncommitted,7_eco,6.5,0.0,9.6,55,0,,,SRAM clock feed buffers; ECO buffers the reset ports and repairs timing on extracted wires; not taken (grid unchanged)
+signoff-check-2,uncommitted,final,,,,,,,123980,sign-off slack electrical clocks on flow-full-5: setup met; 24 slew pins over 320 ps at SS on the scan enable tree (340 ps) that the flow's case analysis hid
+flow-full-6,cb6aab5,7_eco,-2.9,-2.9,8.0,16,0,,,register-file M6 and M7 straps at 4.32 um and core M7 pitch 10.8 um; scan enable tree repaired with its case lifted; clock port buffers
+signoff-check-3,cb6aab5,final,4.0,,7.9,,,,123977,sign-off power ir slack electrical clocks on flow-full-6: all pass; ir 1.91% VDD 2.03% VSS; setup +4.0 ps; hold +7.9 ps
+targets-3,cb6aab5,final,,,,,,,,utilization 60.6%; SLVT 29.5%; insertion clk 421.9 tx_clk 233.5 reg_clk 224.3 ps at SS; clock-tree slew 60.06 ps at SS on one trunk input (clkbuf_2_0__f_clk/A)
+signoff-full-3,cb6aab5,final,4.0,,7.9,,,,123977,whole sign-off run with --record at -j 3 in 98 min on flow-full-6: 28 passed; record failed only because the pending row for it was still listed; first runs/signoff.csv

@@ -111,3 +111,66 @@ still enters through their own M4 rails. The reset ports drive the D pin of
 their synchronizers' first scan flops directly; the ECO's port check takes
 a register as a port's first cell, while the sign-off command asks for a
 buffer there too.
+
+4 From signoff-full-2 to signoff-full-3
+========================================
+
+Three runs of the sign-off command on chosen checks read the causes before
+the layout was changed:
+
+* ``signoff-check-1`` (power, ir, electrical and slack on the layout of
+  ``flow-full-4``) kept its segment currents. The largest ran on the core's
+  M6 straps between M7 straps 21.6 um apart, beside the two register files,
+  each of which draws 7.9 mW at the workload on 281 um2; every SRAM stayed
+  within 1.7% and the logic within 2.8%. The slew misses were on the scan
+  enable's buffer tree.
+* ``signoff-check-2`` (layout ``flow-full-5``, with the SRAM clock feed
+  buffers and the ECO's routed repair) met setup, and read 24 pins of the
+  scan enable tree at up to 340 ps. The flow's timer, under the SDC's case
+  analysis on ``scan_en``, gave those nets no slew to repair.
+* ``signoff-check-3`` (layout ``flow-full-6``) passed power, IR, slack,
+  electrical and clocks.
+
+The layout of ``flow-full-6`` (commit ``cb6aab5``) got its own M6 and M7
+straps over the register files and the core's M7 pitch at 10.8 um, the scan
+enable tree repaired with the case lifted at global route, buffers at the
+clock ports and the reset ports, and timing repaired on extracted wires.
+
+5 Run signoff-full-3
+====================
+
+The whole run, with no ``--only``, judged the routed layout of
+``flow-full-6`` at commit ``cb6aab5`` in both modes at SS, TT and FF, with
+``--record`` and three cores, in 98 minutes. It ended ``SIGNOFF FAIL`` with
+28 checks passed and one failed: ``record``, whose figures the run wrote to
+``runs/signoff.csv`` for the first time, failed only because the pending row
+that had stood for the missing file was still listed. That row is removed;
+no whole run has been made since, so ``SIGNOFF PASS`` has not been seen.
+
+Excerpts from the report::
+
+   PASS  slack        36 of 36 items passed, 1148 s
+   PASS  electrical   13 of 13 items passed, 1144 s
+   PASS  ir           2 of 2 items passed, 2236 s
+   PASS  clocks       22 of 22 items passed, 5035 s
+   PASS  drc          3 of 3 items passed, 5864 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+           note: 122530 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5803 s
+           note: survivor 0 (all): rtl/read_seq.sv:706: u_read_seq.unit_position[0] stuck at 0 ...
+   PASS  rtl          7 of 7 items passed, 2387 s
+           note: not a full proof: 4286 of 72782 compare points rest on 20000 random cycles
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row zaria_ult:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=37 bench_symbol_cycles=962 synth_cells=1.2398e+05
+            power_mw=222.01 period_ns=0.694 setup_slack_ns=0.003963 hold_slack_ns=0.007893
+   SIGNOFF FAIL zaria_ult-base (not signed off): 28 passed; failed: record
+
+The static drop was 1.91% on VDD and 2.03% on VSS (run ``signoff-check-3``
+on the same layout). What the run left out or only sampled, in its own
+words: DRC ran on 207 of 1,035 windows; the SRAMs and register files are
+black boxes taken as their LEF pins for DRC and LVS, and their timing views
+are typical only; the RTL check rests 4,286 of 72,782 compare points on
+random cycles; five mutants survive (listed in the report). The design is
+flat: there is no partition, so no flat timing across a hierarchy applies.

@@ -82,7 +82,41 @@ buffers on the 40 um strip: the port registers of ``clk`` came 44.2 ps from
 the mean and setup missed by 7.0 ps, so the placement of ``flow-full-1``
 stands and the flow keeps computing the outline.
 
-4 Not checked here
+4 Runs flow-full-5 and flow-full-6
+==================================
+
+Both start from the placement of the frozen RTL and change the stages after
+it, each for a miss that a sign-off run had read (the sign-off record gives
+those runs).
+
+``flow-full-5`` hung the SRAMs that share a leaf net and a row of the macro
+field on one feed buffer, one level above their own clock buffers, so that
+no net of the tree carries eight SRAM branches; it buffered the reset ports
+ahead of their synchronizers; and the ECO stage repaired timing on
+extracted wires after its reroute. The flow read setup +6.5 ps and hold
++9.6 ps after the ECO. It was not taken, since the grid was still the old
+one and the scan enable's tree still broke the slew limit at sign-off.
+
+``flow-full-6`` (commit ``cb6aab5``) added the register files' own M6 and M7
+straps and the 10.8 um M7 pitch, the repair of the scan enable's tree with
+its case analysis lifted at global route, and a buffer at each clock port.
+
+.. table:: Flow figures of flow-full-6 at SS
+
+   =============  ===========  ===========  =========  ==========
+   stage          setup WNS    setup TNS    hold       overflow
+   =============  ===========  ===========  =========  ==========
+   route          -3.0 ps      -6.0 ps      +8.0 ps    16 tracks
+   ECO            -2.9 ps      -2.9 ps      +8.0 ps    0 markers
+   =============  ===========  ===========  =========  ==========
+
+The flow's one setup miss is a canceller path with 57 ps of clock skew
+against it; sign-off's extraction reads +4.0 ps on the same layout. The
+target checks (run ``targets-3``) read 60.6% utilization, 29.5% SLVT, clk
+insertion 421.9 ps at SS, and clock-tree slew within 60 ps on every pin but
+one trunk input at 60.06 ps.
+
+5 Not checked here
 ==================
 
 The flow's timing uses the platform's extraction rules with one RC corner.

@@ -43,3 +43,4 @@ flow-full-6,cb6aab5,7_eco,-2.9,-2.9,8.0,16,0,,,register-file M6 and M7 straps at
 signoff-check-3,cb6aab5,final,4.0,,7.9,,,,123977,sign-off power ir slack electrical clocks on flow-full-6: all pass; ir 1.91% VDD 2.03% VSS; setup +4.0 ps; hold +7.9 ps
 targets-3,cb6aab5,final,,,,,,,,utilization 60.6%; SLVT 29.5%; insertion clk 421.9 tx_clk 233.5 reg_clk 224.3 ps at SS; clock-tree slew 60.06 ps at SS on one trunk input (clkbuf_2_0__f_clk/A)
 signoff-full-3,cb6aab5,final,4.0,,7.9,,,,123977,whole sign-off run with --record at -j 3 in 98 min on flow-full-6: 28 passed; record failed only because the pending row for it was still listed; first runs/signoff.csv
+ci-5,4428251,final,-2.9,-2.9,8.0,16,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in 23 minutes; flow to GDS equal to flow-full-6 byte for byte; route gate passes on the pending list; equivalence exit 0; scan shift passes

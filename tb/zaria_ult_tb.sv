@@ -15,6 +15,7 @@ module zaria_ult_tb;
   localparam int LONG_SYMBOL       = 23040;
   localparam int CREDIT_POOL       = 24;
   localparam int CREDIT_MAX        = 63;
+  localparam int RESERVE_MOST      = 3;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int TX_RESET_CYCLES   = 8;
   localparam int REG_RESET_CYCLES  = 8;
@@ -264,6 +265,7 @@ module zaria_ult_tb;
   logic [135:0] stimulus [STIMULUS_DEPTH];
   logic [535:0] expected [EXPECT_DEPTH];
   int           expect_count;
+  int           tone_firsts_in_case;
   string        current_case;
 
   task automatic load_case(input string name);
@@ -281,6 +283,10 @@ module zaria_ult_tb;
         expect_count = i;
     if (stimulus[0][135:128] == 8'h00)
       fail($sformatf("case %s: no stimulus", name));
+    tone_firsts_in_case = 0;
+    for (int i = 0; i < STIMULUS_DEPTH && stimulus[i][135:128] != OP_END; i++)
+      if (stimulus[i][135:128] == OP_TONE_FIRST)
+        tone_firsts_in_case++;
     if (expect_count < 0) begin
       fail($sformatf("case %s: expect.hex has no end marker", name));
       expect_count = 0;
@@ -335,6 +341,11 @@ module zaria_ult_tb;
   int     hold_length;
   int     hold_cycles;
   int     stall_left;
+  int     still_cycles;
+  bit     trickle;
+  int     trickle_steps;
+  int     stalled_stops;
+  int     tone_firsts_played;
 
   // early estimate during processing
   bit     abort_active;
@@ -418,7 +429,7 @@ module zaria_ult_tb;
     if (flags[3]) begin
       symbol_open = 1;
       symbol_first_cycle = cycle;
-      if (completions > 0 && figures_enabled) begin
+      if (completions > 0 && figures_enabled && !trickle) begin
         symbols_measured++;
         if (cycle - completion_cycle > longint'(worst_latency))
           worst_latency = int'(cycle - completion_cycle);
@@ -427,7 +438,7 @@ module zaria_ult_tb;
     if (flags[2]) begin
       symbol_open = 0;
       ended_in_case++;
-      if (figures_enabled && cycle - symbol_first_cycle > longint'(worst_symbol))
+      if (figures_enabled && !trickle && cycle - symbol_first_cycle > longint'(worst_symbol))
         worst_symbol = int'(cycle - symbol_first_cycle);
     end
     beat_in_unit++;
@@ -582,8 +593,13 @@ module zaria_ult_tb;
         credits_model--;
       check_beat();
       quiet_cycles = 0;
-    end else if (quiet_cycles < 1000000)
-      quiet_cycles++;
+      still_cycles = 0;
+    end else begin
+      if (quiet_cycles < 1000000)
+        quiet_cycles++;
+      if (still_cycles < 1000000)
+        still_cycles++;
+    end
 
     // credits held by the block
     if (out_link_up !== 1'b1 || !core_checked)
@@ -653,9 +669,26 @@ module zaria_ult_tb;
             stall_left = 300 + int'(stall_random[27:18]);
         end
       end
-      if (credits_owed > 0 && stall_left == 0 && !hold_credits) begin
+
+      // A block still for QUIET_CYCLES with beats owed holds fewer credits
+      // than its largest reservation, the beats of a boundary's edge tones
+      if (credits_owed > 0 && (stall_left > 0 || hold_credits || trickle) && still_cycles == QUIET_CYCLES
+          && completed_in_case > ended_in_case) begin
+        stalled_stops++;
+        if (credits_model >= RESERVE_MOST)
+          fail($sformatf("case %s: link stopped for %0d cycles holding %0d credits, %0d beats owed",
+                         current_case, QUIET_CYCLES, credits_model, expect_count - expect_index));
+      end
+
+      if (trickle && expect_index >= expect_count)
+        trickle = 0;
+      if (credits_owed > 0 && stall_left == 0 && !hold_credits
+          && (!trickle || (still_cycles >= QUIET_CYCLES && completed_in_case > ended_in_case))) begin
         out_credit <= 1'b1;
         credits_owed--;
+        still_cycles = 0;
+        if (trickle)
+          trickle_steps++;
       end else
         out_credit <= 1'b0;
     end
@@ -937,6 +970,13 @@ module zaria_ult_tb;
     endcase
   endfunction
 
+  // The last symbol of these cases is sent against credits returned one at a
+  // time, each once the link has been still for QUIET_CYCLES, so that the
+  // block stops at every reservation, boundaries included.
+  function automatic bit trickled(input string name);
+    return name == "abort";
+  endfunction
+
   // called at a clk edge; returns at a clk edge
   task automatic play_case(input string name);
     logic [135:0] record;
@@ -955,6 +995,10 @@ module zaria_ult_tb;
     aborts_in_case = 0;
     completed_in_case = 0;
     ended_in_case = 0;
+    tone_firsts_played = 0;
+    trickle = 0;
+    trickle_steps = 0;
+    stalled_stops = 0;
     stopped = 0;
     expect_open = 1;
     index = 0;
@@ -985,8 +1029,12 @@ module zaria_ult_tb;
           @(negedge clk);
         end
         OP_TONE, OP_TONE_FIRST: begin
-          if (op == OP_TONE_FIRST)
+          if (op == OP_TONE_FIRST) begin
             close_abort();
+            tone_firsts_played++;
+            if (trickled(name) && tone_firsts_played == tone_firsts_in_case)
+              trickle = 1;
+          end
           tone_valid <= 1'b1;
           tone_first <= (op == OP_TONE_FIRST);
           tone_data <= payload;
@@ -1043,6 +1091,14 @@ module zaria_ult_tb;
     end
     $display("case %s: %0d beats, %0d symbols, %0d aborted, %0d beats differ from the model",
              current_case, case_beats, symbols_in_case, aborts_in_case, case_mismatches);
+    if (stalled_stops > 0)
+      $display("case %s: %0d credit stalls judged", current_case, stalled_stops);
+    if (trickled(current_case)) begin
+      $display("case %s: last symbol sent against %0d credits returned one at a time",
+               current_case, trickle_steps);
+      if (stalled_stops == 0)
+        fail($sformatf("case %s: the last symbol never stopped for credits", current_case));
+    end
   endtask
 
   // =========================================================================
@@ -1052,6 +1108,7 @@ module zaria_ult_tb;
     @(negedge clk);
     expect_open = 0;
     rst_n <= 1'b0;
+    trickle = 0;
     repeat (cycles) @(negedge clk);
     rst_n <= 1'b1;
     hold_credits = 0;
@@ -1711,6 +1768,8 @@ module zaria_ult_tb;
     shadow_pilot_offset = '0;
     #0.0005;
     hold_credits = (test_name == "registers");
+    trickle = 0;
+    still_cycles = 0;
     stall_random = 32'h2545F491 ^ seed;
     test_random = 32'h9E3779B9 ^ (seed * 32'd747796405);
     figures_enabled = !stalls;

@@ -177,6 +177,38 @@ foreach clock_port {clk tx_clk reg_clk} {
     -location [list $port_x $port_y] -buffer_name ${clock_port}_port -net_name ${clock_port}_port
 }
 
+# --------------------------------------------------------------------------
+# Trunk repeaters
+# --------------------------------------------------------------------------
+# The wire between two levels of the tree sets the slew at its far end: a
+# 148 um trunk, already on M6 and M7, read 60.1 ps at SS at its load
+# against the 60 ps limit, with 21 ps at its driver. A BUFx24 there gained
+# only 1.4 ps, and double width and spacing on the trunks crowded the macro
+# row's M6 and read worse (62.4 ps). A trunk of one load that spans more
+# than 120 um gets a repeater at its middle, which quarters each half's RC.
+set trunk_span [expr {120.0 * $dbu}]
+set trunks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[[[$load getInst] getMaster] getName] ni $clock_buffers} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) <= $trunk_span} continue
+  lappend trunks [list [[$load getInst] getName]/[[$load getMTerm] getName] \
+    [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+}
+foreach trunk $trunks {
+  lassign $trunk load_pin middle_x middle_y
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [list $load_pin] \
+    -location [list $middle_x $middle_y] -buffer_name clock_trunk_repeater -net_name clock_trunk
+}
+puts "Clock trunk repeaters: [llength $trunks]"
+
 detailed_placement
 estimate_parasitics -placement
 

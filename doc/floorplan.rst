@@ -96,6 +96,17 @@ Rows are cut 1.08 um around every macro. Each pin channel carries a soft
 placement blockage between its halos: global placement keeps logic out, and
 repair may still put buffers there.
 
+A soft placement blockage of 43.16 um by 86.2 um also lies east of the south
+row, from its halo (x 301.84 um) to x 345.0 um and from the core's south edge
+to the row's halo (y 87.24 um). Without it the placer put the south banks'
+read registers and selects beside the row's east end, and their read data
+crossed the row on M6, the only horizontal layer over the macros, which left
+46 tracks of global-route overflow at the row's east pairs. With it, 233 of
+the 512 estimate registers of the south banks lie in the central band and
+212 east of the blockage, against 78 and none before (runs ``flow-full-8``
+and ``flow-full-7``), and global route overflows by 1 track. The north row
+has no such blockage. The blockage is made at placement, after the taps.
+
 4. Pins
 =======
 

@@ -13,6 +13,38 @@ set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # --------------------------------------------------------------------------
+# Keep-out east of the south macro row
+# --------------------------------------------------------------------------
+# Left free, the placer put the read registers and selects of the south
+# banks beside the row's east end (x 302 to 322 um, y 0 to 50 um), so their
+# read data crossed the row, where only M6 runs across the macros: 46 tracks
+# of global-route overflow at its edges (run flow-full-7). A soft keep-out of
+# 43 um there draws them to the mouth of the central band, and global route
+# then overflowed by 1 track (run flow-keepout-2).
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set halo   1.080
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend banks [$inst getBBox] }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap box $banks { $box yMin }]]
+set row_east   0
+set row_top    0
+foreach box $banks {
+  if {[$box yMin] != $row_bottom} continue
+  set row_east [expr {max($row_east, [$box xMax])}]
+  set row_top  [expr {max($row_top, [$box yMax])}]
+}
+set keepout_west [expr {$row_east + round($halo * $dbu)}]
+set keepout_east [expr {$keepout_west + round(43.16 * $dbu)}]
+set keepout_top  [expr {$row_top + round($halo * $dbu)}]
+set keepout [odb::dbBlockage_create $block $keepout_west [[$block getCoreArea] yMin] $keepout_east $keepout_top]
+$keepout setSoft
+puts [format "South row keep-out: x %.2f to %.2f um, up to y %.2f um" \
+  [expr {double($keepout_west) / $dbu}] [expr {double($keepout_east) / $dbu}] [expr {double($keepout_top) / $dbu}]]
+
+# --------------------------------------------------------------------------
 # Scan flops
 # --------------------------------------------------------------------------
 scan_swap

@@ -186,6 +186,10 @@ foreach clock_port {clk tx_clk reg_clk} {
 # only 1.4 ps, and double width and spacing on the trunks crowded the macro
 # row's M6 and read worse (62.4 ps). A trunk of one load that spans more
 # than 120 um gets a repeater at its middle, which quarters each half's RC.
+# A BUFx12 driving three buffers over 184 um read 41 ps at its output and
+# 63.2 ps at its loads (run targets-5), so a trunk of several loads over
+# 150 um gets a BUFx24 as driver instead. From 100 um on, 22 drivers were
+# upsized, and the skew they moved cost a canceller path 9 ps of setup.
 set trunk_span [expr {120.0 * $dbu}]
 set trunks {}
 foreach net [$block getNets] {
@@ -202,6 +206,33 @@ foreach net [$block getNets] {
   lappend trunks [list [[$load getInst] getName]/[[$load getMTerm] getName] \
     [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
 }
+set trunk_reach [expr {150.0 * $dbu}]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] < 2} continue
+  set buffers_only 1
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} { set buffers_only 0 }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {!$buffers_only || $extent <= $trunk_reach} continue
+  if {[[[$driver getInst] getMaster] getName] ne [lindex $clock_buffers end]} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    incr upsized
+  }
+}
+puts "Clock trunk drivers upsized: $upsized"
+
 foreach trunk $trunks {
   lassign $trunk load_pin middle_x middle_y
   insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [list $load_pin] \

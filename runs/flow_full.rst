@@ -116,7 +116,94 @@ target checks (run ``targets-3``) read 60.6% utilization, 29.5% SLVT, clk
 insertion 421.9 ps at SS, and clock-tree slew within 60 ps on every pin but
 one trunk input at 60.06 ps.
 
-5 Not checked here
+5 Run flow-full-7
+=================
+
+``flow-full-7`` (commit ``cc122e6``) changes only the clock tree stage, for
+the one clock pin over the SDC's 60 ps in run ``targets-3``. That pin is the
+load of a 148 um trunk between the first and second levels of the ``clk``
+tree, which was already routed on M6 and M7 and read 21 ps of slew at its
+driver. A trial run (``flow-trunk-1``, not committed) gave the 70 trunks of
+more than 60 um double width and spacing. It read 62.4 ps at the same pin,
+and a leaf net that crossed the south macro row detoured to 228 um and read
+94.8 ps at its registers. The committed stage puts a BUFx16f at the middle
+of each trunk of one load that spans more than 120 um, and two trunks
+qualify.
+
+.. table:: Flow figures of flow-full-7 at SS
+
+   =============  ===========  ===========  =========  ==========
+   stage          setup WNS    setup TNS    hold       overflow
+   =============  ===========  ===========  =========  ==========
+   route          -2.4 ps      -2.4 ps      +4.5 ps    46 tracks
+   ECO            -1.8 ps      -2.2 ps      +8.8 ps    0 markers
+   =============  ===========  ===========  =========  ==========
+
+The target checks (run ``targets-4``) read 60.6% utilization, 28.5% SLVT and
+``clk`` insertion of 437.9 ps at SS, and every clock pin lies within 60 ps at
+every corner and mode, the worst being 56.2 ps at SS on the input of
+``tx_clk``'s port buffer. Global-route overflow grew from 16 to 46 tracks.
+Every overflowing gcell holds the west edge of ``sym_a_bank3`` (x 241 um) or
+the east edge of ``est_bank3`` (x 300 um) in the south macro row, where only
+M6 crosses the macros horizontally, and the figure moves by tens of tracks
+with small changes upstream. Of the 295 nets through those gcells, most are
+read data of the south row's banks (``rd_out`` of ``est_bank0`` to
+``est_bank3`` and of ``sym_a_bank2`` and ``sym_b_bank2``) whose registers
+and selects the placer put east of that row, at x 302 to 322 um and y 0 to
+50 um, rather than in the central band. Detailed routing clears it with no
+marker. Moving those registers needs a placement change, which earlier
+fences along the band made worse (run ``flow-floor-3``), so it was not tried
+in this pass.
+
+6 Runs flow-full-8 and flow-full-9
+==================================
+
+``flow-full-8`` (commit ``4e2e2e1``) adds a soft placement blockage east of
+the south macro row, for the overflow read in ``flow-full-7``, and
+``flow-full-9`` (commit ``e82345d``) changes the clock tree stage and the ECO
+stage on the same placement for the two target misses that ``flow-full-8``
+showed. The trials below ran in scratch folders from the committed scripts
+with one change each, at 6 threads unless noted.
+
+.. table:: Trials after flow-full-7
+
+   ===============  ==============================================  =========  =========  ==========================
+   run              change                                          overflow   setup WNS  result
+   ===============  ==============================================  =========  =========  ==========================
+   flow-keepout-1   keep-out east of the south row to x 330 um      5 tracks   +5.7 ps    box widened
+   flow-keepout-2   keep-out to x 345 um (4 threads)                1 track    n/a        box taken
+   flow-vt-1        SLVT swap to LVT in the ECO, on flow-full-8     1 track    +5.1 ps    taken: 4,205 swaps, 30.0%
+   flow-clock-1     tree buffers at most 100 um apart               3 tracks   +5.5 ps    clk insertion 457.7 ps
+   flow-clock-2     BUFx24 on trunks of several loads over 100 um   2 tracks   -3.8 ps    22 drivers, skew moved
+   flow-eco-1       flow-clock-2 with more rounds of routed repair  2 tracks   -3.8 ps    no gain
+   flow-clock-3     BUFx24 on trunks of several loads over 150 um   2 tracks   +4.2 ps    taken: 6 drivers
+   ===============  ==============================================  =========  =========  ==========================
+
+On ``flow-full-8`` the repairs had left 32.8% of the cells in SLVT, against
+the specification's 32%, and one gated tree's BUFx12 drove three buffers over
+184 um with 63.2 ps of slew at its loads at SS (run ``targets-5``). The ECO
+stage now swaps SLVT cells with setup slack to LVT in place, down to 30% of
+the cells, and the tree stage gives a trunk of several loads over 150 um a
+BUFx24 as its driver. On ``flow-full-9`` the share was 28.1% before any swap,
+so the swap changed nothing there.
+
+.. table:: Flow figures at SS after the ECO
+
+   =============  ===========  ===========  =========  ==========  =========
+   run            setup WNS    setup TNS    hold       overflow    markers
+   =============  ===========  ===========  =========  ==========  =========
+   flow-full-7    -1.8 ps      -2.2 ps      +8.8 ps    46 tracks   0
+   flow-full-8    +5.4 ps      0.0 ps       +9.2 ps    1 track     0
+   flow-full-9    +4.2 ps      0.0 ps       +6.7 ps    2 tracks    0
+   =============  ===========  ===========  =========  ==========  =========
+
+The target checks on ``flow-full-9`` (run ``targets-6``) read 60.7%
+utilization, 28.1% SLVT and ``clk`` insertion of 423.6 ps at SS, and every
+clock pin within 57.2 ps at every corner and mode. The two overflowing
+gcells now lie in the central band above ``sym_a_bank3`` (x 254 um, y 93 and
+97 um), where the south banks' read data now runs.
+
+7 Not checked here
 ==================
 
 The flow's timing uses the platform's extraction rules with one RC corner.

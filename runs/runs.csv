@@ -44,3 +44,19 @@ signoff-check-3,cb6aab5,final,4.0,,7.9,,,,123977,sign-off power ir slack electri
 targets-3,cb6aab5,final,,,,,,,,utilization 60.6%; SLVT 29.5%; insertion clk 421.9 tx_clk 233.5 reg_clk 224.3 ps at SS; clock-tree slew 60.06 ps at SS on one trunk input (clkbuf_2_0__f_clk/A)
 signoff-full-3,cb6aab5,final,4.0,,7.9,,,,123977,whole sign-off run with --record at -j 3 in 98 min on flow-full-6: 28 passed; record failed only because the pending row for it was still listed; first runs/signoff.csv
 ci-5,4428251,final,-2.9,-2.9,8.0,16,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in 23 minutes; flow to GDS equal to flow-full-6 byte for byte; route gate passes on the pending list; equivalence exit 0; scan shift passes
+flow-trunk-1,uncommitted,7_eco,-2.0,-2.0,4.3,31,0,,,70 clock trunks over 60 um at double width and spacing: trunk input 62.4 ps and a leaf net detoured to 228 um with 94.8 ps at its registers at SS; not taken
+flow-full-7,cc122e6,7_eco,-1.8,-2.2,8.8,46,0,,,repeater at the middle of the two clock trunks of one load over 120 um; detailed route and ECO without markers
+targets-4,cc122e6,final,,,,,,,,utilization 60.6%; SLVT 28.5%; insertion clk 437.9 tx_clk 231.6 reg_clk 223.1 ps at SS; clock-tree slew 56.2 ps worst at SS (tx_clk port buffer input); all pass
+bench-1,f217710,rtl,,,,,,,,12 bench runs pass on the RTL in 5.3 s with the credit-stall rule (next_alloc judges 18 stalls); the hand-built mutant of abort_close_credit fails next_alloc holding 3 credits for 64 cycles; sign-off bench group 17 of 17
+signoff-full-4,cc122e6,final,,,,,,,123977,whole sign-off run with --record at -j 3 on flow-full-7; stopped after 50 minutes once flow-full-8 superseded the layout (lock size equiv lvs corners macros power rtl ir had passed); its record file was not kept
+flow-keepout-1,uncommitted,7_eco,5.7,0.0,8.2,5,0,,,soft keep-out east of the south macro row to x 330 um: overflow 1 track before repair and 5 after; not taken
+flow-keepout-2,uncommitted,6_groute,0.0,0.0,10.0,1,,,,soft keep-out to x 345 um at 4 threads: overflow 1 track at global route; its box was taken
+flow-full-8,4e2e2e1,7_eco,5.4,0.0,9.2,1,0,,,soft keep-out east of the south macro row from x 301.84 to 345 um; 233 of 512 south estimate registers in the central band
+targets-5,4e2e2e1,final,,,,,,,,utilization 60.8%; SLVT 32.8% FAIL (at most 32%); clock-tree slew 63.2 ps FAIL at SS on 3 pins of a gated tree (a BUFx12 driving three buffers over 184 um); clk insertion 417.0 ps pass
+flow-vt-1,9ab9392,7_eco,5.1,0.0,9.2,1,0,,,ECO stage of flow-full-8 with the SLVT swap: 4205 cells to LVT in place; 30.0% SLVT; no router marker
+flow-clock-1,uncommitted,7_eco,5.5,0.0,9.1,3,0,,,tree buffers at most 100 um apart (-distance_between_buffers 100): clk insertion 457.7 ps at SS over the 450 ps target; not taken
+flow-clock-2,uncommitted,7_eco,-3.8,-3.8,7.7,2,0,,,BUFx24 on clock trunks of several loads over 100 um (22 drivers): slew 56.5 ps worst; a canceller path lost 9 ps to the moved skew; not taken
+flow-eco-1,uncommitted,7_eco,-3.8,-3.8,7.7,2,0,,,flow-clock-2 with repair_routed_timing -more_rounds -all_gains: no gain; not taken
+flow-clock-3,uncommitted,7_eco,4.2,0.0,6.7,2,0,,,BUFx24 on clock trunks of several loads over 150 um (6 drivers); committed as e82345d and run as flow-full-9
+targets-6,e82345d,final,,,,,,,,on the layout of flow-clock-3 (flow-full-9): utilization 60.7%; SLVT 28.1%; insertion clk 423.6 tx_clk 223.8 reg_clk 244.4 ps at SS; clock-tree slew 57.2 ps worst at SS; all pass
+flow-full-9,e82345d,7_eco,4.2,0.0,6.7,2,0,,,rebuilt from committed files from the clock tree on: DEF netlist and SPEF equal to flow-clock-3 byte for byte and the GDS but for its date stamps; route gate passes on the pending list

@@ -202,6 +202,15 @@ the core's M7 pitch was halved to 10.8 um (M7 carried 21% of its tracks in
 signal wires at global route, M6 35%). Sign-off then read 1.91% on VDD and
 2.03% on VSS (run ``signoff-check-3``, layout ``flow-full-6``).
 
+On the layout of ``flow-full-9`` sign-off read 3.07% on VSS (run
+``signoff-full-5``), over the limit, and 2.48% on VDD. The worst drop lies at
+the south end of the pin channel between ``sym_a_bank2`` and ``sym_b_bank2``
+in the north row, where two buffers of the ``clk`` tree, one a BUFx24, and
+three repair buffers share the channel's first row, 3 um from the channel's
+M5 strap. The worst VDD drop lies at the facing end of the same channel in
+the south row. The grid is unchanged, so the miss follows the clock tree's
+placement, and it stays open.
+
 6. Placement
 ============
 

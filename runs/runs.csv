@@ -60,3 +60,5 @@ flow-eco-1,uncommitted,7_eco,-3.8,-3.8,7.7,2,0,,,flow-clock-2 with repair_routed
 flow-clock-3,uncommitted,7_eco,4.2,0.0,6.7,2,0,,,BUFx24 on clock trunks of several loads over 150 um (6 drivers); committed as e82345d and run as flow-full-9
 targets-6,e82345d,final,,,,,,,,on the layout of flow-clock-3 (flow-full-9): utilization 60.7%; SLVT 28.1%; insertion clk 423.6 tx_clk 223.8 reg_clk 244.4 ps at SS; clock-tree slew 57.2 ps worst at SS; all pass
 flow-full-9,e82345d,7_eco,4.2,0.0,6.7,2,0,,,rebuilt from committed files from the clock tree on: DEF netlist and SPEF equal to flow-clock-3 byte for byte and the GDS but for its date stamps; route gate passes on the pending list
+signoff-full-5,e82345d,final,5.9,,6.7,,,,123980,whole sign-off run with --record at -j 3 in 125 min on flow-full-9: 27 passed; failed ir only (VSS 3.07% at a clk buffer in a north pin channel mouth); 4 mutant survivors; port skew 12.1 ps; power 222.3 mW; record file rewritten
+ci-6,8d3940f,final,4.2,0.0,6.7,2,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in about 30 minutes; routed DEF equal to flow-full-9 byte for byte; route gate passes on the pending list; equivalence and scan shift pass

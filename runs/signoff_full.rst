@@ -174,3 +174,47 @@ black boxes taken as their LEF pins for DRC and LVS, and their timing views
 are typical only; the RTL check rests 4,286 of 72,782 compare points on
 random cycles; five mutants survive (listed in the report). The design is
 flat: there is no partition, so no flat timing across a hierarchy applies.
+
+6 Run signoff-full-5
+====================
+
+The whole run judged the routed layout of ``flow-full-9`` (commit
+``e82345d``, rebuilt byte for byte from the committed scripts, the GDS but
+for its date stamps) in both modes at SS, TT and FF, with ``--record`` and
+three cores, in 125 minutes. A whole run on ``flow-full-7``
+(``signoff-full-4``) was stopped after 50 minutes once that layout was
+superseded. The run ended ``SIGNOFF FAIL`` with 27 checks passed and one
+failed, ``ir``, which ``signoff/pending`` now lists. The record file was
+written afresh.
+
+Excerpts from the report::
+
+   PASS  slack        36 of 36 items passed, 1558 s
+   FAIL  ir           1 of 2 items passed, 3375 s
+           fail drop/VSS: 3.0653 % (at most 3), 21.5 mV at clkbuf_11_3__f_clk (190.188, 135)
+   PASS  clocks       22 of 22 items passed, 6690 s
+   PASS  drc          3 of 3 items passed, 7437 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+           note: 114630 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 7483 s
+           note: survivor 13 (all): rtl/sram_256x128.sv:14: u_bank_read.sym_a_enable[3] stuck at 1 ...
+   figures: bench_latency_cycles=37 bench_symbol_cycles=962 synth_cells=1.2398e+05
+            power_mw=222.3 period_ns=0.694 setup_slack_ns=0.005923 hold_slack_ns=0.006674
+   SIGNOFF FAIL zaria_ult-base (not signed off): 27 passed; failed: ir
+
+Setup improved from +4.0 to +5.9 ps and hold moved from +7.9 to +6.7 ps
+against ``signoff-full-3``. Port registers lie within 12.1 ps of their
+clock's mean arrival, and the clock skew is 37.6 ps. The mutant of the
+aborted unit's closing credit is now caught, and four mutants survive, each
+argued in the bench notes.
+
+The VSS drop of 3.07% sits at the south end of the pin channel between
+``sym_a_bank2`` and ``sym_b_bank2`` in the north row. Two buffers of the
+``clk`` tree (``clkbuf_10_15_0_clk`` and the BUFx24 ``clkbuf_11_3__f_clk``)
+and three repair buffers share the channel's first row, 3 um from the
+channel's M5 strap, and switch at twice the clock rate. The worst VDD drop,
+2.48%, lies at the same channel of the south row (read from the run's
+voltage map). The layout of ``flow-full-6`` read 1.91% and 2.03% (run
+``signoff-check-3``); where its clock buffers stood was not compared. A fix keeps clock buffers out of the
+channel mouths or adds a strap beside them. It was not tried in this pass.
+What the run left out or only sampled is as for ``signoff-full-3``.

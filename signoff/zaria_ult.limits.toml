@@ -104,3 +104,8 @@ max = 40
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 1024
+
+# Outline at 60% utilization, about twice as wide as tall: 441.94 x 221.67 um die
+[[goal]]
+figure = "die_area_um2"
+max = 98000

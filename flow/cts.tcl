@@ -240,6 +240,48 @@ foreach trunk $trunks {
 }
 puts "Clock trunk repeaters: [llength $trunks]"
 
+# --------------------------------------------------------------------------
+# Channel mouths
+# --------------------------------------------------------------------------
+# The tree's buffers gathered in the first rows of the pin channels at the
+# central band, where a row is fed only from the channel's few straps: seven
+# clock buffers drew 0.26 mW in four rows of one mouth, and static drop on
+# VSS read 3.07% there (run signoff-full-5). The first 5.4 um of each
+# channel at the band are closed to all cells from here on, so the tree and
+# the repairs after it place their buffers in the band's full rows. The
+# closed box stops short of the end caps at the rows' ends.
+set mouth_depth [expr {round(5.4 * $dbu)}]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  if {[$box getDX] > round(9.0 * $dbu) || [$box getDY] < round(80.0 * $dbu)} continue
+  if {[$box yMax] < $core_middle} {
+    lappend channels [list [$box xMin] [expr {[$box yMax] - $mouth_depth}] [$box xMax] [$box yMax]]
+  } else {
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $mouth_depth}]]
+  }
+}
+set mouths 0
+foreach channel $channels {
+  lassign $channel x_min y_min x_max y_max
+  set middle [expr {($x_min + $x_max) / 2}]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x_min || [$cell xMin] >= $x_max || [$cell yMax] <= $y_min || [$cell yMin] >= $y_max} continue
+    if {([$cell xMin] + [$cell xMax]) / 2 < $middle} {
+      set x_min [expr {max($x_min, [$cell xMax])}]
+    } else {
+      set x_max [expr {min($x_max, [$cell xMin])}]
+    }
+  }
+  odb::dbBlockage_create $block $x_min $y_min $x_max $y_max
+  incr mouths
+}
+puts "Channel mouths closed: $mouths"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -90,7 +90,12 @@ proc put_macro {inst x y orient} {
 }
 
 # Bank macros: each row holds halves A and B and the estimate bank of four
-# bank indices (south 0 to 3, north 4 to 7), in six facing pairs.
+# bank indices (south 0 to 3, north 4 to 7), in six facing pairs. Halves A
+# and B of an index always face one pin channel, where their read data meet
+# at the half select, and two indices' estimate banks face each other. In
+# the order A, B, estimate for every index, sym_b_bank3's read data ran 40 um
+# west over sym_a_bank3 to the select and back east, where global route
+# overflowed (run flow-full-9).
 set banks [macros_of fakeram_256x128]
 set bank_width   16.720
 set bank_height  84.000
@@ -111,8 +116,9 @@ foreach inst $banks {
 
 foreach row {south north} first {0 4} y [list $south_y $north_y] {
   set order {}
-  foreach index [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] {
+  foreach index [list $first [expr {$first + 2}]] {
     foreach kind {sym_a sym_b est} { lappend order $bank_of($index,$kind) }
+    foreach kind {est sym_a sym_b} { lappend order $bank_of([expr {$index + 1}],$kind) }
   }
   for {set pair 0} {$pair < 6} {incr pair} {
     set x [expr {$field_x + $pair * $pair_pitch}]
@@ -157,13 +163,21 @@ foreach inst [concat $banks $pilots $tables] {
 # --------------------------------------------------------------------------
 # Transmit-bus fence
 # --------------------------------------------------------------------------
-# Both register stages stay in the central band under their pins.
+# Both register stages stay in the middle of the central band, under their
+# pins. The placer keeps every other cell out of a fence, so a fence over the
+# band's whole height left 4,300 um2 of it to 576 flops, and the cells it
+# pushed out crowded the rest of the band (run flow-full-9). A strip of 20
+# rows holds the flops at about 40% density, and global-route demand fell
+# by 8% (run flow-fence-1).
 set band_south [expr {$south_y + $bank_height + $halo}]
 set band_north [expr {$north_y - $halo}]
+set fence_rows   20
+set fence_height [expr {$fence_rows * $row_height}]
+set fence_south  [expr {$margin + round((($band_south + $band_north - $fence_height) / 2.0 - $margin) / $row_height) * $row_height}]
 set region [odb::dbRegion_create $block tx_band]
 odb::dbBox_create $region \
-  [expr {round(($tx_pin_west - 10.0) * $dbu)}] [expr {round($band_south * $dbu)}] \
-  [expr {round(($tx_pin_east + 10.0) * $dbu)}] [expr {round($band_north * $dbu)}]
+  [expr {round(($tx_pin_west - 10.0) * $dbu)}] [expr {round($fence_south * $dbu)}] \
+  [expr {round(($tx_pin_east + 10.0) * $dbu)}] [expr {round(($fence_south + $fence_height) * $dbu)}]
 set group [odb::dbGroup_create $region tx_band]
 set fenced 0
 foreach inst [$block getInsts] {

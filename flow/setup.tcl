@@ -82,9 +82,13 @@ set placement_growth     1.18
 # --------------------------------------------------------------------------
 # Power grid pitches (um)
 # --------------------------------------------------------------------------
+# M5 every 5.4 um puts a strap through every pin channel and beside every
+# input-column macro. At 10.8 um a channel's rows hung on one short strap
+# that met M6 10 um inside it, and rows beside the input column were fed
+# from one end, and static drop reached 3.07% (run signoff-full-5).
 # layer  width   spacing  pitch   offset
 set grid_straps {
-  M5     0.12    0.072    10.80   1.00
+  M5     0.12    0.072    5.40    1.00
   M6     0.288   0.096    10.80   1.50
   M7     0.544   0.192    10.80   3.00
   M8     1.60    1.20     10.80   3.00

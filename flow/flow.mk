@@ -104,7 +104,7 @@ groute:  $(RESULTS_DIR)/6_groute.odb
 route:   $(RESULTS_DIR)/7_route.odb
 eco:     $(RESULTS_DIR)/7_eco.odb
 final:   $(RESULTS_DIR)/final.gds
-picture: $(ROOT)/doc/layout.png
+picture: $(ROOT)/doc/layout.png $(ROOT)/doc/density.png $(ROOT)/doc/congestion.png
 
 $(RESULTS_DIR)/5_cts.inputs: $(RESULTS_DIR)/4_place.odb FORCE
 	$(call stamp,5_cts,$(CTS_INPUTS))
@@ -174,11 +174,16 @@ route-gate: $(RESULTS_DIR)/final.gds
 	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --expect-fail \
 	  --summary $(ROOT)/tests/cases/route_summary_bad.txt --pending $(ROOT)/tests/cases/route_pending_bad
 
-# Pictures of the layout and of global-route congestion for the documents
-$(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$@ \
+# Pictures of the routed layout, its cell density and global-route
+# congestion for the documents
+$(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.py
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --platform $(PLATFORM_DIR) --def $(PICTURE_DEF) --png $@ \
+	  > $(LOG_DIR)/picture.log 2>&1
+
+$(ROOT)/doc/density.png $(ROOT)/doc/congestion.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_maps.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) DENSITY_FILE=$(ROOT)/doc/density.png \
 	  CONGESTION_REPORT=$(RESULTS_DIR)/reports/groute_congestion.rpt CONGESTION_FILE=$(ROOT)/doc/congestion.png \
-	  openroad -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	  openroad -no_splash -exit $(ROOT)/scripts/layout_maps.tcl > $(LOG_DIR)/maps.log 2>&1
 
 # --------------------------------------------------------------------------
 # Netlist of the placed design

@@ -1,5 +1,5 @@
 # ==========================================================================
-# layout_picture.tcl : layout and congestion pictures for the documents
+# layout_maps.tcl : cell density and congestion maps of a layout
 # ==========================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -19,27 +19,21 @@ if {[info exists ::env(CONGESTION_REPORT)] && [file exists $::env(CONGESTION_REP
 }
 
 # Display controls exist only in the GUI, which is opened without a window
-# for the pictures and closed after them. Cells are far below a pixel at
-# this size, so the placement shows as its density.
+# for the pictures and closed after them.
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution $resolution $::env(PICTURE_FILE)
 
-  if {[info exists ::env(CONGESTION_FILE)]} {
-    gui::set_display_controls "Heat Maps/Placement Density" visible false
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Shape Types/Routing/*" visible false
-    if {$congestion ne ""} { gui::select_marker_category $congestion }
-    save_image -resolution $resolution $::env(CONGESTION_FILE)
-  }
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -resolution $resolution $::env(DENSITY_FILE)
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  if {$congestion ne ""} { gui::select_marker_category $congestion }
+  save_image -resolution $resolution $::env(CONGESTION_FILE)
 } false

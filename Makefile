@@ -66,9 +66,12 @@ signoff-early: $(RESULTS_DIR)/4_place.odb
 # machine's memory at this size
 SIGNOFF_FULL_CORES ?= 3
 
+# The whole run rewrites runs/signoff.csv (--record); the target checks then
+# read the accumulator's slack with the run's own SS extraction.
 signoff: $(RESULTS_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(SIGNOFF_OUT)/full; \
-	  status=$$?; $(MAKE) check-targets || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/full; \
+	  status=$$?; $(MAKE) check-targets ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef || status=1; \
+	  exit $$status
 
 ci:
 	bash scripts/ci.sh

@@ -12,6 +12,10 @@ TARGETS_SPEF           ?= $(TARGETS_ROOT)/build/flow/final.spef
 TARGETS_DIR            ?= $(TARGETS_ROOT)/build/targets
 TARGETS_JOBS           ?= 3
 
+# The accumulator's slack is read with sign-off's own SS extraction when a
+# whole run has left one
+ACCUMULATOR_SPEF       ?= $(TARGETS_SPEF)
+
 # Utilization is derived at 60%, with 3% either side
 UTILIZATION_MIN        ?= 57
 UTILIZATION_MAX        ?= 63
@@ -36,6 +40,9 @@ slew_check = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_WORK=$(TARGETS_DIR)/$(3) CHECK
   CHECK_SETUP=$(TARGETS_SETUP) CHECK_MODES="$(TARGETS_MODES)" CHECK_CORNERS="ss tt ff" \
   CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(4) \
   openroad -no_splash -exit $(TARGETS_ROOT)/scripts/check_clock_slew.tcl
+accumulator_check = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_WORK=$(TARGETS_DIR)/$(3) CHECK_JOBS=1 \
+  CHECK_SETUP=$(TARGETS_SETUP) CHECK_SDC=$(TARGETS_ROOT)/constraints/zaria_ult_func.sdc $(4) \
+  openroad -no_splash -exit $(TARGETS_ROOT)/scripts/check_phase_accumulator.tcl
 
 .PHONY: check-targets check-targets-selftest
 
@@ -50,6 +57,7 @@ check-targets:
 	echo "== slvt share"; $(call slvt_check,$(TARGETS_DEF)) || failed="$$failed slvt_share"; \
 	echo "== clock insertion"; $(call insertion_check,$(TARGETS_DEF),$(TARGETS_SPEF),insertion) || failed="$$failed clock_insertion"; \
 	echo "== clock slew"; $(call slew_check,$(TARGETS_DEF),$(TARGETS_SPEF),slew) || failed="$$failed clock_slew"; \
+	echo "== phase accumulator"; $(call accumulator_check,$(TARGETS_DEF),$(ACCUMULATOR_SPEF),accumulator) || failed="$$failed phase_accumulator"; \
 	echo "failed target checks:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
@@ -73,5 +81,6 @@ check-targets-selftest:
 	run "slvt share, no DEF" missing $(call slvt_check,$(TARGETS_DIR)/missing.def); \
 	run "clock insertion, slow case" env $(call insertion_check,$(TARGETS_CASES)/targets_clock_slow.def,,selftest_insertion,EXPECT_FAIL=1); \
 	run "clock slew, slow case" env $(call slew_check,$(TARGETS_CASES)/targets_clock_slow.def,,selftest_slew,EXPECT_FAIL=1); \
+	run "phase accumulator, slow case" env $(call accumulator_check,$(TARGETS_CASES)/targets_accumulator_slow.def,,selftest_accumulator,CHECK_LANES=1 EXPECT_FAIL=1); \
 	echo "check-targets-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -233,10 +233,11 @@ module zaria_ult_tb;
       2: begin first[0] = start; last[0] = start + 105; count = 1; end
       3: begin first[0] = start; last[0] = start + 241; count = 1; end
       4, 5, 6: begin
-        if (format) begin
-          count = (size == 4) ? 2 : (size == 5) ? 4 : 8;
+        // EHT 484 units take two blocks, and 996 and 2x996 units the HE segments
+        if (format && size == 4) begin
+          count = 2;
           for (int s = 0; s < count; s++) begin
-            first[s] = block_first_tone(1'b1, (block + s) % 8);
+            first[s] = block_first_tone(1'b1, block + s);
             last[s] = first[s] + 241;
           end
         end else if (size == 4) begin
@@ -530,6 +531,209 @@ module zaria_ult_tb;
     end_abort();
   endfunction
 
+  // =========================================================================
+  // Memory activity
+  // =========================================================================
+  // Accesses that the stimulus calls for, compared at the end of a case with
+  // the counts of the SRAM models. Half A takes the symbols of even n.
+  bit          accounting;
+  logic [63:0] pending_units [$];
+  logic [63:0] current_units [$];
+  bit          pending_complete;
+  int          ppdu_symbol;
+  int          estimate_tones;
+  int unsigned sym_writes [2][8];
+  int unsigned sym_reads [2][8];
+  int unsigned est_writes [8];
+  int unsigned correction_writes [2];
+
+  // cases with no error, abort or overrun, whose schedule is known
+  function automatic bit accounted(input string name);
+    return (name == "workload" || name == "mixed" || name == "wide" || name == "edge_ready")
+        && (test_name == "workload" || test_name == "mixed" || test_name == "wide"
+            || test_name == "edge_ready" || test_name == "stalls");
+  endfunction
+
+  function automatic void start_accounting(input string name);
+    accounting = accounted(name);
+    pending_units.delete();
+    current_units.delete();
+    pending_complete = 0;
+    ppdu_symbol = -1;
+    estimate_tones = TONES;
+    for (int half = 0; half < 2; half++) begin
+      correction_writes[half] = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        sym_writes[half][bank] = 0;
+        sym_reads[half][bank] = 0;
+      end
+    end
+    for (int bank = 0; bank < 8; bank++)
+      est_writes[bank] = 0;
+    fakeram_256x128_activity::clear();
+    fakeregfile_128x64_activity::clear();
+  endfunction
+
+  // reads of a complete symbol, one for every tone of every unit
+  function automatic void read_symbol(input int half);
+    int size;
+    bit format;
+    int start;
+    int tone;
+    foreach (current_units[u]) begin
+      size = int'(current_units[u][18:16]);
+      format = current_units[u][19];
+      start = int'($signed(current_units[u][30:20]));
+      for (int n = 0; n < TONES; n++) begin
+        tone = unit_tone(size, format, start, n);
+        if (tone == 9999)
+          break;
+        sym_reads[half][(tone + TONES / 2) % 8]++;
+      end
+    end
+    correction_writes[half] += current_units.size();
+  endfunction
+
+  // called at a rising edge, ahead of the input monitor
+  function automatic void account_inputs();
+    int half;
+    if (alloc_valid === 1'b1 && alloc_ready === 1'b1) begin
+      if (pending_complete) begin
+        pending_units.delete();
+        pending_complete = 0;
+      end
+      pending_units.push_back(alloc_data);
+      if (alloc_last === 1'b1)
+        pending_complete = 1;
+    end
+
+    if (est_valid === 1'b1) begin
+      if (est_first === 1'b1) begin
+        if (pending_complete) begin
+          current_units = pending_units;
+          pending_units.delete();
+          pending_complete = 0;
+        end
+        ppdu_symbol = -1;
+        estimate_tones = 0;
+      end
+      if (estimate_tones < TONES) begin
+        est_writes[estimate_tones % 8]++;
+        estimate_tones++;
+      end
+    end
+
+    if (tone_valid === 1'b1) begin
+      if (tone_first === 1'b1) begin
+        ppdu_symbol++;
+        sym_writes[ppdu_symbol % 2][0]++;
+      end else if (receiving && tone_count < TONES && ppdu_symbol >= 0) begin
+        half = ppdu_symbol % 2;
+        sym_writes[half][tone_count % 8]++;
+        if (tone_count == TONES - 1)
+          read_symbol(half);
+      end
+    end
+  endfunction
+
+  // place after key in an instance name, or -1
+  function automatic int key_end(input string name, input string key);
+    for (int i = 0; i + key.len() <= name.len(); i++)
+      if (name.substr(i, i + key.len() - 1) == key)
+        return i + key.len();
+    return -1;
+  endfunction
+
+  // bank digit after key in an instance name, or -1
+  function automatic int name_index(input string name, input string key);
+    int place;
+    place = key_end(name, key);
+    if (place < 0 || place >= name.len() || !(name[place] inside {["0":"7"]}))
+      return -1;
+    return int'(name[place]) - int'("0");
+  endfunction
+
+  function automatic void check_activity();
+    int          sym_slot [2][8];
+    int          est_slot [8];
+    int          corr_slot;
+    int          index;
+    int unsigned enabled;
+    int unsigned written;
+    int unsigned expected;
+    int unsigned bank_cycles;
+    string       half_name [2];
+    half_name = '{"A", "B"};
+    for (int bank = 0; bank < 8; bank++) begin
+      sym_slot[0][bank] = -1;
+      sym_slot[1][bank] = -1;
+      est_slot[bank] = -1;
+    end
+    corr_slot = -1;
+    foreach (fakeram_256x128_activity::names[slot]) begin
+      index = name_index(fakeram_256x128_activity::names[slot], "sym_a_bank");
+      if (index >= 0)
+        sym_slot[0][index] = slot;
+      index = name_index(fakeram_256x128_activity::names[slot], "sym_b_bank");
+      if (index >= 0)
+        sym_slot[1][index] = slot;
+      index = name_index(fakeram_256x128_activity::names[slot], "est_bank");
+      if (index >= 0)
+        est_slot[index] = slot;
+    end
+    foreach (fakeregfile_128x64_activity::names[slot])
+      if (key_end(fakeregfile_128x64_activity::names[slot], "corr_table") >= 0)
+        corr_slot = slot;
+
+    // symbol banks: exactly the schedule
+    bank_cycles = 0;
+    for (int half = 0; half < 2; half++)
+      for (int bank = 0; bank < 8; bank++) begin
+        if (sym_slot[half][bank] < 0) begin
+          fail($sformatf("case %s: no model of symbol bank %s%0d, its activity is not checked",
+                         current_case, half_name[half], bank));
+          continue;
+        end
+        enabled = fakeram_256x128_activity::enabled[sym_slot[half][bank]];
+        written = fakeram_256x128_activity::written[sym_slot[half][bank]];
+        expected = sym_writes[half][bank] + sym_reads[half][bank];
+        bank_cycles += enabled;
+        if (enabled != expected || written != sym_writes[half][bank])
+          fail($sformatf("case %s: symbol bank %s%0d enabled in %0d cycles with %0d writes, the schedule gives %0d with %0d writes",
+                         current_case, half_name[half], bank, enabled, written, expected, sym_writes[half][bank]));
+      end
+
+    // estimate banks: every estimate written, at most one read for each tone read
+    for (int bank = 0; bank < 8; bank++) begin
+      if (est_slot[bank] < 0) begin
+        fail($sformatf("case %s: no model of estimate bank %0d, its activity is not checked", current_case, bank));
+        continue;
+      end
+      enabled = fakeram_256x128_activity::enabled[est_slot[bank]];
+      written = fakeram_256x128_activity::written[est_slot[bank]];
+      expected = est_writes[bank] + sym_reads[0][bank] + sym_reads[1][bank];
+      bank_cycles += enabled;
+      if (written != est_writes[bank] || enabled > expected)
+        fail($sformatf("case %s: estimate bank %0d enabled in %0d cycles with %0d writes, the schedule allows %0d with %0d writes",
+                       current_case, bank, enabled, written, expected, est_writes[bank]));
+    end
+
+    // correction table: one entry a unit and symbol, in the half of its parity
+    if (corr_slot < 0)
+      fail($sformatf("case %s: no model of the correction table, its writes are not checked", current_case));
+    else
+      for (int i = 0; i < 64; i++)
+        if (fakeregfile_128x64_activity::bit_writes[64 * corr_slot + i] != correction_writes[i / 32]) begin
+          fail($sformatf("case %s: correction table bit %0d written %0d times, the schedule gives %0d (%s symbols)",
+                         current_case, i, fakeregfile_128x64_activity::bit_writes[64 * corr_slot + i],
+                         correction_writes[i / 32], i < 32 ? "even" : "odd"));
+          break;
+        end
+
+    $display("case %s: %0d bank cycles enabled, %0d correction writes, checked against the schedule",
+             current_case, bank_cycles, correction_writes[0] + correction_writes[1]);
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
 
@@ -609,6 +813,8 @@ module zaria_ult_tb;
 
     // input monitor
     if (!core_active && rst_n === 1'b1) begin
+      if (accounting)
+        account_inputs();
       if (alloc_valid === 1'b1 && alloc_ready === 1'b1) begin
         alloc_taken++;
         user_size[alloc_data[11:0]] = int'(alloc_data[18:16]);
@@ -985,6 +1191,7 @@ module zaria_ult_tb;
     logic [31:0]  data;
     int           index;
     load_case(name);
+    start_accounting(name);
     expect_index = 0;
     case_beats = 0;
     symbols_in_case = 0;
@@ -1084,6 +1291,9 @@ module zaria_ult_tb;
     drain(FINAL_WAIT);
     repeat (QUIET_CYCLES) @(negedge clk);
     expect_open = 0;
+    if (accounting)
+      check_activity();
+    accounting = 0;
     // every credit reserved for an aborted symbol must come back
     if (aborts_in_case > 0) begin
       reg_check(ADDR_CREDITS, CREDIT_POOL);

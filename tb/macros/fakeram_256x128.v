@@ -2,6 +2,28 @@
 // fakeram_256x128.v : simulation model of the 256x128 SRAM macro
 // ===========================================================================
 
+// Enabled and write cycles of every instance, by hierarchical name. The
+// package sits in this file so that the model stands alone in any file list.
+package fakeram_256x128_activity;
+  string       names [$];
+  int unsigned enabled [$];
+  int unsigned written [$];
+
+  function automatic int enter(input string name);
+    names.push_back(name);
+    enabled.push_back(0);
+    written.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void clear();
+    foreach (names[i]) begin
+      enabled[i] = 0;
+      written[i] = 0;
+    end
+  endfunction
+endpackage
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -28,6 +50,19 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= {128{1'bx}};
+    end
+  end
+
+  // Activity count
+  int slot;
+
+  initial slot = fakeram_256x128_activity::enter($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      fakeram_256x128_activity::enabled[slot]++;
+      if (we_in === 1'b1)
+        fakeram_256x128_activity::written[slot]++;
     end
   end
 

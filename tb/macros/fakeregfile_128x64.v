@@ -2,6 +2,26 @@
 // fakeregfile_128x64.v : simulation model of the 128x64 register file
 // ===========================================================================
 
+// Writes of every instance, counted for each bit that the mask enables, by
+// hierarchical name. The package sits in this file so that the model stands
+// alone in any file list.
+package fakeregfile_128x64_activity;
+  string       names [$];
+  int unsigned bit_writes [$];
+
+  function automatic int enter(input string name);
+    names.push_back(name);
+    for (int i = 0; i < 64; i++)
+      bit_writes.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void clear();
+    foreach (bit_writes[i])
+      bit_writes[i] = 0;
+  endfunction
+endpackage
+
 module fakeregfile_128x64 (
   rdata_out,
   raddr_in,
@@ -37,6 +57,18 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in)
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+  // Activity count
+  int slot;
+
+  initial slot = fakeregfile_128x64_activity::enter($sformatf("%m"));
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1)
+      for (int i = 0; i < 64; i++)
+        if (wmask_in[i] === 1'b1)
+          fakeregfile_128x64_activity::bit_writes[64 * slot + i]++;
   end
 
 endmodule

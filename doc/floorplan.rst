@@ -60,11 +60,17 @@ East region     300 to east edge    lane select, rotator lanes, slicer,
 East strip      last 40 um          standard cells only
 ==============  ==================  ===========================================
 
-The two transmit-bus register stages are a placement region (inclusive
-fence) 10 um beyond their pins on each side, across the central band, right
-between their pins. The bank registers are left to the placer: a fence per
+The two transmit-bus register stages are a placement region (fence) of 20
+rows (5.4 um) in the middle of the central band, 10 um beyond their pins on
+each side, right between their pins. The placer keeps every other cell out
+of a fence, so the first fence, over the band's whole height, left 4,300 um2
+of the band to 576 flops and pushed the rest of the band's cells together.
+The strip holds the flops at about 40% density, and with it global-route
+demand fell by 8% and M6 usage from 31.7% to 26.4% (runs ``flow-grid-1`` and
+``flow-fence-1``). The bank registers are left to the placer: a fence per
 bank index in the band kept them beside their macros but raised the overflow
-to 177 tracks, because every row's data then ran along the band to the east.
+to 177 tracks, because every row's data then ran along the band to the
+east.
 
 3. Macros
 =========
@@ -73,8 +79,15 @@ Macros are placed by a query on their master and bank name, never by a fixed
 list of instances. Every pin of these SRAMs lies on M4 along one vertical
 edge, so only N (pins west) and MY (pins east) are used. Each bank row holds
 halves A and B and the estimate bank of four bank indices (south 0 to 3,
-north 4 to 7) in the order A, B, estimate, so that the three macros of one
-index share their address and write-data wires.
+north 4 to 7) in the order A, B, estimate for the first index of two and
+estimate, A, B for the second. The three macros of one index lie side by
+side and share their address and write-data wires, halves A and B of an
+index face one pin channel, where their read data meet at the half select,
+and the two indices' estimate banks face each other. In the first order
+(A, B, estimate for every index) the halves of indices 1 and 3 faced
+different channels, and the select of bank 3 drew the 128 read bits of
+``sym_b_bank3`` 40 um west over ``sym_a_bank3`` and back east, where global
+route overflowed (run ``flow-full-9``).
 
 ==================  =======  ======================================  ==========
 Macro               Count    Place                                   Size (um)
@@ -94,7 +107,12 @@ meet, so every macro pin lies on a track.
 
 Rows are cut 1.08 um around every macro. Each pin channel carries a soft
 placement blockage between its halos: global placement keeps logic out, and
-repair may still put buffers there.
+repair may still put buffers there. Before the clock tree's buffers are
+legalized, the first 5.4 um of each channel at the central band (its mouth)
+gets a hard blockage, which stops short of the end caps at the rows' ends.
+The tree had put seven clock buffers (0.26 mW) into four rows of one mouth,
+where the rows reached only the channel's own straps, and the static drop
+there was the block's worst (section 5).
 
 A soft placement blockage of 43.16 um by 86.2 um also lies east of the south
 row, from its halo (x 301.84 um) to x 345.0 um and from the core's south edge
@@ -138,8 +156,8 @@ the middle third of the base outline and of the revision's.
 =============
 
 The grid is one mesh from the M1 and M2 rails up to the M8 and M9 straps,
-which are the block's supply pins for the top. The M5 straps run over the
-whole core, macros included. Each macro also gets M5 straps of its own every
+which are the block's supply pins for the top. The core's M5 straps stop
+at the macros' halos. Each macro gets M5 straps of its own every
 2.16 um, which drop onto its M4 rails and rise to the core's M6 straps,
 because at a 10.8 um pitch one strap or none crossed an 8.36 um register
 file, and its static drop reached 8% (run ``signoff-full-1``).
@@ -149,7 +167,7 @@ Layer   Width (um)  Spacing (um)  Pitch (um)  Direction   Connects to
 ======  ==========  ============  ==========  ==========  ======================
 M1      0.018       rails         0.54        horizontal  cells
 M2      0.018       rails         0.54        horizontal  M1, M5
-M5      0.120       0.072         10.80       vertical    M2, M4 of the macros
+M5      0.120       0.072         5.40        vertical    M2, M6
 M5      0.120       0.072         2.16        vertical    each macro's M4, M6
 M6      0.288       0.096         10.80       horizontal  M5, M7
 M6      0.288       0.096         4.32        horizontal  register files' M5, M7
@@ -203,13 +221,37 @@ signal wires at global route, M6 35%). Sign-off then read 1.91% on VDD and
 2.03% on VSS (run ``signoff-check-3``, layout ``flow-full-6``).
 
 On the layout of ``flow-full-9`` sign-off read 3.07% on VSS (run
-``signoff-full-5``), over the limit, and 2.48% on VDD. The worst drop lies at
-the south end of the pin channel between ``sym_a_bank2`` and ``sym_b_bank2``
-in the north row, where two buffers of the ``clk`` tree, one a BUFx24, and
-three repair buffers share the channel's first row, 3 um from the channel's
-M5 strap. The worst VDD drop lies at the facing end of the same channel in
-the south row. The grid is unchanged, so the miss follows the clock tree's
-placement, and it stays open.
+``signoff-full-5``), over the limit, and 2.48% on VDD. The ten worst places
+of each drop map had two causes. On VSS three lay in the mouths of pin
+channels at the central band (3.07%, 2.19% and 1.09%), one at a channel's
+far end at the core's edge (1.02%), and six in the cells beside the input
+column (1.02% to 2.10%). On VDD four lay in channel mouths (2.48% to 0.97%)
+and six beside the input column (1.04% to 2.43%). The worst VSS place was
+the south end of the channel between ``sym_a_bank6`` and ``sym_b_bank6`` in
+the north row, and the worst VDD place the north end of the channel between
+``sym_a_bank2`` and ``sym_b_bank2`` in the south row. A channel's rows
+reached only its own short M5 strap, whose first via to M6 lay 10 um inside
+the channel, because the band's M6 straps passed 0.5 um short of the
+channel's end, and the clock tree had placed seven of its buffers (0.26 mW)
+in the first four rows of that mouth. The rows beside the input column
+reached a core M5 strap only at their west end, 8 to 10 um away, because
+the column's macros cut the strap beside them.
+
+Both causes were mended in one run. The core's M5 straps are now 5.4 um
+apart, so that every pin channel holds a strap from end to end, joined to
+the band's M6 straps, and every row beside the input column reaches a strap
+within 5.4 um, and the first 5.4 um of every channel at the band is closed
+to cells before the clock tree is legalized (section 3). A drop estimate by
+the flow's own solver, with the instance powers of ``signoff-full-5``, read
+3.03% and 2.44% on ``flow-full-9`` and 0.92% and 0.80% with both changes
+(run ``flow-grid-1``). On the routed layout of ``flow-full-10`` sign-off read
+0.88% on VSS and 0.89% on VDD (run ``signoff-only-1``), against 3.07% and
+2.48%. The peak moved to the input column's macros: the user table's
+register file on VSS and the first pilot table on VDD, where the macro's
+own current meets the grid. The channel mouths, now empty, and the rows
+beside the column read 0.75% or less. That leaves 2.1 points of the limit
+for the revision, which packs the same cells and power into 10% less area,
+and for the top's share of the drop.
 
 6. Placement
 ============

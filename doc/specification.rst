@@ -531,26 +531,32 @@ cells, 22,718 of them registers.
 
 .. table:: Synthesized cells by unit at LANES = 2
 
-   ================================  ========  ===========  ===========
-   unit                              plan      first count  first pass
-   ================================  ========  ===========  ===========
-   rotator lanes (two)               38,000    41,671       33,546
-   leakage canceller                 22,000    65,207       51,717
-   pilot combiner                    5,000     9,416        9,136
-   bank read and row select          2,000     8,519        9,066
-   read sequencer                    2,500     5,607        5,605
-   loop updater                      4,000     5,176        5,195
-   all others                        6,500     10,688       12,240
-   total                             80,000    146,284      126,505
-   ================================  ========  ===========  ===========
+   ================================  ========  ===========  ===========  ==========
+   unit                              plan      first count  first pass   corrected
+   ================================  ========  ===========  ===========  ==========
+   rotator lanes (two)               38,000    41,671       33,546       33,500
+   leakage canceller                 22,000    65,207       51,717       51,700
+   pilot combiner                    5,000     9,416        9,136        9,100
+   bank read and row select          2,000     8,519        9,066        9,100
+   read sequencer                    2,500     5,607        5,605        5,600
+   loop updater                      4,000     5,176        5,195        5,200
+   all others                        6,500     10,688       12,240       12,200
+   total                             80,000    146,284      126,505      126,400
+   ================================  ========  ===========  ===========  ==========
 
 The canceller's slicer and leakage arithmetic needs about 24 products of
 16 by 16 bits and 24 of 10 by 18 bits for one edge tone a cycle, and a
-multiplier of 16 by 16 bits takes 470 to 700 cells here. Every register
-also carries an inverter unless the stage after it takes the inverted
-value, because the scan flops have only an inverted output. At ``LANES`` = 1
-the block would be about 100,000 cells and a full symbol would take 1,920
-cycles, past the limit of 1,024, so ``LANES`` stays at 2 and the planned size
-is corrected to about 124,000 cells. That is above the roughly 110,000 cells
-that one sign-off run fits on this machine with every core, so the whole
-run takes three.
+multiplier of 16 by 16 bits takes 470 to 700 cells here, so the canceller
+alone is more than twice its planned share. Every register also carries
+an inverter unless the stage after it takes the inverted value, because
+the scan flops have only an inverted output.
+
+The planned size is therefore corrected to about 124,000 cells at
+``LANES`` = 2, unit by unit as in the last column. The flat synthesis merges
+logic across the units' boundaries and gives 124,005 cells (run
+``flow-full-1``), within the ceiling of 160,000 cells that the sign-off
+limits set. At ``LANES`` = 1 the block would be about 100,000 cells and a
+full symbol would take 1,920 cycles, past the limit of 1,024, so ``LANES``
+stays at 2. The corrected size is above the roughly 110,000 cells that one
+sign-off run fits on this machine with every core, so the whole run takes
+three.

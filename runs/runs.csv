@@ -62,3 +62,9 @@ targets-6,e82345d,final,,,,,,,,on the layout of flow-clock-3 (flow-full-9): util
 flow-full-9,e82345d,7_eco,4.2,0.0,6.7,2,0,,,rebuilt from committed files from the clock tree on: DEF netlist and SPEF equal to flow-clock-3 byte for byte and the GDS but for its date stamps; route gate passes on the pending list
 signoff-full-5,e82345d,final,5.9,,6.7,,,,123980,whole sign-off run with --record at -j 3 in 125 min on flow-full-9: 27 passed; failed ir only (VSS 3.07% at a clk buffer in a north pin channel mouth); 4 mutant survivors; port skew 12.1 ps; power 222.3 mW; record file rewritten
 ci-6,8d3940f,final,4.2,0.0,6.7,2,0,,,make ci in a fresh clone with an empty HOME: 11 passed 0 failed in about 30 minutes; routed DEF equal to flow-full-9 byte for byte; route gate passes on the pending list; equivalence and scan shift pass
+flow-grid-1,uncommitted,7_eco,9.6,0.0,8.3,0,0,,,M5 straps every 5.4 um and the first 5.4 um of each pin channel at the band closed before the tree is legalized; static drop estimate on the routed layout 0.92% VSS and 0.80% VDD with signoff-full-5's instance powers (3.03% and 2.44% on flow-full-9 by the same estimate)
+flow-fence-1,uncommitted,7_eco,6.4,0.0,8.8,1,0,,,flow-grid-1 with the transmit-bus fence cut to 20 rows in the band's middle: global-route demand down 8% and M6 usage 31.7% to 26.4%; 1 track on M2 at x 250 y 92 above sym_a_bank3
+flow-order-1,uncommitted,7_eco,2.3,0.0,8.8,8,0,,,flow-grid-1 with bank order A B E / E A B so that the halves of every index face one channel; whole-band fence: 8 tracks; not taken
+flow-order-2,uncommitted,7_eco,8.8,0.0,8.6,1,0,,,flow-fence-1 with the bank order of flow-order-1: demand 2.48 M against 2.73 M; M6 23.3%; 1 track on M6 at x 218 y 95.5; taken
+flow-band-1,uncommitted,4_place,,,,,,,,flow-order-2 with a 50% partial blockage over the band's first 10 um above the south row: the detailed placer treats it as hard and refuses the taps under it; not taken
+flow-route-1,uncommitted,7_eco,8.8,0.0,8.6,1,0,,,flow-order-2 with routability-driven incremental placement: the same global route (demand 2.48 M; 1 track on M6 at x 218 y 95.5); not taken

@@ -68,3 +68,6 @@ flow-order-1,uncommitted,7_eco,2.3,0.0,8.8,8,0,,,flow-grid-1 with bank order A B
 flow-order-2,uncommitted,7_eco,8.8,0.0,8.6,1,0,,,flow-fence-1 with the bank order of flow-order-1: demand 2.48 M against 2.73 M; M6 23.3%; 1 track on M6 at x 218 y 95.5; taken
 flow-band-1,uncommitted,4_place,,,,,,,,flow-order-2 with a 50% partial blockage over the band's first 10 um above the south row: the detailed placer treats it as hard and refuses the taps under it; not taken
 flow-route-1,uncommitted,7_eco,8.8,0.0,8.6,1,0,,,flow-order-2 with routability-driven incremental placement: the same global route (demand 2.48 M; 1 track on M6 at x 218 y 95.5); not taken
+targets-7,e82345d,final,,,,,,,,phase accumulator check on the layout of flow-full-9 with the flow's SPEF: worst setup slack at SS lane 0 +6.9 ps and lane 1 +33.8 ps; the check's selftest passes 9 of 9 with the slow case failing at -793.8 ps
+flow-full-10,2c1f372,7_eco,8.8,0.0,8.6,1,0,,,make final from committed files: DEF equal to flow-order-2 byte for byte; route gate passes on the pending list with overflow listed
+bench-2,336539d,,,,,,,,,the sign-off command's bench and mutants checks on the bench that counts SRAM accesses (run before commit in a clone with the same files): bench 17 of 17; mutants caught 100% over all modules (one equivalent) and 18 of 20 in control logic; survivors 93 and 108

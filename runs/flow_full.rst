@@ -203,7 +203,59 @@ clock pin within 57.2 ps at every corner and mode. The two overflowing
 gcells now lie in the central band above ``sym_a_bank3`` (x 254 um, y 93 and
 97 um), where the south banks' read data now runs.
 
-7 Not checked here
+7 Run flow-full-10
+=================
+
+``flow-full-10`` (commit ``2c1f372``) answers the static drop of
+``signoff-full-5`` (3.07% on VSS) and the 2 tracks of global-route overflow of
+``flow-full-9``. The ten worst places of both drop maps lay in the mouths of
+the pin channels and in the rows beside the input column, and the floorplan
+document's power-grid section gives their causes. The overflow lay in the
+central band above ``sym_a_bank3``, where the read data of ``sym_b_bank3``
+ran west to the half select at the other channel and back, and the band's
+middle was left to the 576 transmit-bus flops by their fence. The trials
+below ran in scratch folders from the committed scripts at 6 threads, each
+from the first stage that it changed.
+
+.. table:: Trials after flow-full-9
+
+   ===============  ==============================================  =========  =========  ==========================
+   run              change                                          overflow   setup WNS  result
+   ===============  ==============================================  =========  =========  ==========================
+   flow-grid-1      M5 straps every 5.4 um, channel mouths closed   0 tracks   +9.6 ps    drop estimate 0.92%
+   flow-fence-1     flow-grid-1 with a 20-row fence strip           1 track    +6.4 ps    demand down 8%
+   flow-order-1     flow-grid-1 with paired bank halves             8 tracks   +2.3 ps    not taken
+   flow-order-2     flow-fence-1 with paired bank halves            1 track    +8.8 ps    taken
+   flow-band-1      half-density strip at the band's south edge     n/a        n/a        refused by the placer
+   flow-route-1     routability-driven incremental placement        1 track    +8.8 ps    no change
+   ===============  ==============================================  =========  =========  ==========================
+
+The drop estimate is the flow's own solver on the routed DEF with the
+instance powers of ``signoff-full-5``; on ``flow-full-9`` it read 3.03% on
+VSS against sign-off's 3.07%. ``flow-grid-1`` met no overflow, but 1.3% of
+the die stood above the router's fill limit and M6 carried 31.7% of its
+tracks. The fence strip brought that to 0.1% and the demand from 2.73 to
+2.51 million, and the paired halves, taken on top of it, to 2.48 million
+and 23.3% on M6. The one gcell left over (M6, x 218 um, y 95.5 um) carries
+selected read data and row selects of the south banks along the band's
+south edge. The half-density strip meant for it is a partial blockage, which
+the detailed placer treats as hard, so it refused the taps under it.
+
+.. table:: Flow figures at SS after the ECO
+
+   =============  ===========  ===========  =========  ==========  =========
+   run            setup WNS    setup TNS    hold       overflow    markers
+   =============  ===========  ===========  =========  ==========  =========
+   flow-full-9    +4.2 ps      0.0 ps       +6.7 ps    2 tracks    0
+   flow-full-10   +8.8 ps      0.0 ps       +8.6 ps    1 track     0
+   =============  ===========  ===========  =========  ==========  =========
+
+``make final`` from the committed files gave a DEF equal to ``flow-order-2``
+byte for byte. Utilization is 60.6%. The sign-off command's ir, slack and
+electrical checks on this layout pass (run ``signoff-only-1``), with the
+drop at 0.88% on VSS and 0.89% on VDD.
+
+8 Not checked here
 ==================
 
 The flow's timing uses the platform's extraction rules with one RC corner.

@@ -71,3 +71,4 @@ flow-route-1,uncommitted,7_eco,8.8,0.0,8.6,1,0,,,flow-order-2 with routability-d
 targets-7,e82345d,final,,,,,,,,phase accumulator check on the layout of flow-full-9 with the flow's SPEF: worst setup slack at SS lane 0 +6.9 ps and lane 1 +33.8 ps; the check's selftest passes 9 of 9 with the slow case failing at -793.8 ps
 flow-full-10,2c1f372,7_eco,8.8,0.0,8.6,1,0,,,make final from committed files: DEF equal to flow-order-2 byte for byte; route gate passes on the pending list with overflow listed
 bench-2,336539d,,,,,,,,,the sign-off command's bench and mutants checks on the bench that counts SRAM accesses (run before commit in a clone with the same files): bench 17 of 17; mutants caught 100% over all modules (one equivalent) and 18 of 20 in control logic; survivors 93 and 108
+signoff-only-1,2c1f372,final,,,,,,,,the sign-off command's ir slack electrical and clocks checks at -j 4 on flow-full-10: ir passes (VSS 0.88% at the user table's register file and VDD 0.89% at the first pilot table); slack 36 of 36 and electrical 13 of 13 pass; clocks was stopped unfinished after 50 min to leave memory for the whole run signoff-full-6

@@ -147,7 +147,8 @@ $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/final.gds
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-# LEF, Liberty for each corner, netlist, SPEF, SDC and GDS of the routed block
+# LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and pin list of the
+# routed block
 VIEW_CORNERS := ss tt ff
 VIEW_DIR     := $(RESULTS_DIR)/views
 
@@ -161,6 +162,7 @@ views: $(RESULTS_DIR)/final.gds
 	done
 	cp $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(VIEW_DIR)/
 	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(VIEW_DIR)/
+	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(RESULTS_DIR)/final.def --out $(VIEW_DIR)/zaria_ult_pins.txt
 
 # --------------------------------------------------------------------------
 # Route gate

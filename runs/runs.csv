@@ -72,3 +72,9 @@ targets-7,e82345d,final,,,,,,,,phase accumulator check on the layout of flow-ful
 flow-full-10,2c1f372,7_eco,8.8,0.0,8.6,1,0,,,make final from committed files: DEF equal to flow-order-2 byte for byte; route gate passes on the pending list with overflow listed
 bench-2,336539d,,,,,,,,,the sign-off command's bench and mutants checks on the bench that counts SRAM accesses (run before commit in a clone with the same files): bench 17 of 17; mutants caught 100% over all modules (one equivalent) and 18 of 20 in control logic; survivors 93 and 108
 signoff-only-1,2c1f372,final,,,,,,,,the sign-off command's ir slack electrical and clocks checks at -j 4 on flow-full-10: ir passes (VSS 0.88% at the user table's register file and VDD 0.89% at the first pilot table); slack 36 of 36 and electrical 13 of 13 pass; clocks was stopped unfinished after 50 min to leave memory for the whole run signoff-full-6
+east-1,uncommitted,east,,,,,,,,first cell move of the revision on flow-full-9 (each column packed in y then bands in x): nets torn apart; setup -1107.1 ps and 486 tracks of overflow at global route; not taken
+east-2,uncommitted,east,-1.5,-1.6,6.8,,0,,,revision on flow-full-9 with one smooth map in x and one in y: 94691 cells moved 29.0 um on average; sign-off setup +5.95 ps; sign-off ir failed on the base's own channel mouth (VSS 3.059%)
+east-3,d7bb805,east,6.0,0.0,8.5,,0,,,revision on the base of flow-full-10 with clock buffers moved by the share of their loads that move: 87497 cells moved 30.1 um on average; 12839 resized; 513 hold buffers; overflow 8 tracks at global route and no marker after detailed routing; two builds equal byte for byte
+equiv-east-1,d7bb805,east,,,,,,,,make equiv-east on east-3: equivalent with scan_en at 0; 23869 registers paired; a netlist with one gate swapped fails with exit 1
+signoff-east-1,d7bb805,east,7.32,,8.39,,,,,the sign-off command's frozen placement routing slack electrical and ir checks of zaria_ult-east at -j 4 on east-3 (29 min): all pass; drop VDD 0.89% and VSS 0.88% at the input column's macros; 0.78% at the new east edge; die 89094 um2
+targets-east-1,d7bb805,east,,,,,,,,make check-targets-east on east-3: utilization 66.5%; SLVT 26.7%; clk insertion 403.0 ps; clock-tree slew 57.7 ps at SS; phase accumulators +36.6 ps; all pass

@@ -1,0 +1,81 @@
+# ==========================================================================
+# east.mk : east-strip revision, its views and target checks
+# ==========================================================================
+# The revision starts from the base's routed database and reruns when that
+# or its own scripts change; the base's stages are never run from here
+# except through their own stamps.
+
+EAST_DIR      := $(ROOT)/build/east
+EAST_LOGS     := $(EAST_DIR)/logs
+EAST_VIEW_DIR := $(EAST_DIR)/views
+export EAST_DIR
+
+# east_stamp NAME INPUTS: flow.mk's stamp, kept in the revision's folder
+define east_stamp
+	@mkdir -p $(EAST_DIR) $(EAST_LOGS)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) | sha256sum > $(EAST_DIR)/$(1).inputs.new
+	@cmp -s $(EAST_DIR)/$(1).inputs.new $(EAST_DIR)/$(1).inputs \
+	  || mv $(EAST_DIR)/$(1).inputs.new $(EAST_DIR)/$(1).inputs
+	@rm -f $(EAST_DIR)/$(1).inputs.new
+endef
+
+# pdn.tcl is read too: the revision rebuilds the base's grid from it
+EAST_GROUTE_INPUTS := $(RESULTS_DIR)/7_eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl \
+                      $(FLOW_DIR)/east.tcl $(SDC_FILE)
+EAST_FINAL_INPUTS  := $(EAST_DIR)/1_groute.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/east_route.tcl \
+                      $(FLOW_DIR)/stream.py $(SDC_FILE)
+
+.PHONY: east east-groute views-east check-targets-east
+
+east-groute: $(EAST_DIR)/1_groute.odb
+east:        $(EAST_DIR)/final.gds
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+# Outline, pins, grid and cells of the revision, repair and global route
+$(EAST_DIR)/1_groute.inputs: $(RESULTS_DIR)/7_eco.odb FORCE
+	$(call east_stamp,1_groute,$(EAST_GROUTE_INPUTS))
+
+$(EAST_DIR)/1_groute.odb: $(EAST_DIR)/1_groute.inputs
+	$(call layout,$(FLOW_DIR)/east.tcl,$(EAST_LOGS)/1_groute.log)
+
+# Detailed route, routed repair, fill, final views and GDS
+$(EAST_DIR)/2_final.inputs: $(EAST_DIR)/1_groute.odb FORCE
+	$(call east_stamp,2_final,$(EAST_FINAL_INPUTS))
+
+$(EAST_DIR)/final.gds: $(EAST_DIR)/2_final.inputs
+	$(call layout,$(FLOW_DIR)/east_route.tcl,$(EAST_LOGS)/2_route.log)
+	$(PYTHON_EXE) $(FLOW_DIR)/stream.py --platform $(PLATFORM_DIR) \
+	  --def $(EAST_DIR)/final.def --gds $@ > $(EAST_LOGS)/2_stream.log 2>&1
+
+$(EAST_DIR)/final.odb $(EAST_DIR)/final.def $(EAST_DIR)/final.v $(EAST_DIR)/final.spef: $(EAST_DIR)/final.gds
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# The base's view script reads the routed database by its stage name, so
+# the revision's final database is linked under that name.
+views-east: $(EAST_DIR)/final.gds
+	mkdir -p $(EAST_VIEW_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(EAST_VIEW_DIR)/zaria_ult_view.sdc
+	ln -sf final.odb $(EAST_DIR)/7_eco.odb
+	for corner in $(VIEW_CORNERS); do \
+	  RESULTS_DIR=$(EAST_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(EAST_VIEW_DIR)/zaria_ult_view.sdc \
+	    $(call layout,$(FLOW_DIR)/views.tcl,$(EAST_LOGS)/3_views_$$corner.log) || exit 1; \
+	done
+	cp $(EAST_DIR)/final.v $(EAST_DIR)/final.spef $(EAST_DIR)/final.gds $(EAST_DIR)/final.def $(EAST_VIEW_DIR)/
+	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(EAST_VIEW_DIR)/
+	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(EAST_DIR)/final.def --out $(EAST_VIEW_DIR)/zaria_ult_pins.txt
+
+# --------------------------------------------------------------------------
+# Target checks
+# --------------------------------------------------------------------------
+# The base's checks on the revision's layout. Utilization is the
+# revision's 66%, with the base's 3% either side.
+check-targets-east: $(EAST_DIR)/final.gds
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(EAST_DIR)/final.def \
+	  TARGETS_SPEF=$(EAST_DIR)/final.spef TARGETS_DIR=$(EAST_DIR)/targets \
+	  UTILIZATION_MIN=63 UTILIZATION_MAX=69
+
+include $(ROOT)/tools/equiv_east.mk

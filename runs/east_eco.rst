@@ -1,0 +1,170 @@
+.. ===========================================================================
+.. east_eco.rst : east-strip revision as an ECO on the routed base
+.. ===========================================================================
+
+=======================================
+Run record: east-strip revision (ECO)
+=======================================
+
+1 Start
+=======
+
+The revision starts from the base's routed database (``7_eco.odb``) and
+gives up the east strip of the outline table, 741 sites (40.014 um). The
+strip is computed from the base core's 8,144 sites and the two
+utilizations (60% and 66%), and the die, core, rows, tracks, end caps and
+east pins follow it. The grid is rebuilt from the power grid script's own
+commands on the new outline. Runs ``east-1`` and ``east-2`` started from
+the layout of ``flow-full-9``, and ``east-3`` from the base of commit
+``d7bb805`` (M5 straps every 5.4 um, closed channel mouths, new bank order
+and transmit-bus fence), with no edit of the revision's scripts between
+the two bases. Every run used 6 threads and the base's corners (SS and FF).
+
+.. table:: Outline of the revision
+
+   ===============================  ===================
+   figure                           revision
+   ===============================  ===================
+   core width x height (um)         399.762 x 219.510
+   die (um)                         401.922 x 221.670
+   die area (um2)                   89,094
+   rows cut / end caps moved        813 / 813
+   taps removed from the strip      732
+   east pins moved (out_*)          532
+   ===============================  ===================
+
+2 Moving the cells
+==================
+
+East of the macro field (x 300.76 um) the base of ``flow-full-9`` is 55%
+full in its north half and 35% in its south half, and 94,691 cells stand
+there. The first trial (``east-1``, not committed) packed each column
+evenly in y and then each 10.8 um band from the new east edge. Neighbouring
+bands and columns then moved by different amounts, which tore nets apart:
+
+.. code-block:: text
+
+   wns max -1107.1
+   tns max -283370.8
+   [INFO GRT-9010] 480 gcell edges exceed the adjusted capacity by 486 tracks
+
+The committed map (``east-2``) is one smooth function of x and one of y,
+each from the cumulative cell area of the whole region, so every net
+shrinks with the region and a cell keeps its neighbours. No cell moves east,
+and the legalizer moved no cell more than 34.1 um from its mapped place.
+The cells moved by 29.0 um on average, and the move itself left setup at
+-205.6 ps, TNS -3.56 ns, hold +6.7 ps and 6 tracks of overflow.
+
+3 Repair and routing
+====================
+
+Repair keeps the logic (``set_opt_config -keep_logic 1``) and moves no
+standing cell. It runs on the global routes with the margins of the base's
+global-route stage (hold 10 ps, slew 10% on the scan enable's tree), then
+detailed routing, the routed repair with the ECO stage's 5 ps margins and
+fill follow. On ``flow-full-9`` the repair resized 17,570 cells, took out
+1,450 buffers, put in 1,218 and added 780 hold buffers, and routing left no
+marker. The one setup miss of the flow was the canceller path from
+``match_part`` to ``match_q``, which the base closed at +4.1 ps against
+54 ps of clock skew; its logic was 7 ps slower, and sign-off's extraction
+read the layout at +5.95 ps.
+
+The trials below changed one setting of ``east-2`` each, and none was
+taken.
+
+.. table:: Trials on east-2 (flow figures, setup WNS / TNS)
+
+   ================================  ======================  ==================
+   change                            global route            detail route
+   ================================  ======================  ==================
+   none (east-2)                     -4.5 / -9.3 ps          -1.5 / -1.6 ps
+   setup repair with -few_cells      -8.0 / -209.4 ps        not run
+   setup margin 10 ps                -4.2 / -9.2 ps          -4.4 / -10.1 ps
+   area_per_period 10                -8.3 / -38.1 ps         not run
+   y map taken half way              -5.5 / -7.5 ps          -1.7 / -1.7 ps
+   y map faded in over 20 um         -14.4 / -53.7 ps        -16.3 / -39.8 ps
+   repair_clock_tree after routing   n/a                     rounds undone
+   routed repair with -all_gains     n/a                     no change
+   ================================  ======================  ==================
+
+4 Clock buffers at the region's edge
+====================================
+
+On the base of ``d7bb805`` the same scripts gave +5.6 ps after routing, but
+the clock-tree slew check failed at SS:
+
+.. code-block:: text
+
+   func   ss          26549      2       64.5  clkbuf_leaf_7__026051_/A
+   clock slew: FAIL worst 64.5 ps at func ss clkbuf_leaf_7__026051_/A (at most 60 ps)
+
+The driver of that net, ``clkbuf_3_1__f__026051_``, stood in the region and
+drove four leaf buffers in the central band west of it, which no map moves.
+The y map carried it 35 um south of them, and the net's span grew from
+82 x 24 um to 80 x 53 um. A clock buffer now moves by the share of its
+loads that the maps move, which holds 10 buffers at or near their places
+(``east-3``). Placing every clock buffer at the middle of its loads instead
+(not taken) put ``clkbuf_3_1_0_clk/A`` at 81.5 ps, since it ignored the
+driver's side, and left setup at +0.8 ps.
+
+.. table:: Flow figures on the base of d7bb805 (SS setup, SS and FF hold)
+
+   ====================  ===========  ===========  =========  ============
+   stage                 setup WNS    setup TNS    hold       overflow
+   ====================  ===========  ===========  =========  ============
+   base after its ECO    +8.8 ps      0.0 ps       +8.6 ps    0 markers
+   east-3 after move     -191.8 ps    -15.4 ns     +3.7 ps    21 tracks
+   east-3 global route   -0.5 ps      -0.5 ps      +10.0 ps   8 tracks
+   east-3 detail route   +6.0 ps      0.0 ps       +8.5 ps    0 markers
+   ====================  ===========  ===========  =========  ============
+
+``east-3`` moved 87,497 cells by 30.1 um on average. Its repair resized
+12,839 cells, took out 1,441 buffers, put in 1,496 and added 513 hold
+buffers, and the routed repair added 50 cells more. A build of the revision takes
+about 3.5 minutes, and two builds from one base gave the same DEF and
+netlist byte for byte.
+
+5 Checks
+========
+
+The table gives the checks of the final layout of ``east-3``: the proof
+(``equiv-east-1``), the sign-off command's frozen, placement, routing,
+slack, electrical and ir checks (``signoff-east-1``, 29 minutes at 4
+jobs) and the project's target checks (``targets-east-1``).
+
+.. table:: Checks of east-3
+
+   ===============================  ===============================  =======
+   check                            figure                           verdict
+   ===============================  ===============================  =======
+   equivalence with the base        23,869 registers paired, 869     pass
+                                    outputs, 3,778 macro pins, 3 s
+   sign-off frozen                  logic, ports, pin order and      pass
+                                    pins kept (532 east pins
+                                    excepted)
+   sign-off placement               4 of 4 items                     pass
+   sign-off routing                 0 router markers, 6 of 6 items   pass
+   sign-off slack                   setup +7.32 ps, hold +8.39 ps    pass
+   sign-off electrical              13 of 13 items                   pass
+   sign-off IR                      VDD 0.89%, VSS 0.88%             pass
+   die area goal                    89,094 um2 (at most 89,100)      pass
+   utilization                      66.5% (63% to 69%)               pass
+   SLVT share                       26.7% (at most 32%)              pass
+   clk insertion at SS              403.0 ps (at most 450)           pass
+   clock-tree slew                  57.7 ps at SS (at most 60)       pass
+   phase accumulators at SS         +36.6 ps (lane 1)                pass
+   ===============================  ===============================  =======
+
+The drop map of ``east-3`` peaks at the input column's macros, which the
+revision does not touch: VDD at the south pilot table (31.7, 23.3 um) and
+VSS at the user table (35.9, 163.4 um). The east region reads 0.78% at
+most, on VSS at the new east edge (x 390 to 410 um, y 10 to 20 um), so the
+revision's grid needs nothing beyond the base's. On ``flow-full-9``, before
+the base's 5.4 um M5 pitch, sign-off read VSS 3.059% (fail) at
+``clkbuf_11_3__f_clk`` in the mouth of the north row's pin channel between
+``sym_a_bank6`` and ``sym_b_bank6``, the base's own miss, and the east edge
+read 1.9%, where the rails ran 9.8 um past the last M5 strap.
+
+Not run on the revision: the testbench and gate simulation on its netlist,
+sign-off's antenna, power, DRC and LVS checks and the other groups, the
+scan shift run and the pictures.

@@ -36,6 +36,8 @@ step flow           make final
 step route_gate     make route-gate
 step equiv          make equiv
 step scan_shift     make scan-shift
+step east           make east
+step equiv_east     make equiv-east
 step early          make signoff-early
 step floorplan      make check-floorplan
 step targets        make check-targets-selftest

@@ -274,3 +274,33 @@ SLVT share of cells                  17.9%
 Scan chains                          16, one clock each
 Global placement overflow            0.097
 ===================================  ==================
+
+7. East-strip revision
+======================
+
+The revision gives up the east strip of the outline, 741 sites (40.014 um),
+which the outline table of the Zaria-ULT block specification (section 11)
+derives from the base's 8,144 sites and the two utilizations. It is made
+from the base's routed database, so the macros, the regions west of the
+east region, the transmit-bus pins and the north, south and west pins stay
+where they are. The table below gives what changes.
+
+===============================  ==========================================
+Item                             Revision
+===============================  ==========================================
+Die and core                     401.922 x 221.670 um, core 399.762 x
+                                 219.510 um, rows cut at the new east edge
+East pins (``out_*``)            40.014 um west, same y, layer and order
+Power grid                       rebuilt on the new outline with the same
+                                 straps and pitches (section 5)
+Cells east of the macro field    moved west by one smooth map in x and one
+                                 in y, then legalized with the rest locked
+Clock buffers there              moved by the share of their loads that move
+Repair                           buffering and sizing only, logic kept
+===============================  ==========================================
+
+The east region holds the same cells in 100 um instead of 140 um, which
+takes the block to 66.5% utilization. The revision's static drop peaks at
+the input column's macros (0.89%), as the base's does, and reads 0.78% at
+most at the new east edge (run ``signoff-east-1``). The revision's runs are
+recorded in the east-strip run record.

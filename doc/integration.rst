@@ -19,16 +19,57 @@ block from the south edge to the north edge at x 170.2 to 244.4 um, with bit
 it straight.
 
 Signals route on M1 to M7 inside the block. M8 and M9 belong to the top, and
-the block's supply pins are its M8 and M9 straps. The top must place its
-power bumps or straps so that the block's own static drop stays within its
-share of the 3% limit, as the hierarchy's drops add. The block's supply
-straps are 1.6 um wide at a 10.8 um pitch on both layers.
+the block's supply pins are its M8 and M9 straps. The block has no
+partitions of its own, so its timing is signed off flat, and a flat timing
+run across a hierarchy of its own does not apply. The top times the block
+from its Liberty views or flat from its netlist and SPEF.
 
-The block has no partitions of its own, so its timing is signed off flat,
-and a flat timing run across a hierarchy of its own does not apply. The top
-times the block from its Liberty views or flat from its netlist and SPEF.
+2 Revisions
+===========
 
-2 Clocks and resets
+The block ships in two revisions with the same cell name (``zaria_ult``),
+ports, logic, SRAMs and clocks. The east-strip revision gives up a strip on
+the east side for the MIMO detector until the top-level review approves the
+detector's area. It is made from the base's routed layout by moving and
+resizing cells and buffers only, and its final netlist is proved equal to the
+base's. The table below gives both outlines.
+
+.. table:: Outlines of the two revisions
+
+   ===============================  ===================  ===================
+   figure                           base                 east-strip
+   ===============================  ===================  ===================
+   die (um)                         441.936 x 221.670    401.922 x 221.670
+   die area (um2)                   97,964               89,094
+   core (um)                        439.776 x 219.510    399.762 x 219.510
+   utilization                      60.6%                66.5%
+   views (``make``)                 ``views``            ``views-east``
+   views folder                     ``build/flow/views`` ``build/east/views``
+   ===============================  ===================  ===================
+
+The top selects a revision by the views that it reads: both have the same
+ports and the same north, south and west pins, so only the block's outline
+and its east pins differ. The east pins (``out_*``) keep their layer, y and
+order and move 40.014 um west with the east edge. The macros and the
+transmit-bus pins stand at the same place in both.
+
+Each views folder holds a pin list (``zaria_ult_pins.txt``) with one line per
+signal port: port, direction, side, layer and the centre of its pin shape
+in um, from the final DEF. Supply ports are left out, because their pins are
+the grid's straps, which the abstract LEF gives.
+
+3 Power
+=======
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide at a 10.8 um
+pitch on both layers, over the whole die in both revisions. The
+specification allows 3% of static drop per rail, and the drops of the
+hierarchy add. With every M9 strap taken as an ideal source, the block's
+own drop is 0.89% in the base (``signoff-only-1``) and 0.89% in the
+revision (``signoff-east-1``), at the input column's macros, so the top's
+bumps and straps may take up to 2.1% of the limit.
+
+4 Clocks and resets
 ===================
 
 The three clocks are asynchronous to each other and need no phase relation.
@@ -46,7 +87,7 @@ runs. The block synchronizes every reset release itself.
    reg_clk   4.0 ns      control processor's peripheral clock
    ========  ==========  ==========================================
 
-3 Output link
+5 Output link
 =============
 
 The receiver on the output link must hold a pool of 24 beats to
@@ -54,7 +95,7 @@ sustain full rate at ``LANES`` = 2 and must return its whole pool each time
 ``out_link_up`` rises. It must drive ``out_credit`` from a register, because
 the port's budget is 310 ps.
 
-4 Test
+6 Test
 ======
 
 Scan is full, with 16 chains that never mix clock domains: chains 0 to 13 on
@@ -62,13 +103,27 @@ Scan is full, with 16 chains that never mix clock domains: chains 0 to 13 on
 clocks run at 100 MHz with ``scan_en`` high. Clock gates are opened by
 ``scan_en``. The SRAMs are not in the chains and have no built-in self-test.
 
-5 Hand-off views
+7 Hand-off views
 ================
 
-The block is delivered as GDS, LEF, Liberty for the slow, typical and fast
-corners, the routed netlist, SPEF and SDC for each mode, and a pin list for
-each revision. ``make views`` builds each view from the repository into
-``build/flow/views``. Each Liberty view is written in a session with only
-its own corner loaded, and from constraints without the driving cells, so
-that the top does not count the input drivers twice. The pin list is the
-final DEF's ``PINS`` section.
+Each revision is delivered as GDS, an abstract LEF, Liberty for the slow,
+typical and fast corners, the routed netlist, SPEF, SDC for each mode, the
+view SDC without driving cells, and a pin list. ``make views`` and ``make
+views-east`` build them from the repository into the views folders of the
+table in section 2. Each Liberty view is written in a session with only its
+own corner loaded, and from constraints without the driving cells, so that
+the top does not count the input drivers twice.
+
+8 What the top provides
+=======================
+
+The top must provide:
+
+* supply bumps or straps over the block's M8 and M9 straps, whose own drop
+  stays within the 2.1% left by the block (section 3);
+* the three clocks with the periods of section 4, and their resets;
+* a register driving ``out_credit`` and a receiver pool of 24 beats on the
+  output link (section 5);
+* the transmit tone bus at the pins' x range on the south and north edges,
+  with 470 ps of budget on each side;
+* no routing of its own on M1 to M7 over the block.

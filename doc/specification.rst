@@ -513,7 +513,12 @@ The revision gives up an east strip of :math:`W (1 - 0.60 / 0.66)` = 40.0 um
 that they keep their place in the revision. The flow centred the range for a
 strip of 41 um, an estimate made before the derivation. The range lies well
 inside both middle thirds (x 147.3 to 294.6 for the base, 134.0 to 267.9 for
-the revision), so the pins stay where they are. The routed base layout fills
+the revision), so the pins stay where they are. The revision is made from
+the base's routed database by a script of its own (``make east``): the
+outline loses the strip, the east pins follow the edge in the same order,
+the cells of the east region move west, and only buffering and sizing
+change, so that its final netlist is proved equal to the base's. The
+floorplan document (section 7) gives the details. The routed base layout fills
 60.4% of its core (run ``targets-1``). The height leaves a central band of
 45.6 um between the two macro rows, which carries the read buses out of the
 macro field.

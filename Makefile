@@ -11,7 +11,7 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
 
-.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff ci
+.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff signoff-base signoff-east ci
 
 all: place
 
@@ -67,11 +67,21 @@ signoff-early: $(RESULTS_DIR)/4_place.odb
 # machine's memory at this size
 SIGNOFF_FULL_CORES ?= 3
 
-# The whole run rewrites runs/signoff.csv (--record); the target checks then
-# read the accumulator's slack with the run's own SS extraction.
-signoff: $(RESULTS_DIR)/final.gds
+# The whole runs rewrite runs/signoff.csv (--record); the target checks then
+# read the accumulator's slack with each run's own SS extraction. make
+# signoff judges both revisions, one after the other, and fails if either
+# fails.
+signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-east || status=1; exit $$status
+
+signoff-base: $(RESULTS_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/full; \
 	  status=$$?; $(MAKE) check-targets ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef || status=1; \
+	  exit $$status
+
+signoff-east: $(EAST_DIR)/final.gds
+	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/east; \
+	  status=$$?; $(MAKE) check-targets-east ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east/parasitics/SS.spef || status=1; \
 	  exit $$status
 
 ci:

@@ -78,3 +78,4 @@ east-3,d7bb805,east,6.0,0.0,8.5,,0,,,revision on the base of flow-full-10 with c
 equiv-east-1,d7bb805,east,,,,,,,,make equiv-east on east-3: equivalent with scan_en at 0; 23869 registers paired; a netlist with one gate swapped fails with exit 1
 signoff-east-1,d7bb805,east,7.32,,8.39,,,,,the sign-off command's frozen placement routing slack electrical and ir checks of zaria_ult-east at -j 4 on east-3 (29 min): all pass; drop VDD 0.89% and VSS 0.88% at the input column's macros; 0.78% at the new east edge; die 89094 um2
 targets-east-1,d7bb805,east,,,,,,,,make check-targets-east on east-3: utilization 66.5%; SLVT 26.7%; clk insertion 403.0 ps; clock-tree slew 57.7 ps at SS; phase accumulators +36.6 ps; all pass
+ci-7,7c8fc0c,final,8.8,0.0,8.6,1,0,,,make ci in a fresh clone with an empty HOME: 13 passed 0 failed in about 31 minutes alongside the whole run signoff-full-6; base DEF equal to flow-full-10 and revision DEF equal to east-3 byte for byte; both equivalence proofs exit 0

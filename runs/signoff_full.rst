@@ -209,7 +209,7 @@ aborted unit's closing credit is now caught, and four mutants survive, each
 argued in the bench notes.
 
 The VSS drop of 3.07% sits at the south end of the pin channel between
-``sym_a_bank2`` and ``sym_b_bank2`` in the north row. Two buffers of the
+``sym_a_bank6`` and ``sym_b_bank6`` in the north row. Two buffers of the
 ``clk`` tree (``clkbuf_10_15_0_clk`` and the BUFx24 ``clkbuf_11_3__f_clk``)
 and three repair buffers share the channel's first row, 3 um from the
 channel's M5 strap, and switch at twice the clock rate. The worst VDD drop,
@@ -218,3 +218,58 @@ voltage map). The layout of ``flow-full-6`` read 1.91% and 2.03% (run
 ``signoff-check-3``); where its clock buffers stood was not compared. A fix keeps clock buffers out of the
 channel mouths or adds a strap beside them. It was not tried in this pass.
 What the run left out or only sampled is as for ``signoff-full-3``.
+
+7 Run signoff-full-6
+====================
+
+``make signoff`` in a fresh clone of commit ``b092fcb`` with an empty build
+folder rebuilt the block from synthesis to GDS (``flow-full-10``, the same
+DEF byte for byte) in about 6 minutes, then made the whole run with
+``--record`` and three cores in 2 h 23 min, alongside ``ci-7`` for its
+first 31 minutes, and then the project's target checks (``targets-8``). The
+run ended ``SIGNOFF PASS``, with 27 checks passed. The lock check had
+nothing to compare in the clone, which has no lock folder beside it;
+``signoff lock`` in the working checkout passes. The record file was written
+afresh.
+
+Excerpts from the report::
+
+   PASS  slack        36 of 36 items passed, 3096 s
+   PASS  ir           2 of 2 items passed, 3493 s
+           pass drop/VDD: 0.88643 % (at most 3), 6.2 mV at u_pilot_combiner.u_pilot_est0.u_macro
+           pass drop/VSS: 0.87771 % (at most 3), 6.14 mV at u_loop_update.u_user_table.u_macro
+   PASS  clocks       22 of 22 items passed, 8063 s
+           pass port_skew/func/SS/clk: 0.02125 ns (at most 0.0347) ... 0 of 852 port registers over
+   PASS  drc          3 of 3 items passed, 8537 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+           note: 143045 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 8607 s
+           note: survivor 93 (control): ... u_pilot_combiner.engine_active
+           note: survivor 108 (control): ... u_out_link.out_first
+   figures: bench_latency_cycles=37 bench_symbol_cycles=962 synth_cells=1.2398e+05 die_area_um2=97964
+            power_mw=220.1 period_ns=0.694 setup_slack_ns=0.008093 hold_slack_ns=0.00851
+   SIGNOFF PASS zaria_ult-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The table compares the run with ``signoff-full-5``.
+
+.. table:: signoff-full-5 and signoff-full-6
+
+   ===========================  =================  =================
+   figure                       signoff-full-5     signoff-full-6
+   ===========================  =================  =================
+   verdict                      FAIL (ir)          PASS
+   setup slack at SS            +5.9 ps            +8.1 ps
+   hold slack                   +6.7 ps            +8.5 ps
+   static drop, VSS / VDD       3.07% / 2.48%      0.88% / 0.89%
+   port registers from mean     12.1 ps            21.3 ps (SS)
+   power                        222.3 mW           220.1 mW
+   wire length                  1.561 m            1.420 m
+   mutants, all / control       pass, 4 survivors  100% / 90%, 2 left
+   ===========================  =================  =================
+
+The port registers of ``clk`` now lie up to 21.3 ps from the mean arrival at
+SS, against a bar of 34.7 ps, farther than on the previous layout; which
+buffers moved them was not traced. The DRC deck again
+ran on a sample of 207 windows, so the rest of the die was not checked by
+it, and the record check had nothing to compare with ``--record``. What the
+run left out or only sampled is otherwise as for ``signoff-full-3``.

@@ -107,12 +107,17 @@ clocks run at 100 MHz with ``scan_en`` high. Clock gates are opened by
 ================
 
 Each revision is delivered as GDS, an abstract LEF, Liberty for the slow,
-typical and fast corners, the routed netlist, SPEF, SDC for each mode, the
-view SDC without driving cells, and a pin list. ``make views`` and ``make
-views-east`` build them from the repository into the views folders of the
-table in section 2. Each Liberty view is written in a session with only its
-own corner loaded, and from constraints without the driving cells, so that
-the top does not count the input drivers twice.
+typical and fast corners, the routed netlist, SPEF for each of those
+corners, SDC for each mode, the view SDC without driving cells, and a pin
+list. ``make views`` and ``make views-east`` build them from the repository
+into the views folders of the table in section 2. Each Liberty view and its
+SPEF are written in a session with only their own corner loaded, and the
+Liberty from constraints without the driving cells, so that the top does
+not count the input drivers twice. The kit has one set of extraction rules,
+so the three SPEF files agree to rounding (1,270 of about 7.2 million lines
+differ in the sixth digit on the base). On the base, the first
+clock-to-output arc of the views reads 454 ps at SS, 349 ps at TT and 292 ps
+at FF, so the fast view does not carry the slow corner's delays.
 
 8 What the top provides
 =======================

@@ -64,7 +64,7 @@ views-east: $(EAST_DIR)/final.gds
 	  RESULTS_DIR=$(EAST_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(EAST_VIEW_DIR)/zaria_ult_view.sdc \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(EAST_LOGS)/3_views_$$corner.log) || exit 1; \
 	done
-	cp $(EAST_DIR)/final.v $(EAST_DIR)/final.spef $(EAST_DIR)/final.gds $(EAST_DIR)/final.def $(EAST_VIEW_DIR)/
+	cp $(EAST_DIR)/final.v $(EAST_DIR)/final.gds $(EAST_DIR)/final.def $(EAST_VIEW_DIR)/
 	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(EAST_VIEW_DIR)/
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(EAST_DIR)/final.def --out $(EAST_VIEW_DIR)/zaria_ult_pins.txt
 

@@ -147,7 +147,7 @@ $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/final.gds
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-# LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and pin list of the
+# LEF, Liberty and SPEF for each corner, netlist, SDC, GDS and pin list of the
 # routed block
 VIEW_CORNERS := ss tt ff
 VIEW_DIR     := $(RESULTS_DIR)/views
@@ -160,7 +160,7 @@ views: $(RESULTS_DIR)/final.gds
 	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/zaria_ult_view.sdc \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/9_views_$$corner.log) || exit 1; \
 	done
-	cp $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(VIEW_DIR)/
+	cp $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(VIEW_DIR)/
 	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(VIEW_DIR)/
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(RESULTS_DIR)/final.def --out $(VIEW_DIR)/zaria_ult_pins.txt
 

@@ -1,5 +1,6 @@
 # ==========================================================================
-# views.tcl : abstract and timing view of the routed block, one corner
+# views.tcl : abstract, timing view and parasitics of the routed block,
+#             one corner
 # ==========================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -12,7 +13,13 @@ file mkdir $views
 load_libraries [list $corner]
 read_db $::env(RESULTS_DIR)/7_eco.odb
 load_rc
-read_spef $::env(RESULTS_DIR)/final.spef
+
+# Parasitics of this corner, extracted in its own session and read back.
+# The kit has one set of extraction rules, so the three files carry the
+# same values; each is written so that the top reads one per corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/zaria_ult_$corner.spef
+read_spef $views/zaria_ult_$corner.spef
 
 # The view's SDC has no driving cells, which the top would count twice
 read_sdc $::env(VIEW_SDC)

@@ -11,7 +11,7 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
 
-.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff signoff-base signoff-east ci
+.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff signoff-base signoff-east release release-base release-east ci
 
 all: place
 
@@ -83,6 +83,17 @@ signoff-east: $(EAST_DIR)/final.gds
 	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/east; \
 	  status=$$?; $(MAKE) check-targets-east ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east/parasitics/SS.spef || status=1; \
 	  exit $$status
+
+# The release runs judge both revisions against the record that make signoff
+# wrote (a release may not write it), with every check and nothing open
+release:
+	status=0; $(MAKE) release-base || status=1; $(MAKE) release-east || status=1; exit $$status
+
+release-base: $(RESULTS_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-base
+
+release-east: $(EAST_DIR)/final.gds
+	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east
 
 ci:
 	bash scripts/ci.sh

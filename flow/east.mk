@@ -69,6 +69,18 @@ views-east: $(EAST_DIR)/final.gds
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(EAST_DIR)/final.def --out $(EAST_VIEW_DIR)/zaria_ult_pins.txt
 
 # --------------------------------------------------------------------------
+# Route gate
+# --------------------------------------------------------------------------
+# The revision's overflow, markers, antennas and slack after detailed
+# routing, against pending rows that start with east_
+.PHONY: route-gate-east
+route-gate-east: $(EAST_DIR)/final.gds
+	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --revision east \
+	  --summary $(EAST_DIR)/reports/route_summary.txt --pending $(ROOT)/signoff/pending
+	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --revision east --expect-fail \
+	  --summary $(ROOT)/tests/cases/route_summary_east_bad.txt --pending $(ROOT)/tests/cases/route_pending_east_bad
+
+# --------------------------------------------------------------------------
 # Target checks
 # --------------------------------------------------------------------------
 # The base's checks on the revision's layout. Utilization is the

@@ -12,6 +12,8 @@ parser = argparse.ArgumentParser(description="Fail on global route overflow, rou
 parser.add_argument("--summary", required=True, action="append",
                     help="route_summary.txt of the detailed route; a later summary's figures replace an earlier's")
 parser.add_argument("--pending", required=True, help="the sign-off pending list")
+parser.add_argument("--revision", default="",
+                    help="revision whose summary this is; its pending keys start with the name and '_'")
 parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if the gate fails")
 arguments = parser.parse_args()
 
@@ -59,6 +61,8 @@ def gate():
         return False
     passed = True
     for figure, key, test in RULES:
+        if arguments.revision:
+            key = f"{arguments.revision}_{key}"
         if figure not in figures:
             print(f"{figure:14s} missing                      FAIL")
             passed = False

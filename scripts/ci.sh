@@ -37,6 +37,7 @@ step route_gate     make route-gate
 step equiv          make equiv
 step scan_shift     make scan-shift
 step east           make east
+step route_gate_east make route-gate-east
 step equiv_east     make equiv-east
 step early          make signoff-early
 step floorplan      make check-floorplan

@@ -69,6 +69,17 @@ views-east: $(EAST_DIR)/final.gds
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(EAST_DIR)/final.def --out $(EAST_VIEW_DIR)/zaria_ult_pins.txt
 
 # --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+# The routed revision, drawn as the base's picture is
+.PHONY: picture-east
+picture-east: $(ROOT)/doc/layout_east.png
+
+$(ROOT)/doc/layout_east.png: $(EAST_DIR)/final.def $(ROOT)/scripts/layout_picture.py
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --platform $(PLATFORM_DIR) --def $(EAST_DIR)/final.def --png $@ \
+	  > $(EAST_LOGS)/picture.log 2>&1
+
+# --------------------------------------------------------------------------
 # Route gate
 # --------------------------------------------------------------------------
 # The revision's overflow, markers, antennas and slack after detailed

@@ -83,3 +83,6 @@ signoff-full-6,b092fcb,final,8.1,,8.5,,,,123977,make signoff in a fresh clone wi
 targets-8,b092fcb,final,,,,,,,,make check-targets after signoff-full-6 (accumulator with the run's own SS extraction): utilization 60.4%; SLVT 23.4%; insertion clk 400.7 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 55.7 ps at SS; accumulators lane 0 +93.2 ps and lane 1 +52.7 ps (+87.8 and +48.3 with the flow's SPEF); all pass
 signoff-east-2,7c8fc0c,east,,,,,,,,the sign-off command's drc lvs grid macros and power checks of zaria_ult-east on the revision built by ci-7 (equal to east-3): grid 7 of 7 macros 15 of 15 and lvs 7 of 7 passed; the run then crashed writing its report on a full disk and power and drc ended in errors; rerun as signoff-east-3
 signoff-east-3,7c8fc0c,east,,,,,,,,the sign-off command's drc and power checks of zaria_ult-east on the same revision (39 min at -j 4): both pass; DRC on 189 of the die's 943 windows; power 220.35 mW
+ci-8,1f5baaa,final,8.8,0.0,8.6,1,0,,,make ci in a fresh clone with an empty HOME: 14 passed 0 failed in about 23 minutes alongside the first part of signoff-full-7; new step route_gate_east passes with east_route_overflow listed and fails its hand-written case; base DEF equal to flow-full-10 and revision DEF equal to east-3 byte for byte
+signoff-full-7,1f5baaa,final,8.1,,8.5,,,,123977,base half of make signoff in a fresh clone with an empty build folder: flow rebuilt to GDS (DEF equal to flow-full-10) then the whole run with --record at -j 3 in 123 min: SIGNOFF PASS zaria_ult-base with 27 passed; drop 0.89% VDD and 0.88% VSS; port skew 21.3 ps at SS; power 220.1 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 207 of 1035 windows; lock not applicable in the clone; record equal to signoff-full-6's
+targets-9,1f5baaa,final,,,,,,,,make check-targets after signoff-full-7 (accumulator with the run's own SS extraction): utilization 60.4%; SLVT 23.4%; insertion clk 400.7 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 55.7 ps at SS; accumulators lane 0 +93.2 ps and lane 1 +52.7 ps; all pass

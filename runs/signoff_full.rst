@@ -273,3 +273,40 @@ buffers moved them was not traced. The DRC deck again
 ran on a sample of 207 windows, so the rest of the die was not checked by
 it, and the record check had nothing to compare with ``--record``. What the
 run left out or only sampled is otherwise as for ``signoff-full-3``.
+
+8 Run signoff-full-7
+====================
+
+``make signoff`` in a fresh clone of commit ``1f5baaa`` with an empty build
+folder first made the base: it rebuilt the block from synthesis to GDS (the
+DEF equal to ``flow-full-10`` byte for byte) in about 6 minutes and made the
+whole run with ``--record`` and three cores in 2 h 3 min, alongside ``ci-8``
+for its first 23 minutes, then the project's target checks (``targets-9``).
+The run ended ``SIGNOFF PASS`` with 27 checks passed, and every figure it
+recorded equals that of ``signoff-full-6``, so the record file's base rows
+are unchanged. The same ``make signoff`` then built and judged the east-strip
+revision; that half is recorded in the run record of the east-strip
+revision (run ``signoff-east-4``). The lock check had nothing to compare in
+the clone; ``signoff lock`` in the working checkout passes.
+
+Excerpts from the report::
+
+   PASS  ir           2 of 2 items passed, 3139 s
+   PASS  slack        36 of 36 items passed, 1745 s
+   PASS  clocks       22 of 22 items passed, 6960 s
+   PASS  mutants      2 of 2 items passed, 7169 s
+           note: survivor 93 (control): ... u_pilot_combiner.engine_active
+           note: survivor 108 (control): ... u_out_link.out_first
+   PASS  drc          3 of 3 items passed, 7360 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+   SIGNOFF PASS zaria_ult-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The items behind the figures: static drop 0.886% on VDD at
+``u_pilot_combiner.u_pilot_est0.u_macro`` and 0.878% on VSS at
+``u_loop_update.u_user_table.u_macro``; the port registers of ``clk`` lie
+within 21.25 ps of their mean arrival at SS (bar 34.7 ps, 0 of 852 over);
+setup +8.1 ps and hold +8.5 ps; power 220.1 mW. What the run left out or
+only sampled is as for ``signoff-full-3``: the DRC deck's sample of 207
+windows, black boxes for the SRAMs in DRC and LVS, typical-only SRAM timing
+views, and the 4,290 of 72,782 compare points of the rtl check that rest on
+random cycles.

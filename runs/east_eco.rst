@@ -165,6 +165,72 @@ the base's 5.4 um M5 pitch, sign-off read VSS 3.059% (fail) at
 ``sym_a_bank6`` and ``sym_b_bank6``, the base's own miss, and the east edge
 read 1.9%, where the rails ran 9.8 um past the last M5 strap.
 
-Not run on the revision: the testbench and gate simulation on its netlist,
-sign-off's antenna, power, DRC and LVS checks and the other groups, the
-scan shift run and the pictures.
+Not run on the revision in those partial runs: the testbench and gate
+simulation on its netlist, sign-off's antenna, power, DRC and LVS checks and
+the other groups, the scan shift run and the pictures. Section 6 gives the
+whole run that followed.
+
+6 Whole run signoff-east-4
+==========================
+
+``make signoff`` in a fresh clone of commit ``1f5baaa`` with an empty build
+folder made the base first (``signoff-full-7``, ``SIGNOFF PASS``), then
+``make east`` rebuilt the revision from that new base database in about 5
+minutes, with the DEF equal to ``east-3`` byte for byte, and made the whole
+run of ``zaria_ult-east`` with ``--record`` and three cores in 1 h 51 min,
+then the project's target checks on the revision (``targets-east-2``). The
+run ended ``SIGNOFF PASS``, with 28 checks passed; lock (nothing to compare
+in the clone), antenna (the kit has no rules), rebuilt, levels, faults and
+record were not applicable. The 15 recorded figures were written to the
+record file beside the base's. The make command exited 0.
+
+Excerpts from the report::
+
+   PASS  frozen       5 of 5 items passed, 441 s
+           note: pins: frozen.except allows 532 changes
+   PASS  ir           2 of 2 items passed, 2604 s
+           note: static, with ideal supplies: VDD over its 37 pin shapes on M9; VSS over its 37 pin shapes on M9
+   PASS  clocks       22 of 22 items passed, 6216 s
+   PASS  mutants      2 of 2 items passed, 6664 s
+   PASS  drc          3 of 3 items passed, 6683 s
+           note: the deck ran on 189 of the die's 943 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS zaria_ult-east: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. table:: Whole run of the revision against the base's (commit 1f5baaa)
+
+   ===============================  ======================  ======================
+   figure                           base (signoff-full-7)   revision (signoff-east-4)
+   ===============================  ======================  ======================
+   verdict                          PASS, 27 checks         PASS, 28 checks
+   frozen ``pin_order``             not applicable          0 changes
+   setup at SS                      +8.1 ps                 +7.3 ps
+   worst setup path                 (see the run record     ``alloc_data[7]`` to
+                                    of the full pass)       ``u_alloc_in.in_entry[7]``
+   hold                             +8.5 ps                 +8.4 ps
+   static drop VDD / VSS            0.886% / 0.878%         0.886% / 0.878%
+   port registers of clk from mean  21.3 ps                 22.6 ps
+   power                            220.1 mW                220.35 mW
+   wire length                      1.420 m                 1.464 m
+   utilization (own check)          60.4%                   66.5%
+   SLVT share                       23.4%                   26.7%
+   clk insertion at SS              400.7 ps                403.0 ps
+   clock-tree slew at SS            55.7 ps                 57.7 ps
+   accumulators, lane 0 / lane 1    +93.2 / +52.7 ps        +94.3 / +41.2 ps
+   DRC windows run                  207 of 1,035            189 of 943
+   ===============================  ======================  ======================
+
+The worst static drop of both revisions stands at the same two macros of
+the input column, which the revision does not move, so the figure is the
+same to the last digit reported; the expectation that 66% would make IR harder did
+not show in the whole run. The accumulator of lane 1 reads +41.2 ps with the
+run's own SS extraction, against +36.6 ps with the flow's SPEF in
+``targets-east-1``. The bench, gate simulation, coverage and mutants ran on
+the same RTL and gave the base's figures (latency 37 cycles, symbol 962
+cycles, lines 99.6%, branches 98.9%, mutants 100% and 90% with survivors 93
+and 108). What the run left out or only sampled is as for the base: the DRC
+deck's sample of windows, black boxes for the SRAMs in DRC and LVS,
+typical-only SRAM timing views, and 4,289 of 72,782 compare points of the
+rtl check resting on random cycles. The revision's global route leaves 8
+tracks of overflow, which detailed routing clears (``east_route_overflow``
+in the pending list).

@@ -86,3 +86,5 @@ signoff-east-3,7c8fc0c,east,,,,,,,,the sign-off command's drc and power checks o
 ci-8,1f5baaa,final,8.8,0.0,8.6,1,0,,,make ci in a fresh clone with an empty HOME: 14 passed 0 failed in about 23 minutes alongside the first part of signoff-full-7; new step route_gate_east passes with east_route_overflow listed and fails its hand-written case; base DEF equal to flow-full-10 and revision DEF equal to east-3 byte for byte
 signoff-full-7,1f5baaa,final,8.1,,8.5,,,,123977,base half of make signoff in a fresh clone with an empty build folder: flow rebuilt to GDS (DEF equal to flow-full-10) then the whole run with --record at -j 3 in 123 min: SIGNOFF PASS zaria_ult-base with 27 passed; drop 0.89% VDD and 0.88% VSS; port skew 21.3 ps at SS; power 220.1 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 207 of 1035 windows; lock not applicable in the clone; record equal to signoff-full-6's
 targets-9,1f5baaa,final,,,,,,,,make check-targets after signoff-full-7 (accumulator with the run's own SS extraction): utilization 60.4%; SLVT 23.4%; insertion clk 400.7 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 55.7 ps at SS; accumulators lane 0 +93.2 ps and lane 1 +52.7 ps; all pass
+signoff-east-4,1f5baaa,east,7.3,,8.4,8,0,89094,123977,revision half of the same make signoff: make east rebuilt the revision from the new base database (DEF equal to east-3 byte for byte) then the whole run of zaria_ult-east with --record at -j 3 in 111 min: SIGNOFF PASS with 28 passed; frozen pin_order 0 changes with 532 east pins excepted; drop 0.89% VDD and 0.88% VSS at the input column's macros; port skew 22.6 ps at SS; power 220.35 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 189 of 943 windows; 15 figures written to the record file
+targets-east-2,1f5baaa,east,,,,,,,,make check-targets-east after signoff-east-4 (accumulator with the run's own SS extraction): utilization 66.5%; SLVT 26.7%; insertion clk 403.0 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 57.7 ps at SS; accumulators lane 0 +94.3 ps and lane 1 +41.2 ps; all pass

@@ -36,16 +36,17 @@ base's. The table below gives both outlines.
 
 .. table:: Outlines of the two revisions
 
-   ===============================  ===================  ===================
-   figure                           base                 east-strip
-   ===============================  ===================  ===================
-   die (um)                         441.936 x 221.670    401.922 x 221.670
-   die area (um2)                   97,964               89,094
-   core (um)                        439.776 x 219.510    399.762 x 219.510
-   utilization                      60.6%                66.5%
-   views (``make``)                 ``views``            ``views-east``
-   views folder                     ``build/flow/views`` ``build/east/views``
-   ===============================  ===================  ===================
+   ===============================  ======================  ======================
+   figure                           base                    east-strip
+   ===============================  ======================  ======================
+   die (um)                         441.936 x 221.670       401.922 x 221.670
+   die area (um2)                   97,964                  89,094
+   core (um)                        439.776 x 219.510       399.762 x 219.510
+   utilization (own check)          60.4%                   66.5%
+   views (``make``)                 ``views``               ``views-east``
+   views folder                     ``build/flow/views``    ``build/east/views``
+   sign-off (whole run)             ``signoff-full-7``      ``signoff-east-4``
+   ===============================  ======================  ======================
 
 The top selects a revision by the views that it reads: both have the same
 ports and the same north, south and west pins, so only the block's outline
@@ -65,8 +66,8 @@ The block's supply pins are its M8 and M9 straps, 1.6 um wide at a 10.8 um
 pitch on both layers, over the whole die in both revisions. The
 specification allows 3% of static drop per rail, and the drops of the
 hierarchy add. With every M9 strap taken as an ideal source, the block's
-own drop is 0.89% in the base (``signoff-only-1``) and 0.89% in the
-revision (``signoff-east-1``), at the input column's macros, so the top's
+own drop is 0.89% in the base (``signoff-full-7``) and 0.89% in the
+revision (``signoff-east-4``), at the input column's macros, so the top's
 bumps and straps may take up to 2.1% of the limit.
 
 4 Clocks and resets

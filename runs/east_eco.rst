@@ -175,7 +175,7 @@ whole run that followed.
 
 ``make signoff`` in a fresh clone of commit ``1f5baaa`` with an empty build
 folder made the base first (``signoff-full-7``, ``SIGNOFF PASS``), then
-``make east`` rebuilt the revision from that new base database in about 5
+``make east`` rebuilt the revision from that new base database in a few
 minutes, with the DEF equal to ``east-3`` byte for byte, and made the whole
 run of ``zaria_ult-east`` with ``--record`` and three cores in 1 h 51 min,
 then the project's target checks on the revision (``targets-east-2``). The

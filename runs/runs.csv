@@ -88,3 +88,4 @@ signoff-full-7,1f5baaa,final,8.1,,8.5,,,,123977,base half of make signoff in a f
 targets-9,1f5baaa,final,,,,,,,,make check-targets after signoff-full-7 (accumulator with the run's own SS extraction): utilization 60.4%; SLVT 23.4%; insertion clk 400.7 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 55.7 ps at SS; accumulators lane 0 +93.2 ps and lane 1 +52.7 ps; all pass
 signoff-east-4,1f5baaa,east,7.3,,8.4,8,0,89094,123977,revision half of the same make signoff: make east rebuilt the revision from the new base database (DEF equal to east-3 byte for byte) then the whole run of zaria_ult-east with --record at -j 3 in 111 min: SIGNOFF PASS with 28 passed; frozen pin_order 0 changes with 532 east pins excepted; drop 0.89% VDD and 0.88% VSS at the input column's macros; port skew 22.6 ps at SS; power 220.35 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 189 of 943 windows; 15 figures written to the record file
 targets-east-2,1f5baaa,east,,,,,,,,make check-targets-east after signoff-east-4 (accumulator with the run's own SS extraction): utilization 66.5%; SLVT 26.7%; insertion clk 403.0 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 57.7 ps at SS; accumulators lane 0 +94.3 ps and lane 1 +41.2 ps; all pass
+views-2,1f5baaa,views,,,,,,,,make views (working checkout on the flow-full-10 database) and make views-east (in the clone of signoff-full-7 after signoff-east-4): each writes LEF; Liberty and SPEF at ss tt ff in one session a corner; netlist; DEF; GDS; SDC for func and shift; the view SDC without driving cells; a pin list of 1557 ports; 38 s and 29 s; base views' first clock-to-output arc 454 ps at SS 349 ps at TT 292 ps at FF

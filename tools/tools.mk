@@ -13,6 +13,9 @@ EQUIV_TOOL   := eqcheck
 # synthesize NETLIST FILE_LIST SDC REPORT_DIR VIEW LOG
 synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
 
+# The layout scripts reach the layout tool's own commands through these
+LAYOUT_HOOKS := $(ROOT)/tools/layout_hooks.tcl
+
 # layout SCRIPT LOG
 layout = $(LAYOUT_TOOL) $(1) > $(2) 2>&1
 

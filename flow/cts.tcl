@@ -300,7 +300,7 @@ estimate_parasitics -placement
 # block 4 to 6 ps worse than the block alone.
 set hold_margin 5.0
 
-set_opt_config -close_reachable 1
+set_repair_policy close_reachable
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

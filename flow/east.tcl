@@ -364,13 +364,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set_opt_config -keep_logic 1 -close_reachable 1
+set_repair_policy keep_logic close_reachable
 repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -setup {*}[repair_in_place_options]
+repair_timing -hold -hold_margin $hold_margin {*}[repair_in_place_options]
 
 set added   0
 set resized 0

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
-set_opt_config -keep_logic 1
+set_repair_policy keep_logic
 
 set block   [ord::get_db_block]
 set reports $east_dir/reports
@@ -24,7 +24,7 @@ file mkdir $reports
 # Wires of the nets that the revision left alone are kept; the router
 # wires the rest and may move neighbours aside.
 set route_time_limit 3600
-detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt {*}[route_time_options $route_time_limit] -verbose 1
 set markers [detailed_route_num_drvs]
 puts "Router markers: $markers"
 
@@ -86,7 +86,7 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_routed_timing -setup_margin 5.0 -hold_margin 5.0 -extract_args $rcx_args
+repair_extracted_timing 5.0 5.0 $rcx_args
 
 set added   0
 set resized 0
@@ -105,7 +105,7 @@ set channel [open $reports/route_check_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $channel]]]
 close $channel
 puts "Router markers after the routed repair: $markers"
-puts "Wiring faults: [check_wiring]"
+puts "Wiring faults: [count_wiring_faults]"
 
 # --------------------------------------------------------------------------
 # Fill and supply pins

@@ -117,7 +117,7 @@ if {$markers > 0} {
   set markers [detailed_route_num_drvs]
   puts "Router markers after the second reroute: $markers"
 }
-puts "Wiring faults: [check_wiring]"
+puts "Wiring faults: [count_wiring_faults]"
 
 # --------------------------------------------------------------------------
 # Repair on extracted wires
@@ -132,13 +132,13 @@ puts "Wiring faults: [check_wiring]"
 set flow_slew_limit 300.0
 set_max_transition $flow_slew_limit [current_design]
 set rcx_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -setup_margin 5.0 -hold_margin 5.0 -extract_args $rcx_args
+repair_extracted_timing 5.0 5.0 $rcx_args
 drt::check_drc -output_file $reports/eco_check_drc.rpt
 set channel [open $reports/eco_check_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $channel]]]
 close $channel
 puts "Router markers after the routed repair: $markers"
-puts "Wiring faults after the routed repair: [check_wiring]"
+puts "Wiring faults after the routed repair: [count_wiring_faults]"
 
 # --------------------------------------------------------------------------
 # Threshold recovery
@@ -153,7 +153,7 @@ set slvt_aim      0.30
 set swap_batch    500
 set swap_slack    20.0
 set timing_margin 5.0
-extract_parasitics -for_timing {*}$rcx_args
+extract_parasitics {*}[timing_extraction_options] {*}$rcx_args
 
 proc slew_violations {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
@@ -240,7 +240,7 @@ write_def $::env(RESULTS_DIR)/7_eco.def
 # Reports
 # --------------------------------------------------------------------------
 # The route gate reads these figures in place of the detailed route's
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[timing_extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt

@@ -18,9 +18,9 @@ RTL_LISTED   := $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' -e '/^[-+]/d' 
 RTL_FILES    := $(foreach file,$(RTL_LISTED),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
 
 SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW_DIR)/setup.tcl $(SDC_FILE)
-FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(SDC_FILE)
-PDN_INPUTS   := $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl
-PLACE_INPUTS := $(RESULTS_DIR)/3_pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl $(SDC_FILE)
+FLOOR_INPUTS := $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(SDC_FILE)
+PDN_INPUTS   := $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/pdn.tcl
+PLACE_INPUTS := $(RESULTS_DIR)/3_pdn.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl $(SDC_FILE)
 
 # stamp NAME INPUTS: the sum of the inputs' names (from the root) and contents
 define stamp
@@ -90,11 +90,11 @@ flow-clean:
 # --------------------------------------------------------------------------
 PYTHON_EXE    ?= python3
 PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-CTS_INPUTS    := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(SDC_FILE)
-GROUTE_INPUTS := $(RESULTS_DIR)/5_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
-ROUTE_INPUTS  := $(RESULTS_DIR)/6_groute.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FILE)
-ECO_INPUTS    := $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl
-FINAL_INPUTS  := $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.py
+CTS_INPUTS    := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/cts.tcl $(SDC_FILE)
+GROUTE_INPUTS := $(RESULTS_DIR)/5_cts.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/route.tcl $(SDC_FILE)
+ROUTE_INPUTS  := $(RESULTS_DIR)/6_groute.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/route.tcl $(SDC_FILE)
+ECO_INPUTS    := $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/eco.tcl
+FINAL_INPUTS  := $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.py
 PICTURE_DEF   ?= $(RESULTS_DIR)/final.def
 
 .PHONY: cts groute route eco final picture

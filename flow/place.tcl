@@ -53,14 +53,14 @@ scan_swap
 # First placement and chains
 # --------------------------------------------------------------------------
 set density 0.60
-global_placement -density $density -random_seed 1
+global_placement -density $density {*}[placement_seed_options 1]
 scan_stitch $reports/scan_chains.txt
 global_connect
 
 # --------------------------------------------------------------------------
 # Timing-driven placement
 # --------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $density -random_seed 1
+global_placement -incremental -timing_driven -density $density {*}[placement_seed_options 1]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -68,7 +68,7 @@ estimate_parasitics -placement
 
 # Some paths of the RTL miss by far; repair the ends that can still close
 # rather than stop at the worst one
-set_opt_config -close_reachable 1
+set_repair_policy close_reachable
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -90,7 +90,7 @@ if {$stage eq "global"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  set_opt_config -close_reachable 1
+  set_repair_policy close_reachable
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -142,7 +142,7 @@ if {$stage eq "global"} {
   lassign [overflow_of $congestion_report] overflow_tracks overflow_gcells
   puts "Global route overflow: $overflow_tracks tracks in $overflow_gcells gcells"
 
-  detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt {*}[route_time_options $route_time_limit] -verbose 1
   set markers [detailed_route_num_drvs]
   puts "Router markers: $markers"
 
@@ -168,7 +168,7 @@ if {$stage eq "global"} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  puts "Wiring faults: [check_wiring]"
+  puts "Wiring faults: [count_wiring_faults]"
 
   # The router's patches are lost at extraction, so the layout is saved first
   write_db  $::env(RESULTS_DIR)/7_route.odb
@@ -177,7 +177,7 @@ if {$stage eq "global"} {
   # ------------------------------------------------------------------------
   # Reports
   # ------------------------------------------------------------------------
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics {*}[timing_extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
   report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt

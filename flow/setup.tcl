@@ -127,3 +127,10 @@ proc load_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 }
+
+# --------------------------------------------------------------------------
+# Layout tool's own commands
+# --------------------------------------------------------------------------
+# Settings and repairs that OpenROAD lacks stand behind plain names in the
+# tools folder, so that these scripts keep to OpenROAD's commands.
+source [file join [file dirname [file normalize [info script]]] .. tools layout_hooks.tcl]

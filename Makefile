@@ -98,6 +98,17 @@ release-east: $(EAST_DIR)/final.gds
 ci:
 	bash scripts/ci.sh
 
+# Both revisions must rebuild to the DEF files of release 1.0, byte for
+# byte; a sum given to the wrong DEF must fail
+RELEASE_DEF_SUMS     := tests/cases/release_1_0_def.sha256
+RELEASE_DEF_SUMS_BAD := tests/cases/release_1_0_def_bad.sha256
+
+.PHONY: def-check
+def-check: $(RESULTS_DIR)/final.def $(EAST_DIR)/final.def
+	sha256sum -c $(RELEASE_DEF_SUMS)
+	@if sha256sum --status -c $(RELEASE_DEF_SUMS_BAD); then echo "def-check: the bad case passed"; exit 1; \
+	  else echo "def-check: the bad case failed, as it must"; fi
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -71,13 +71,16 @@ views-east: $(EAST_DIR)/final.gds
 # --------------------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------------------
-# The routed revision, drawn as the base's picture is
+# The routed revision, drawn as the base's picture is and at its scale, so
+# that the strip it gives up shows as a narrower picture
 .PHONY: picture-east
 picture-east: $(ROOT)/doc/layout_east.png
 
-$(ROOT)/doc/layout_east.png: $(EAST_DIR)/final.def $(ROOT)/scripts/layout_picture.py
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --platform $(PLATFORM_DIR) --def $(EAST_DIR)/final.def --png $@ \
-	  > $(EAST_LOGS)/picture.log 2>&1
+$(ROOT)/doc/layout_east.png: $(EAST_DIR)/final.def $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.py \
+                             $(ROOT)/scripts/layout_cells.py $(FLOW_DIR)/setup.tcl
+	mkdir -p $(EAST_LOGS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --setup $(FLOW_DIR)/setup.tcl --def $(EAST_DIR)/final.def \
+	  --scale-def $(PICTURE_DEF) --png $@ > $(EAST_LOGS)/picture.log 2>&1
 
 # --------------------------------------------------------------------------
 # Route gate

@@ -178,8 +178,9 @@ route-gate: $(RESULTS_DIR)/final.gds
 
 # Pictures of the routed layout, its cell density and global-route
 # congestion for the documents
-$(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.py
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --platform $(PLATFORM_DIR) --def $(PICTURE_DEF) --png $@ \
+$(ROOT)/doc/layout.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_picture.py $(ROOT)/scripts/layout_cells.py $(FLOW_DIR)/setup.tcl
+	mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py --setup $(FLOW_DIR)/setup.tcl --def $(PICTURE_DEF) --png $@ \
 	  > $(LOG_DIR)/picture.log 2>&1
 
 $(ROOT)/doc/density.png $(ROOT)/doc/congestion.png: $(PICTURE_DEF) $(ROOT)/scripts/layout_maps.tcl

@@ -6,10 +6,6 @@ source [file join [file dirname [file normalize [info script]]] clock_session.tc
 
 set corners {ss tt ff}
 
-# Registers within this many ps of sign-off's pick at a corner are
-# candidates for the common reference pin
-set candidate_window 2.0
-
 # Commands that are copied as they stand when they hold no variable
 set sdc_commands {
   create_clock create_generated_clock set_clock_uncertainty set_clock_latency
@@ -38,13 +34,12 @@ proc clock_arrival {pin clock min_max} {
 }
 
 # --------------------------------------------------------------------------
-# Session: sign-off's reference pins and the arrivals around them
+# Session: sign-off's reference pins at one corner
 # --------------------------------------------------------------------------
 # The layout and its parasitics are read before the mode's SDC, and the
 # clock tree is marked as built, as sign-off's timing sessions do, so the
 # helper picks its registers from extracted clock arrivals.
-proc arrival_session {} {
-  global candidate_window
+proc pick_session {} {
   lassign [setting CHECK_SESSION] mode corner
   set sdc  [dict get [setting CHECK_MODES] $mode]
   set def  [setting CHECK_DEF]
@@ -79,27 +74,15 @@ proc arrival_session {} {
   dict for {clock pins} $picks {
     if {[dict size $pins] != 1} { error "$clock has [dict size $pins] reference pins: [dict keys $pins]" }
     set pick [lindex [dict keys $pins] 0]
-    set pick_max [clock_arrival [get_pins $pick] $clock max]
-    set pick_min [clock_arrival [get_pins $pick] $clock min]
-    if {$pick_max eq "" || $pick_min eq ""} { error "$pick has no arrival of $clock" }
-    puts [format "result pick %s %.4f %.4f %s" $clock $pick_max $pick_min $pick]
-
-    set count 0
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
-      set late [clock_arrival $pin $clock max]
-      if {$late eq "" || abs($late - $pick_max) > $candidate_window} continue
-      set early [clock_arrival $pin $clock min]
-      if {$early eq ""} continue
-      puts [format "result near %s %.4f %.4f %s" $clock $late $early [get_full_name $pin]]
-      incr count
-    }
-    if {$count == 0} { error "no register of $clock lies near $pick" }
+    set late  [clock_arrival [get_pins $pick] $clock max]
+    set early [clock_arrival [get_pins $pick] $clock min]
+    if {$late eq "" || $early eq ""} { error "$pick has no arrival of $clock" }
+    puts [format "result pick %s %.2f %.2f %s" $clock $late $early $pick]
   }
 }
 
 if {[info exists ::env(CHECK_SESSION)]} {
-  run_child arrival_session
+  run_child pick_session
 }
 
 # --------------------------------------------------------------------------
@@ -120,10 +103,10 @@ foreach {mode sdc} $modes {
 }
 set results [run_sessions [info script] $sessions]
 
-# picks: mode clock corner -> {late early pin}; near: mode clock pin corner -> {late early}
+# picks: mode corner clock -> pin
 set picks {}
-set near {}
 set failed {}
+puts [format "%-6s %-7s %-8s %10s %10s  %s" mode corner clock "late (ps)" "early (ps)" "reference pin"]
 dict for {session outcome} $results {
   lassign $session mode corner
   lassign $outcome session_status lines
@@ -132,62 +115,15 @@ dict for {session outcome} $results {
     continue
   }
   foreach line $lines {
-    if {[regexp {^pick (\S+) (\S+) (\S+) (.*)$} $line -> clock late early pin]} {
-      dict set picks $mode $clock $corner [list $late $early $pin]
-    } elseif {[regexp {^near (\S+) (\S+) (\S+) (.*)$} $line -> clock late early pin]} {
-      dict set near $mode $clock $pin $corner [list $late $early]
-    }
+    if {![regexp {^pick (\S+) (\S+) (\S+) (.*)$} $line -> clock late early pin]} continue
+    dict set picks $mode $corner $clock $pin
+    puts [format "%-6s %-7s %-8s %10.2f %10.2f  %s" $mode $corner $clock $late $early $pin]
   }
 }
 if {[llength $failed]} {
   foreach note $failed { puts "note: $note" }
   puts "handoff sdc: FAIL can't run: [llength $failed] sessions failed"
   finish 2
-}
-
-# --------------------------------------------------------------------------
-# Common reference pin of each clock
-# --------------------------------------------------------------------------
-# Sign-off picks the register nearest the mean arrival afresh at each
-# corner, and a plain SDC holds one pin. The register chosen is the one
-# whose late and early arrivals lie closest to those of the pick at every
-# corner at once.
-set chosen {}
-puts [format "%-6s %-8s %-7s %10s %10s %10s  %s" mode clock corner "pick (ps)" "chosen" "offset" "sign-off's pick"]
-dict for {mode clocks} $picks {
-  dict for {clock by_corner} $clocks {
-    if {[dict size $by_corner] != [llength $corners]} {
-      puts "handoff sdc: FAIL can't run: $mode $clock has picks at [dict keys $by_corner] only"
-      finish 2
-    }
-    set best ""
-    set best_offset ""
-    dict for {pin arrivals} [dict get $near $mode $clock] {
-      if {[dict size $arrivals] != [llength $corners]} continue
-      set offset 0.0
-      foreach corner $corners {
-        lassign [dict get $by_corner $corner] pick_late pick_early
-        lassign [dict get $arrivals $corner] late early
-        set offset [expr {max($offset, abs($late - $pick_late), abs($early - $pick_early))}]
-      }
-      if {$best eq "" || $offset < $best_offset || ($offset == $best_offset && $pin < $best)} {
-        set best $pin
-        set best_offset $offset
-      }
-    }
-    if {$best eq ""} {
-      puts "handoff sdc: FAIL can't run: no register of $clock in $mode lies near the picks at every corner"
-      finish 2
-    }
-    dict set chosen $mode $clock $best
-    foreach corner $corners {
-      lassign [dict get $by_corner $corner] pick_late pick_early pick
-      set late [lindex [dict get $near $mode $clock $best $corner] 0]
-      puts [format "%-6s %-8s %-7s %10.2f %10.2f %10.3f  %s" $mode $clock $corner $pick_late $late \
-              [expr {$late - $pick_late}] $pick]
-    }
-    puts [format "%-6s %-8s chosen %.3f ps at most from the picks: %s" $mode $clock $best_offset $best]
-  }
 }
 
 # --------------------------------------------------------------------------
@@ -228,7 +164,7 @@ proc wrap_line {line} {
   return $lines
 }
 
-proc write_plain {source target mode references revision} {
+proc write_plain {source target mode corner references revision} {
   global sdc_commands
   set handle [open $source]
   set text [read $handle]
@@ -254,7 +190,7 @@ proc write_plain {source target mode references revision} {
       if {[string match "# ====*" $line] || [string match "# *.sdc :*" $line]} continue
       set in_banner 0
       lappend lines "# [string repeat = 74]" \
-        "# $name : [dict get {func functional shift {scan shift}} $mode] mode hand-off constraints (ps, fF)" \
+        "# $name : [dict get {func functional shift {scan shift}} $mode] mode hand-off constraints, [string toupper $corner] (ps, fF)" \
         "# [string repeat = 74]" \
         "# Written by scripts/handoff_sdc.tcl from [file tail $source] and the" \
         "# routed layout of the $revision revision. Not edited by hand."
@@ -307,11 +243,23 @@ proc write_plain {source target mode references revision} {
   # note on top of the port section
   set at [lsearch -glob $lines "# Port budgets*"]
   if {$at < 0} { error "$name: no port budget section" }
-  set lines [linsert $lines [expr {$at + 2}] \
-    "# Each budget counts from the clock arrival at one named register, which" \
-    "# scripts/handoff_sdc.tcl resolved from the routed layout of the $revision" \
-    "# revision. It is the register whose arrival at SS, TT and FF lies" \
-    "# nearest the mean arrival over that clock's registers." ""]
+  set upper [string toupper $corner]
+  set note "Each budget counts from the clock arrival at the register named,\
+    which sign-off takes as the mean arrival of its clock at $upper. The register\
+    was resolved by scripts/handoff_sdc.tcl from the routed layout of the\
+    $revision revision and its SPEF. It changes with the corner, so this file\
+    holds at $upper only."
+  set note_lines {}
+  set current "#"
+  foreach word [regexp -all -inline {\S+} $note] {
+    if {[string length "$current $word"] > 74} {
+      lappend note_lines $current
+      set current "#"
+    }
+    append current " " $word
+  }
+  lappend note_lines $current ""
+  set lines [linsert $lines [expr {$at + 2}] {*}$note_lines]
 
   # blank runs left by the dropped variables
   set kept {}
@@ -326,13 +274,17 @@ proc write_plain {source target mode references revision} {
   close $handle
 }
 
+set written 0
 foreach {mode sdc} $modes {
-  set target [file join $out_dir [file tail $sdc]]
-  if {[catch { write_plain $sdc $target $mode [dict get $chosen $mode] $revision } message]} {
-    puts "handoff sdc: FAIL can't run: $message"
-    finish 2
+  foreach corner $corners {
+    set target [file join $out_dir "[file rootname [file tail $sdc]]_$corner.sdc"]
+    if {[catch { write_plain $sdc $target $mode $corner [dict get $picks $mode $corner] $revision } message]} {
+      puts "handoff sdc: FAIL can't run: $message"
+      finish 2
+    }
+    puts "written: $target"
+    incr written
   }
-  puts "written: $target"
 }
-puts "handoff sdc: PASS [llength $sessions] sessions, [dict size $chosen] modes written"
+puts "handoff sdc: $written files written from [llength $sessions] sessions"
 finish 0

@@ -57,16 +57,28 @@ $(EAST_DIR)/final.odb $(EAST_DIR)/final.def $(EAST_DIR)/final.v $(EAST_DIR)/fina
 # The base's view script reads the routed database by its stage name, so
 # the revision's final database is linked under that name.
 views-east: $(EAST_DIR)/final.gds
-	mkdir -p $(EAST_VIEW_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(EAST_VIEW_DIR)/zaria_ult_view.sdc
+	$(MAKE) --no-print-directory handoff-sdc-east
 	ln -sf final.odb $(EAST_DIR)/7_eco.odb
 	for corner in $(VIEW_CORNERS); do \
-	  RESULTS_DIR=$(EAST_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(EAST_VIEW_DIR)/zaria_ult_view.sdc \
+	  grep -v '^set_driving_cell' $(EAST_VIEW_DIR)/zaria_ult_func_$$corner.sdc > $(EAST_VIEW_DIR)/zaria_ult_view_$$corner.sdc; \
+	  RESULTS_DIR=$(EAST_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(EAST_VIEW_DIR)/zaria_ult_view_$$corner.sdc \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(EAST_LOGS)/3_views_$$corner.log) || exit 1; \
 	done
 	cp $(EAST_DIR)/final.v $(EAST_DIR)/final.gds $(EAST_DIR)/final.def $(EAST_VIEW_DIR)/
-	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(EAST_VIEW_DIR)/
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(EAST_DIR)/final.def --out $(EAST_VIEW_DIR)/zaria_ult_pins.txt
+
+# The revision's own reference registers, from its routed layout
+.PHONY: handoff-sdc-east sdc-check-east
+
+handoff-sdc-east:
+	@mkdir -p $(EAST_VIEW_DIR) $(EAST_LOGS)
+	$(call handoff_sdc,$(EAST_DIR)/final.def,$(EAST_DIR)/final.spef,east-strip,$(EAST_VIEW_DIR),$(EAST_DIR)/handoff_sdc) \
+	  > $(EAST_LOGS)/3_handoff_sdc.log 2>&1; status=$$?; cat $(EAST_LOGS)/3_handoff_sdc.log; exit $$status
+
+sdc-check-east:
+	@mkdir -p $(EAST_LOGS)
+	$(call port_slack_check,$(EAST_DIR)/final.def,$(EAST_DIR)/final.spef,$(call port_slack_modes,$(EAST_VIEW_DIR)),$(EAST_DIR)/sdc_check) \
+	  > $(EAST_LOGS)/3_sdc_check.log 2>&1; status=$$?; cat $(EAST_LOGS)/3_sdc_check.log; exit $$status
 
 # --------------------------------------------------------------------------
 # Picture

@@ -152,17 +152,69 @@ $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/final.gds
 VIEW_CORNERS := ss tt ff
 VIEW_DIR     := $(RESULTS_DIR)/views
 
+# Each corner's view SDC is that corner's functional hand-off SDC without
+# its driving cells, so that no view needs sign-off's helper
 .PHONY: views
 views: $(RESULTS_DIR)/final.gds
-	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/zaria_ult_view.sdc
+	$(MAKE) --no-print-directory handoff-sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/zaria_ult_view.sdc \
+	  grep -v '^set_driving_cell' $(VIEW_DIR)/zaria_ult_func_$$corner.sdc > $(VIEW_DIR)/zaria_ult_view_$$corner.sdc; \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/zaria_ult_view_$$corner.sdc \
 	    $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/9_views_$$corner.log) || exit 1; \
 	done
 	cp $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def $(VIEW_DIR)/
-	cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $(VIEW_DIR)/
 	$(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $(RESULTS_DIR)/final.def --out $(VIEW_DIR)/zaria_ult_pins.txt
+
+# --------------------------------------------------------------------------
+# Hand-off SDC
+# --------------------------------------------------------------------------
+# Each mode's SDC in plain commands for each corner, with the reference
+# register of every port budget named, written from a routed layout and
+# its SPEF. Sign-off picks that register afresh at each corner, so one
+# file can't serve all three. The targets read the final files as they
+# stand and rebuild no stage.
+HANDOFF_MODES := func $(ROOT)/constraints/zaria_ult_func.sdc shift $(ROOT)/constraints/zaria_ult_shift.sdc
+HANDOFF_JOBS  ?= 3
+
+# handoff_sdc DEF SPEF REVISION VIEW_DIR WORK_DIR
+handoff_sdc = CHECK_DEF=$(1) CHECK_SPEF=$(2) HANDOFF_REVISION=$(3) HANDOFF_OUT=$(4) CHECK_WORK=$(5) \
+  CHECK_JOBS=$(HANDOFF_JOBS) CHECK_SETUP=$(FLOW_DIR)/setup.tcl CHECK_MODES="$(HANDOFF_MODES)" \
+  openroad -no_splash -exit $(ROOT)/scripts/handoff_sdc.tcl
+
+# port_slack_check DEF SPEF MODES WORK_DIR ENV, where MODES gives each mode
+# with the project's SDC and the hand-off SDC (%s for the corner)
+port_slack_check = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_MODES="$(3)" CHECK_WORK=$(4) \
+  CHECK_JOBS=$(HANDOFF_JOBS) CHECK_SETUP=$(FLOW_DIR)/setup.tcl CHECK_CORNERS="ss tt ff" $(5) \
+  openroad -no_splash -exit $(ROOT)/scripts/check_port_slack.tcl
+port_slack_modes = func $(ROOT)/constraints/zaria_ult_func.sdc $(1)/zaria_ult_func_%s.sdc \
+  shift $(ROOT)/constraints/zaria_ult_shift.sdc $(1)/zaria_ult_shift_%s.sdc
+
+.PHONY: handoff-sdc sdc-check sdc-check-selftest
+
+handoff-sdc:
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	$(call handoff_sdc,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/final.spef,base,$(VIEW_DIR),$(RESULTS_DIR)/handoff_sdc) \
+	  > $(LOG_DIR)/9_handoff_sdc.log 2>&1; status=$$?; cat $(LOG_DIR)/9_handoff_sdc.log; exit $$status
+
+sdc-check:
+	@mkdir -p $(LOG_DIR)
+	$(call port_slack_check,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/final.spef,$(call port_slack_modes,$(VIEW_DIR)),$(RESULTS_DIR)/sdc_check) \
+	  > $(LOG_DIR)/9_sdc_check.log 2>&1; status=$$?; cat $(LOG_DIR)/9_sdc_check.log; exit $$status
+
+# A hand-off SDC with one budget changed must fail at SS, and a check whose
+# hand-off SDC can't be read must end in exit status 2
+SDC_CHECK_BAD := func $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/tests/cases/handoff_func_ss_bad.sdc
+
+sdc-check-selftest:
+	@mkdir -p $(LOG_DIR)
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "-- $$name FAILED"; fi; }; \
+	missing() { "$$@"; [ $$? -eq 2 ]; }; \
+	run "one budget changed" env $(call port_slack_check,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/final.spef,$(SDC_CHECK_BAD),$(RESULTS_DIR)/sdc_check_selftest,CHECK_CORNERS=ss EXPECT_FAIL=1); \
+	run "no hand-off SDC" missing env $(call port_slack_check,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/final.spef,$(call port_slack_modes,$(RESULTS_DIR)/missing),$(RESULTS_DIR)/sdc_check_selftest); \
+	echo "sdc-check-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # --------------------------------------------------------------------------
 # Route gate

@@ -68,7 +68,7 @@ proc measure_session {} {
       }
       lappend worst $slack
     }
-    puts "result group $group [llength $ports] {*}$worst"
+    puts "result group $group [llength $ports] [join $worst]"
   }
 }
 

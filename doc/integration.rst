@@ -109,18 +109,72 @@ clocks run at 100 MHz with ``scan_en`` high. Clock gates are opened by
 
 Each revision is delivered as GDS, an abstract LEF, Liberty for the slow,
 typical and fast corners, the routed netlist, SPEF for each of those
-corners, SDC for each mode, the view SDC without driving cells, and a pin
-list. ``make views`` and ``make views-east`` build them from the repository
-into the views folders of the table in section 2. Each Liberty view and its
-SPEF are written in a session with only their own corner loaded, and the
-Liberty from constraints without the driving cells, so that the top does
-not count the input drivers twice. The kit has one set of extraction rules,
-so the three SPEF files agree to rounding (1,270 of about 7.2 million lines
-differ in the sixth digit on the base). On the base, the first
-clock-to-output arc of the views reads 454 ps at SS, 349 ps at TT and 292 ps
-at FF, so the fast view does not carry the slow corner's delays.
+corners, SDC for each mode and corner (section 8), a view SDC for each
+corner without driving cells, and a pin list. ``make views`` and ``make
+views-east`` build them from the repository into the views folders of the
+table in section 2. Each Liberty view and its SPEF are written in a session
+with only their own corner loaded, and the Liberty from that corner's view
+SDC, so that the top does not count the input drivers twice. The kit has one
+set of extraction rules, so the three SPEF files agree to rounding (1,270 of
+about 7.2 million lines differ in the sixth digit on the base). On the base,
+the first clock-to-output arc of the views reads 454 ps at SS, 349 ps at TT
+and 292 ps at FF, so the fast view does not carry the slow corner's delays.
 
-8 What the top provides
+8 Hand-off constraints
+======================
+
+The hand-off SDC files are plain SDC. They need neither the sign-off
+command's helper nor any script of the block's flow. Each keeps the
+project's constraints of its mode as they stand: clocks, uncertainty, the
+clock-path slew limit, case analysis, derates, drivers, loads, and the
+exceptions with their reasons. Every port budget counts from the clock
+arrival at one named register (``-reference_pin``), which stands for the
+mean clock arrival over that clock's registers. The budgets of the
+specification are defined from that mean.
+
+The sign-off command picks that register on the routed layout at each
+corner. The pick differs between corners and between the two revisions, and
+for ``clk`` and ``reg_clk`` also between the two modes. A file therefore
+holds for one mode, one corner and one revision, and its first lines name
+the revision. The top must read the file of the corner that it times, from
+the views folder of the revision that it places. A file of the other
+revision still reads without error, because the register names are the same,
+but its budgets then count from a register away from the mean.
+
+Each views folder holds the files below.
+
+.. table:: Hand-off SDC files of one revision
+
+   ==========================  ==============================  ======
+   file                        content                         corner
+   ==========================  ==============================  ======
+   ``zaria_ult_func_ss.sdc``   functional mode                 SS
+   ``zaria_ult_func_tt.sdc``   functional mode                 TT
+   ``zaria_ult_func_ff.sdc``   functional mode                 FF
+   ``zaria_ult_shift_ss.sdc``  scan shift mode                 SS
+   ``zaria_ult_shift_tt.sdc``  scan shift mode                 TT
+   ``zaria_ult_shift_ff.sdc``  scan shift mode                 FF
+   ``zaria_ult_view_ss.sdc``   functional, no driving cells    SS
+   ``zaria_ult_view_tt.sdc``   functional, no driving cells    TT
+   ``zaria_ult_view_ff.sdc``   functional, no driving cells    FF
+   ==========================  ==============================  ======
+
+``scripts/handoff_sdc.tcl`` writes the mode files (``make handoff-sdc`` and
+``make handoff-sdc-east``, which the views targets run) from the revision's
+final DEF and SPEF, and the views targets drop the driving cells from the
+functional files to make the view SDC. The registers are picked on the
+flow's own extraction (``final.spef``). ``make sdc-check`` and ``make
+sdc-check-east`` time every port at SS, TT and FF with the project's SDC and
+with the hand-off SDC, and fail where a port's setup or hold slack differs
+by more than 0.1 ps. Both revisions of release 1.0 pass (runs
+``sdc-check-1`` and ``sdc-check-east-1``).
+
+Sign-off's whole run extracts its own parasitics and picked other registers
+at every corner (Run record: plain hand-off SDC, section 6), so its port
+budgets can differ from the hand-off files by the arrival difference of the
+two registers.
+
+9 What the top provides
 =======================
 
 The top must provide:

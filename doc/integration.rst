@@ -54,6 +54,16 @@ and its east pins differ. The east pins (``out_*``) keep their layer, y and
 order and move 40.014 um west with the east edge. The macros and the
 transmit-bus pins stand at the same place in both.
 
+The picture below shows the east-strip revision's routed layout (run
+``east-3``), drawn by ``scripts/layout_picture.py`` from the routed DEF at
+the scale of the base's picture (``make picture-east``). The macro field,
+the central band and the transmit-bus fence stand where they are in the
+base, the lanes and the canceller are packed into the narrower east part,
+and the output-link pins follow the new east edge.
+
+.. image:: layout_east.png
+   :width: 585
+
 Each views folder holds a pin list (``zaria_ult_pins.txt``) with one line per
 signal port: port, direction, side, layer and the centre of its pin shape
 in um, from the final DEF. Supply ports are left out, because their pins are
@@ -187,3 +197,49 @@ The top must provide:
 * the transmit tone bus at the pins' x range on the south and north edges,
   with 470 ps of budget on each side;
 * no routing of its own on M1 to M7 over the block.
+
+10 Make targets
+===============
+
+The block is built and checked with make from the repository root. The
+table lists the targets besides ``make ci``, which runs the integration
+steps, and ``build`` may be a link to a folder outside the checkout. Every
+stage is redone when the content of its inputs changes.
+
+.. table:: Make targets
+
+   =======================  =====================================================
+   target                   what it does
+   =======================  =====================================================
+   bench                    every testbench run in Verilator
+   cases                    regenerates the cases in ``tests/cases``
+   place                    synthesis to placement, in ``build/flow``
+   cts, groute, route       clock tree, global route, detailed route
+   eco                      port buffers, reroute of marked nets, routed repair
+   final                    final DEF, netlist, SPEF and GDS
+   views                    hand-off views of the base (section 7)
+   east, views-east         the east-strip revision from the base's routed
+                            database, and its views
+   def-check                both DEF files against those of release 1.0
+   handoff-sdc,             plain hand-off SDC per mode and corner (section 8)
+   handoff-sdc-east
+   sdc-check,               port slacks of the hand-off SDC against the
+   sdc-check-east           project's SDC on the routed layout
+   equiv, equiv-east        routed netlist against the RTL, revision against
+                            the base
+   route-gate,              overflow, markers and slack against the pending
+   route-gate-east          list
+   check-floorplan          floorplan and scan targets on the placed DEF
+   check-targets,           utilization, SLVT share, clock insertion, clock
+   check-targets-east       slew and the phase accumulators
+   four_state               four-state run: no control output unknown after
+                            reset
+   scan-shift               patterns through every chain of the routed netlist
+   picture, picture-east    the layout pictures in ``doc/``
+   signoff-early            the sign-off command's early run on the placement
+   signoff-base,            one revision to GDS, its whole sign-off run
+   signoff-east             (recorded) and the target checks
+   signoff                  signoff-base, then signoff-east
+   release                  the release bars on both revisions, after
+                            ``make signoff``
+   =======================  =====================================================

@@ -56,7 +56,7 @@ below gives the base revision's functional mode.
    =======  ========  ==========  ===========  =============================================
 
 A plain SDC holds one ``-reference_pin`` for each budget, with no corner
-in it. A trial form of the generator (commit ``bb9bcf1``) searched every
+in it. A trial form of the generator (commit ``4843039``) searched every
 register within 2 ps of the picks for the one whose late and early
 arrivals come nearest all three picks at once. The best it found was off
 by the amounts below, each above the check's 0.1 ps, so one file for each
@@ -87,7 +87,7 @@ groups, which the project's SDC builds in Tcl variables, are written out
 as port lists. The views targets read each corner's functional file,
 without driving cells, as that corner's view SDC. Nothing in
 ``constraints/`` changed. Both generators were run again at commit
-``1744843`` and wrote the same twelve files byte for byte.
+``3af14a0`` and wrote the same twelve files byte for byte.
 
 4 Port slacks
 =============

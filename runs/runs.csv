@@ -89,3 +89,14 @@ targets-9,1f5baaa,final,,,,,,,,make check-targets after signoff-full-7 (accumula
 signoff-east-4,1f5baaa,east,7.3,,8.4,8,0,89094,123977,revision half of the same make signoff: make east rebuilt the revision from the new base database (DEF equal to east-3 byte for byte) then the whole run of zaria_ult-east with --record at -j 3 in 111 min: SIGNOFF PASS with 28 passed; frozen pin_order 0 changes with 532 east pins excepted; drop 0.89% VDD and 0.88% VSS at the input column's macros; port skew 22.6 ps at SS; power 220.35 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 189 of 943 windows; 15 figures written to the record file
 targets-east-2,1f5baaa,east,,,,,,,,make check-targets-east after signoff-east-4 (accumulator with the run's own SS extraction): utilization 66.5%; SLVT 26.7%; insertion clk 403.0 tx_clk 192.3 reg_clk 203.4 ps; clock-tree slew 57.7 ps at SS; accumulators lane 0 +94.3 ps and lane 1 +41.2 ps; all pass
 views-2,1f5baaa,views,,,,,,,,make views (working checkout on the flow-full-10 database) and make views-east (in the clone of signoff-full-7 after signoff-east-4): each writes LEF; Liberty and SPEF at ss tt ff in one session a corner; netlist; DEF; GDS; SDC for func and shift; the view SDC without driving cells; a pin list of 1557 ports; 38 s and 29 s; base views' first clock-to-output arc 454 ps at SS 349 ps at TT 292 ps at FF
+flow-hooks-1,aef771f,final,,,,,,,,make final and make east with the layout tool's own commands behind tools/layout_hooks.tcl (6 threads): base DEF equal to flow-full-10 and revision DEF equal to east-3 byte for byte (sha256); make def-check then passed in the release clone of d1d9cdc with no stage redone
+drc-base-s1,1f5baaa,final,,,,,0,,,signoff run --only drc --seed 1 on the GDS of flow-full-10 at -j 3 (47 min beside two other draws): pass; 207 of the die's 1035 windows; 129 not in the default draw
+drc-base-s2,1f5baaa,final,,,,,0,,,signoff run --only drc --seed 2 on the same GDS: pass; 207 windows; 78 not drawn before
+drc-base-s3,1f5baaa,final,,,,,0,,,signoff run --only drc --seed 3 on the same GDS: pass; 207 windows; 48 not drawn before; the default draw and seeds 1 to 3 cover 462 of 1035 windows (44.6%)
+release-base-1,d1d9cdc,final,,,,,,,,make release-base (signoff run --release -j 4) in a clone of d1d9cdc beside the locked limits: lock design size structure equiv grid crossings lvs and placement passed; the run's main process (8.1 GB) was ended by the kernel's out-of-memory killer after 28 min while three DRC draws and other sessions ran beside it; no verdict; run again as release-base-2 at -j 3
+drc-east-s1,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 1 on the GDS of east-3 at -j 3 (39 min): pass; 189 of the die's 943 windows
+handoff-sdc-1,3af14a0,views,,,,,,,,make handoff-sdc on the release 1.0 base (final.def and final.spef): six sessions read sign-off's reference register of each clock per mode and corner and write zaria_ult_func_{ss tt ff}.sdc and zaria_ult_shift_{ss tt ff}.sdc as plain SDC; the register differs at every corner and for clk and reg_clk between modes; trial form 4843039 found no single register within 0.1 ps of all three picks (best 0.25 to 0.83 ps); a second run wrote the same files byte for byte
+handoff-sdc-east-1,3af14a0,views,,,,,,,,make handoff-sdc-east on the release 1.0 revision (final.def and final.spef): six sessions; other registers than the base's at every corner; a second run wrote the same files byte for byte
+sdc-check-1,3af14a0,views,8.1,,,,,,,make sdc-check on the base: func and shift at ss tt ff with the project's SDC and each corner's hand-off SDC (12 sessions in 12 min): 1557 pin slacks and 32 port-group worst paths equal everywhere (largest difference 0.000 ps): PASS; worst port path setup 8.1 ps at func SS and hold 11.1 ps at func FF
+sdc-check-east-1,3af14a0,views,5.4,,,,,,,make sdc-check-east on the revision: the same 12 sessions: every pin and group slack equal (largest difference 0.000 ps): PASS; worst port path setup 5.4 ps at func SS and hold 11.8 ps at func FF
+sdc-check-selftest-1,3af14a0,views,,,,,,,,make sdc-check-selftest on the base: tests/cases/handoff_func_ss_bad.sdc (tone budget 255.0 for 250.0 ps) fails at SS with 133 differences (130 tone ports and 3 groups; 5.000 ps) as expected; a check with no hand-off files ends in exit status 2 as expected

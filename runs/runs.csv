@@ -100,3 +100,5 @@ handoff-sdc-east-1,3af14a0,views,,,,,,,,make handoff-sdc-east on the release 1.0
 sdc-check-1,3af14a0,views,8.1,,,,,,,make sdc-check on the base: func and shift at ss tt ff with the project's SDC and each corner's hand-off SDC (12 sessions in 12 min): 1557 pin slacks and 32 port-group worst paths equal everywhere (largest difference 0.000 ps): PASS; worst port path setup 8.1 ps at func SS and hold 11.1 ps at func FF
 sdc-check-east-1,3af14a0,views,5.4,,,,,,,make sdc-check-east on the revision: the same 12 sessions: every pin and group slack equal (largest difference 0.000 ps): PASS; worst port path setup 5.4 ps at func SS and hold 11.8 ps at func FF
 sdc-check-selftest-1,3af14a0,views,,,,,,,,make sdc-check-selftest on the base: tests/cases/handoff_func_ss_bad.sdc (tone budget 255.0 for 250.0 ps) fails at SS with 133 differences (130 tone ports and 3 groups; 5.000 ps) as expected; a check with no hand-off files ends in exit status 2 as expected
+drc-east-s2,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 2 on the GDS of east-3 at -j 3 (38 min): pass; 189 windows; 71 not drawn before; its first start was ended by the out-of-memory killer at 104 windows
+drc-east-s3,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 3 on the same GDS: pass; 189 windows; 43 not drawn before; the default draw and seeds 1 to 3 cover 420 of 943 windows (44.5%)

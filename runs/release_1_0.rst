@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. release_1_0.rst : release runs of both revisions
+.. ===========================================================================
+
+===============================
+Run record: release 1.0
+===============================
+
+1 Layouts
+=========
+
+Both revisions were signed off by the one ``make signoff`` on commit
+``1f5baaa`` (runs ``signoff-full-7`` and ``signoff-east-4``). After it, the
+layout scripts lost every command and option that OpenROAD lacks: the
+layout tool's repair settings, its repair on extracted wires, its wiring
+count and four options of standard commands now stand behind the hooks of
+``tools/layout_hooks.tcl`` (commits ``f8d314b`` and ``aef771f``). Run
+``flow-hooks-1`` rebuilt both revisions from synthesis to GDS with the
+hooks, at 6 threads as always, and both DEF files came out equal to those of
+``flow-full-10`` and ``east-3`` byte for byte:
+
+.. code-block:: text
+
+   build/flow/final.def: OK
+   build/east/final.def: OK
+   def-check: the bad case failed, as it must
+
+``make def-check`` holds each DEF to its sha256 in
+``tests/cases/release_1_0_def.sha256`` and runs in CI, where a sum given to
+the wrong DEF is seen to fail. The release runs below judged the layouts of
+``flow-hooks-1`` in a clone of commit ``d1d9cdc`` beside the locked limits,
+so the lock check ran too.
+
+2 DRC beyond the sampled windows
+================================
+
+The drc check runs the deck on a fifth of the die's 10 um windows, drawn at
+random (207 of 1,035 on the base, 189 of 943 on the revision), and
+``--seed`` draws others. Three further draws of each revision ran as
+``signoff run --only drc --seed N``, each in its own folder, on the release
+layouts (the GDS of ``flow-full-10`` and ``east-3``, which the release
+commit rebuilds byte for byte). The report names no window, so
+``scripts/drc_windows.py`` reads the window GDS files that each run leaves
+in its drc folder and finds each window from the vias clipped to it.
+
+The table gives each draw and the windows that it added to those drawn
+before it.
+
+.. table:: DRC draws (no marker in any)
+
+   ==============  ==============  =======  =====  ==========  ============  =====
+   run             revision        seed     time   windows     new windows   total
+   ==============  ==============  =======  =====  ==========  ============  =====
+   signoff-full-7  base            default  2.0 h  207         207           207
+   drc-base-s1     base            1        47 m   207         129           336
+   drc-base-s2     base            2        46 m   207         78            414
+   drc-base-s3     base            3        46 m   207         48            462
+   signoff-east-4  east-strip      default  1.9 h  189         189           189
+   drc-east-s1     east-strip      1        39 m   189         117           306
+   drc-east-s2     east-strip      2        38 m   189         71            377
+   drc-east-s3     east-strip      3        39 m   189         43            420
+   ==============  ==============  =======  =====  ==========  ============  =====
+
+Together the draws cover 462 of the base's 1,035 windows (44.6%) and 420 of
+the revision's 943 (44.5%). The rest of each die, a little over half, has
+not been checked by the deck. The draws ran three at a time at three cores
+each, beside the first release run; the first start of ``drc-east-s2`` was
+ended by the kernel's out-of-memory killer at 104 windows and run again. The
+window lists are written by ``scripts/drc_windows.py --list``, which was seen
+to end with exit status 2 on a hand-made window whose vias span two windows.
+
+Every draw passed with no marker outside the rules that stock blocks break
+too (14 or 15 of them, about 143,000 markers a draw). The draws overlap more
+than independent draws of a fifth would (the fourth draw of the base would
+add about 100 new windows if they were independent, and added 48), so each
+further seed adds fewer new windows.
+
+3 Release runs
+==============
+
+Both release runs (``make release``, one revision at a time) judge the
+layouts of ``flow-hooks-1`` against the figures that ``make signoff`` on
+``1f5baaa`` recorded in ``runs/signoff.csv``. The first start on the base
+(``release-base-1``, ``-j 4``) was ended by the kernel's out-of-memory
+killer after 28 minutes, while three DRC draws and other sessions ran beside
+it, and gave no verdict; it was run again at ``-j 3`` as ``release-base-2``.
+
+4 What was not run
+==================
+
+The deck has not run on about 55% of either die's windows.

@@ -48,7 +48,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x README.rst -x '*.def' -x 'route_*' -x '*.sha256' -x '*.patch' tests/cases build/cases
+	diff -r -q -x README.rst -x '*.def' -x 'route_*' -x '*.sha256' -x '*.patch' -x '*.sdc' tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off

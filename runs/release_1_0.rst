@@ -85,6 +85,48 @@ layouts of ``flow-hooks-1`` against the figures that ``make signoff`` on
 killer after 28 minutes, while three DRC draws and other sessions ran beside
 it, and gave no verdict; it was run again at ``-j 3`` as ``release-base-2``.
 
+``release-base-2`` ran in 2 h 13 min and ended ``SIGNOFF PASS`` with 29
+checks passed, lock included. The release bars took every check, and the
+record check found all 15 recorded figures equal to those of
+``signoff-full-7``. The project's own pending rows (``route_overflow``,
+``release_1_0``) have keys without a colon, and the release did not count
+them as open items. The drc check drew the same 207 windows as the whole
+run, so a release adds no DRC coverage.
+
+Excerpts from the report::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 2364 s
+   PASS  ir           2 of 2 items passed, 3032 s
+   PASS  clocks       22 of 22 items passed, 6945 s
+   PASS  drc          3 of 3 items passed, 7496 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 7611 s
+           note: survivor 93 (control): rtl/pilot_combiner.sv:708: u_pilot_combiner.read_issued inverted ...
+           note: survivor 108 (control): rtl/out_link.sv:132: 'held_count == 2'd0' stuck at 0 ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zaria_ult-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table gives the main figures of the release run against the whole run
+whose record it was held to.
+
+.. table:: Base: whole run and release run
+
+   ==========================  ===============  ===============
+   figure                      signoff-full-7   release-base-2
+   ==========================  ===============  ===============
+   setup at SS (func)          +8.1 ps          +8.1 ps
+   hold at FF (func)           +8.5 ps          +8.5 ps
+   static drop VDD / VSS       0.89% / 0.88%    0.89% / 0.88%
+   port registers of clk       21.3 ps          21.3 ps
+   power at the workload       220.1 mW         220.1 mW
+   mutants caught              100% and 90%     100% and 90%
+   DRC windows                 207 of 1,035     207 of 1,035
+   ==========================  ===============  ===============
+
+The revision's release run (``release-east-1``, ``-j 4``) started when the
+base's ended.
+
 4 What was not run
 ==================
 

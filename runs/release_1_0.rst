@@ -125,9 +125,53 @@ whose record it was held to.
    ==========================  ===============  ===============
 
 The revision's release run (``release-east-1``, ``-j 4``) started when the
-base's ended.
+base's ended, ran in 1 h 28 min and ended ``SIGNOFF PASS`` with 30 checks
+passed, lock and frozen included. Its frozen check again found no change of
+logic, ports, pins or east pin order against the base, and the record check
+found all 15 recorded figures equal to those of ``signoff-east-4``. It drew
+the same 189 DRC windows as the whole run.
+
+Excerpts from the report::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 506 s
+   PASS  slack        36 of 36 items passed, 1562 s
+   PASS  ir           2 of 2 items passed, 2476 s
+   PASS  clocks       22 of 22 items passed, 4077 s
+   PASS  mutants      2 of 2 items passed, 5071 s
+   PASS  drc          3 of 3 items passed, 5072 s
+           note: the deck ran on 189 of the die's 943 windows; --seed draws others
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zaria_ult-east: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. table:: East-strip revision: whole run and release run
+
+   ==========================  ===============  ===============
+   figure                      signoff-east-4   release-east-1
+   ==========================  ===============  ===============
+   setup at SS (func)          +7.3 ps          +7.3 ps
+   hold at FF (func)           +8.4 ps          +8.4 ps
+   static drop VDD / VSS       0.89% / 0.88%    0.89% / 0.88%
+   port registers of clk       22.6 ps          22.6 ps
+   power at the workload       220.4 mW         220.4 mW
+   mutants caught              100% and 90%     100% and 90%
+   DRC windows                 189 of 943       189 of 943
+   ==========================  ===============  ===============
+
+Both release runs pass, so the ``release_1_0`` row left the pending list.
+Release 1.0 is commit ``d772bb4`` (tag ``v1.0``). The release runs ran in a
+clone of ``d1d9cdc``: its RTL, testbench, constraints, sign-off
+configurations and record file equal those of ``d772bb4``, which adds the
+hand-off SDC, the pictures, documents and one hand-written input of the
+hand-off SDC check to the cases. ``d772bb4`` rebuilds the same layouts
+(``make def-check`` in CI).
 
 4 What was not run
 ==================
 
-The deck has not run on about 55% of either die's windows.
+The deck has not run on about 55% of either die's windows, and a release run
+adds none, since it draws the whole run's windows. The SRAMs stay black
+boxes in DRC and LVS with typical-only timing views, so their paths, power
+and drop are estimates. 4,290 of 72,782 compare points of the rtl check
+rest on random cycles, and two control mutants survive (93 and 108), as in
+the whole runs.

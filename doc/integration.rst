@@ -106,6 +106,13 @@ sustain full rate at ``LANES`` = 2 and must return its whole pool each time
 ``out_link_up`` rises. It must drive ``out_credit`` from a register, because
 the port's budget is 310 ps.
 
+From release 1.1, a credit that the block drops because its count holds 63
+is reported as a credit overflow in ``STATUS`` bit 4 and counted in
+``CREDIT_OVERFLOWS`` (Zaria-ULT interface specification, sections 4 and
+5.2). A receiver that returns more credits than it was given is seen there
+once the count has reached 63, and ``CREDITS`` gives the count itself.
+Release 1.0 drops such a credit without a report.
+
 6 Test
 ======
 

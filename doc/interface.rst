@@ -123,12 +123,13 @@ tones of one unit, tone ``i`` in ``out_data`` bits ``128i+127..128i`` in the
 tone word layout, and zeros in the unused places. Beats follow the order of
 the Zaria-ULT block specification, section 7.
 
-The block holds a credit count, which is 0 after reset. It sends a beat only
-against a credit, and a cycle with ``out_credit`` high returns one credit. The
-count holds up to 63, and a credit beyond that is lost. ``out_link_up`` is low
-while the core is in reset and rises in the fourth cycle after ``rst_n``
-rises. The receiver must return its whole credit pool after ``out_link_up``
-rises, and credits returned while it is low are ignored. Credits are reserved
+The block holds a credit count, which is 0 after reset and which
+``CREDITS`` reads. It sends a beat only against a credit, and a cycle with
+``out_credit`` high returns one credit. ``out_link_up`` is low while the core
+is in reset and rises in the fourth cycle after ``rst_n`` rises. The receiver
+must return its whole credit pool after ``out_link_up`` rises. Credits
+returned while it is low are ignored, and they are neither counted nor
+reported as credit overflows. Credits are reserved
 when tones are issued, so the credit loop holds the whole pipeline behind the
 sequencer, about 35 cycles with a receiver that returns each credit in the
 cycle after its beat. A beat leaves every two cycles at full rate, so the
@@ -137,6 +138,22 @@ margin. With a pool of 16 the workload run took 1,065 cycles a symbol against
 962 with 24.
 
 ``out_credit`` has an input budget of 310 ps, the same as the outputs.
+
+The returned credit is registered at the port. A credit returned in cycle
+``n`` (``out_credit`` and ``out_link_up`` high) is therefore counted in cycle
+``n+1``, in the same cycle as the credit of a beat that is sent in cycle
+``n+2``, since the beat is registered too. The count holds up to 63. A credit
+overflow is a cycle ``n+1`` in which the count holds 63, a credit returned in
+cycle ``n`` is counted and no beat is sent in cycle ``n+2``. The credit is
+then dropped, the count stays at 63, and the overflow is reported as an error
+(section 6). A credit that meets a beat in this way always counts, because
+the beat leaves room, so the count stays at 63 and no overflow is reported.
+At the ports, the credit of cycle ``n`` overflows exactly when the credits
+returned before cycle ``n`` since ``out_link_up`` rose, less those dropped
+and less the beats sent up to and including cycle ``n+2``, number 63.
+``STATUS`` bit 4 and ``CREDIT_OVERFLOWS`` show the overflow from cycle
+``n+3`` on. A receiver that returns more credits than it was given is
+therefore seen only once the count has reached 63.
 
 5 Register port
 ===============
@@ -162,37 +179,42 @@ write never changes a symbol in progress.
 
 .. table:: Registers
 
-   =======  ===============  ======  ===========  ====================================================
-   address  name             access  reset        contents
-   =======  ===============  ======  ===========  ====================================================
-   0x00     ID               RO      0x5A554C54   block identification
-   0x04     CONTROL          RW      0x00000001   0: canceller enable, sampled when a symbol's
-                                                  processing starts
-   0x08     LOOP_GAIN        RW      0x00003131   3..0 phase_p, 7..4 phase_i, 11..8 slope_p,
-                                                  15..12 slope_i; sampled at tone_first
-   0x0C     PILOT_OFFSET     RW      0x00000000   6..0 z, 0 to 126; sampled at est_first
-   0x10     STATUS           W1C     0x00000000   0 tone count, 1 overrun, 2 early estimate,
-                                                  3 allocation error; sticky
-   0x14     TONE_ERRORS      WC      0x00000000   15..0 count of tone-count errors
-   0x18     OVERRUNS         WC      0x00000000   15..0 count of overruns
-   0x1C     EARLY_ESTIMATES  WC      0x00000000   15..0 count of early estimates
-   0x20     ALLOC_ERRORS     WC      0x00000000   15..0 count of allocation errors
-   0x24     SYMBOLS          WC      0x00000000   15..0 count of data symbols whose processing
-                                                  has ended
-   0x28     ALLOCATION       RO      0x00000000   6..0 units in the current allocation, 14..8 units
-                                                  in the pending one, 16 pending allocation
-                                                  complete, 17 current format
-   0x2C     CREDITS          RO      0x00000000   5..0 credits held
-   =======  ===============  ======  ===========  ====================================================
+   =======  ================  ======  ===========  ====================================================
+   address  name              access  reset        contents
+   =======  ================  ======  ===========  ====================================================
+   0x00     ID                RO      0x5A554C54   block identification
+   0x04     CONTROL           RW      0x00000001   0: canceller enable, sampled when a symbol's
+                                                   processing starts
+   0x08     LOOP_GAIN         RW      0x00003131   3..0 phase_p, 7..4 phase_i, 11..8 slope_p,
+                                                   15..12 slope_i; sampled at tone_first
+   0x0C     PILOT_OFFSET      RW      0x00000000   6..0 z, 0 to 126; sampled at est_first
+   0x10     STATUS            W1C     0x00000000   0 tone count, 1 overrun, 2 early estimate,
+                                                   3 allocation error, 4 credit overflow; sticky
+   0x14     TONE_ERRORS       WC      0x00000000   15..0 count of tone-count errors
+   0x18     OVERRUNS          WC      0x00000000   15..0 count of overruns
+   0x1C     EARLY_ESTIMATES   WC      0x00000000   15..0 count of early estimates
+   0x20     ALLOC_ERRORS      WC      0x00000000   15..0 count of allocation errors
+   0x24     SYMBOLS           WC      0x00000000   15..0 count of data symbols whose processing
+                                                   has ended
+   0x28     ALLOCATION        RO      0x00000000   6..0 units in the current allocation, 14..8 units
+                                                   in the pending one, 16 pending allocation
+                                                   complete, 17 current format
+   0x2C     CREDITS           RO      0x00000000   5..0 credits held
+   0x30     CREDIT_OVERFLOWS  WC      0x00000000   15..0 count of credit overflows
+   =======  ================  ======  ===========  ====================================================
 
 W1C bits are cleared by writing 1. WC counters saturate at 0xFFFF and are
 cleared by any write. A ``PILOT_OFFSET`` above 126 is taken modulo 127.
+
+Release 1.0 has neither ``STATUS`` bit 4 nor ``CREDIT_OVERFLOWS``. There the
+bit and address 0x30 read 0 and ignore writes, as unlisted bits and
+addresses do, and an overflowing credit is dropped without a report.
 
 5.3 Requests that meet
 ----------------------
 
 The outcomes below hold wherever a register access and the block's own
-update meet in one ``clk`` cycle.
+update, or two of the block's own updates, meet in one ``clk`` cycle.
 
 .. table:: Simultaneous events
 
@@ -205,6 +227,8 @@ update meet in one ``clk`` cycle.
    LOOP_GAIN write and tone_first            the symbol uses the old value
    PILOT_OFFSET write and est_first          the PPDU uses the old value
    CONTROL write and a processing start      the symbol uses the old value
+   credit counted at a count of 63 and a     the credit counts, the count stays at 63
+   beat's credit taken (section 4)           and no credit overflow is reported
    user table read by the input side and     the input side reads first, the sequencer
    by the sequencer                          one cycle later
    ========================================  ==========================================
@@ -230,6 +254,9 @@ its register.
    early estimate    ``est_first`` while a symbol is being received   the symbol is aborted; the open unit ends with
                      or processed                                     ``out_last``; the new PPDU starts
    allocation        see section 3                                    the entry is dropped
+   credit overflow   a credit is counted while the count holds 63     the credit is dropped and the count stays at
+                     and no beat takes a credit in that cycle         63; beats and the credit loop are unchanged
+                     (section 4)
    ================  ===============================================  ==============================================
 
 An ``est_first`` that comes while a symbol is being received is both a
@@ -255,7 +282,8 @@ reset.
    reset        minimum low time             effect
    ===========  ===========================  =====================================================
    rst_n        32 clk cycles (22.2 ns)      clears the core: allocations, loop history, symbol
-                                             and error state, registers, credits (0); drops
+                                             and error state, registers with every STATUS bit
+                                             and counter, credits (0); drops
                                              ``out_link_up`` and ``alloc_ready``; tones and
                                              estimates are not written. Memory contents are kept
                                              but unused.

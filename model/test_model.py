@@ -201,6 +201,59 @@ def check_slicer_and_taps():
     return failures
 
 
+def check_credit_overflow():
+    failures = []
+    block = model.Block()
+    if block.read(model.REG_CREDIT_OVERFLOWS) != 0 or block.read(model.REG_STATUS) != 0:
+        failures.append("reset values")
+
+    # fill to 63, then one credit too many
+    lost = [block.credit_cycle(True, False) for _ in range(64)]
+    if lost != [False] * 63 + [True] or block.credits != 63:
+        failures.append("fill: overflow at %s, count %d" % (lost.index(True) if True in lost else None,
+                                                           block.credits))
+    if block.read(model.REG_STATUS) != model.STATUS_CREDIT_OVERFLOW \
+            or block.read(model.REG_CREDIT_OVERFLOWS) != 1:
+        failures.append("STATUS %#x, CREDIT_OVERFLOWS %d after one overflow" %
+                        (block.read(model.REG_STATUS), block.read(model.REG_CREDIT_OVERFLOWS)))
+
+    # a credit with a beat counts at a full count
+    if block.credit_cycle(True, True) or block.credits != 63 \
+            or block.read(model.REG_CREDIT_OVERFLOWS) != 1:
+        failures.append("credit with a beat at 63")
+
+    # W1C on bit 4 only, and any write clears the counter
+    block.write(model.REG_STATUS, 0xF)
+    if block.read(model.REG_STATUS) != model.STATUS_CREDIT_OVERFLOW:
+        failures.append("STATUS bit 4 cleared by a write of 1 to bits 3..0")
+    block.write(model.REG_STATUS, model.STATUS_CREDIT_OVERFLOW)
+    block.write(model.REG_CREDIT_OVERFLOWS, 0x1234)
+    if block.read(model.REG_STATUS) != 0 or block.read(model.REG_CREDIT_OVERFLOWS) != 0:
+        failures.append("clear by write")
+
+    # saturation at 0xFFFF
+    for _ in range(model.COUNTER_MAX + 5):
+        block.credit_cycle(True, False)
+    if block.read(model.REG_CREDIT_OVERFLOWS) != 0xFFFF:
+        failures.append("counter at %#x after 65,540 overflows" % block.read(model.REG_CREDIT_OVERFLOWS))
+    block.reset()
+    if block.read(model.REG_CREDIT_OVERFLOWS) != 0 or block.read(model.REG_STATUS) != 0 or block.credits:
+        failures.append("reset")
+
+    # Port traces: credits in cycles 0 to 63, and one beat. The beat of cycle
+    # n+2 meets the credit of cycle n, so only a beat in cycle 66 or later
+    # leaves the credit of cycle 63 to overflow.
+    for beat_cycle, expected in ((64, []), (65, []), (66, [63]), (None, [63])):
+        returned = [True] * 64 + [False] * 8
+        sent = [False] * 72
+        if beat_cycle is not None:
+            sent[beat_cycle] = True
+        _, lost = model.credit_overflows(returned, sent)
+        if lost != expected:
+            failures.append("beat in cycle %s: lost %s, expected %s" % (beat_cycle, lost, expected))
+    return failures
+
+
 def check_cases():
     failures = []
     if not os.path.isdir(CASES):
@@ -231,7 +284,8 @@ def check_cases():
 
 
 CHECKS = [check_polarity, check_tone_plan, check_pilots, check_cordic_angle,
-          check_cordic_sincos, check_rotation, check_loop, check_slicer_and_taps, check_cases]
+          check_cordic_sincos, check_rotation, check_loop, check_slicer_and_taps,
+          check_credit_overflow, check_cases]
 
 # ---------------------------------------------------------------------------
 # Deliberate faults, to see each check fail once
@@ -260,6 +314,10 @@ def break_model(name):
         model.LEVEL_16QAM = 5180
     elif name == "tap":
         model.LEAK_TAP = (32767,) + model.LEAK_TAP[1:]
+    elif name == "credit":
+        model.CREDIT_MAX = 64
+    elif name == "w1c":
+        model.STATUS_BITS = 0xF
     else:
         raise SystemExit("unknown fault %s" % name)
 

@@ -64,6 +64,7 @@ REG_ALLOC_ERRORS = 0x20
 REG_SYMBOLS = 0x24
 REG_ALLOCATION = 0x28
 REG_CREDITS = 0x2C
+REG_CREDIT_OVERFLOWS = 0x30
 
 ID_VALUE = 0x5A554C54
 CONTROL_RESET = 0x00000001
@@ -73,8 +74,11 @@ STATUS_TONE_COUNT = 1 << 0
 STATUS_OVERRUN = 1 << 1
 STATUS_EARLY_ESTIMATE = 1 << 2
 STATUS_ALLOCATION = 1 << 3
+STATUS_CREDIT_OVERFLOW = 1 << 4
+STATUS_BITS = 0x1F
 
 COUNTER_MAX = 0xFFFF
+CREDIT_MAX = 63
 
 
 # ---------------------------------------------------------------------------
@@ -665,7 +669,8 @@ class Block:
         self.pilot_offset = 0
         self.status = 0
         self.counters = {REG_TONE_ERRORS: 0, REG_OVERRUNS: 0, REG_EARLY_ESTIMATES: 0,
-                         REG_ALLOC_ERRORS: 0, REG_SYMBOLS: 0}
+                         REG_ALLOC_ERRORS: 0, REG_SYMBOLS: 0, REG_CREDIT_OVERFLOWS: 0}
+        self.credits = 0
         self.current = Allocation()
         self.current_fmt = 0
         self.pending = Allocation()
@@ -828,6 +833,22 @@ class Block:
     def idle(self, cycles):
         self.advance(cycles)
 
+    # credit count, one clk cycle
+    def credit_cycle(self, credit, beat):
+        """Count a returned credit and take a beat's credit in one cycle.
+
+        credit is the credit registered at the port (returned in the cycle
+        before, with out_link_up high), and beat takes the credit of the beat
+        that is sent in the next cycle. Returns True on a credit overflow.
+        """
+        if beat and not credit and self.credits == 0:
+            raise ValueError("beat without a credit")
+        if credit and not beat and self.credits == CREDIT_MAX:
+            self.count(REG_CREDIT_OVERFLOWS, STATUS_CREDIT_OVERFLOW)
+            return True
+        self.credits += int(credit) - int(beat)
+        return False
+
     def drain(self):
         pass
 
@@ -841,7 +862,7 @@ class Block:
         elif address == REG_PILOT_OFFSET:
             self.pilot_offset = data & 0x7F
         elif address == REG_STATUS:
-            self.status &= ~data & 0xF
+            self.status &= ~data & STATUS_BITS
         elif address in self.counters:
             self.counters[address] = 0
 
@@ -881,6 +902,23 @@ OP_WRITE = 0x07
 OP_READ = 0x08
 OP_DRAIN = 0x09
 OP_END = 0xFF
+
+
+def credit_overflows(returned, sent):
+    """Cycles whose returned credit overflows, from the link's port traces.
+
+    returned[n] is out_credit and out_link_up both high in cycle n, and
+    sent[n] is out_valid in cycle n, from the cycle in which out_link_up
+    rises. The credit of cycle n is counted in cycle n+1 against the beat of
+    cycle n+2.
+    """
+    block = Block()
+    lost = []
+    for cycle in range(len(returned)):
+        beat = cycle + 2 < len(sent) and sent[cycle + 2]
+        if block.credit_cycle(returned[cycle], beat):
+            lost.append(cycle)
+    return block, lost
 
 
 def record_line(op, payload):

@@ -4,7 +4,10 @@
 # ==========================================================================
 # Called with ROOT, FILE_LIST, SDC_FILE, NETLIST, WORK_DIR, THREADS and
 # BUDGET set. FILE_LIST may hold absolute paths, as for a patched copy.
+# REFERENCE_LIST, FILE_LIST unless given, is the RTL that the netlist is
+# proved against; another one must make the proof fail.
 set -euo pipefail
+REFERENCE_LIST=${REFERENCE_LIST:-$FILE_LIST}
 
 top=zaria_ult
 
@@ -30,11 +33,11 @@ done
 sources=()
 while read -r line; do
   case $line in
-    [-+]*) echo "equiv-synth: option '$line' in $FILE_LIST is not passed on" >&2; exit 1 ;;
+    [-+]*) echo "equiv-synth: option '$line' in $REFERENCE_LIST is not passed on" >&2; exit 1 ;;
     /*)    sources+=("$line") ;;
     *)     sources+=("$ROOT/$line") ;;
   esac
-done < <(sed -e 's|//.*||' -e 's/^[[:space:]]*//' -e 's/[[:space:]]*$//' -e '/^$/d' "$FILE_LIST")
+done < <(sed -e 's|//.*||' -e 's/^[[:space:]]*//' -e 's/[[:space:]]*$//' -e '/^$/d' "$REFERENCE_LIST")
 for source in "${sources[@]}"; do
   [ -f "$source" ] || { echo "equiv-synth: no source $source" >&2; exit 1; }
 done

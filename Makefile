@@ -16,6 +16,7 @@ PYTHON         ?= python3
 all: place
 
 include $(ROOT)/scripts/targets.mk
+include $(ROOT)/eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # RTL and model

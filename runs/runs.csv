@@ -104,3 +104,4 @@ drc-east-s2,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 2 on the GDS of e
 drc-east-s3,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 3 on the same GDS: pass; 189 windows; 43 not drawn before; the default draw and seeds 1 to 3 cover 420 of 943 windows (44.5%)
 release-base-2,d1d9cdc,final,8.1,,8.5,1,0,97964,123977,make release-base (signoff run --release -j 3) in the clone of d1d9cdc beside the locked limits on the layout of flow-hooks-1 (equal to flow-full-10) in 2 h 13 min: SIGNOFF PASS zaria_ult-base with 29 passed (lock included); record 17 of 17 (every figure equal to signoff-full-7's); the project's own pending rows were not counted as open; DRC on the same 207 windows as the whole run; survivors 93 and 108
 release-east-1,d1d9cdc,east,7.3,,8.4,8,0,89094,123977,make release-east (signoff run --release -j 4) in the same clone on the revision of flow-hooks-1 (equal to east-3) in 1 h 28 min: SIGNOFF PASS zaria_ult-east with 30 passed (lock and frozen included); record 17 of 17 (every figure equal to signoff-east-4's); frozen pin_order 0 changes; DRC on the same 189 windows as the whole run; survivors 93 and 108
+eco-rtl-1,d80030f,1_synth,,,,,,53444,124936,credit overflow ECO on release 1.0 RTL (make eco-clean then eco-src eco-lint eco-bench eco-synth eco-registers eco-equiv at 3 cores): 124936 cells against 123977 with 18 new register bits (event_credit_overflow; credit_overflows; status bit 4); reg_port +83 cells and the rest synthesis drift; netlist equal to the patched RTL (exit 0) in 66 s and 3.9 GB; bench 12 of 12 pass; lint adds no warning; bad patch fails the lint; proof against release 1.0 RTL ends exit 2

@@ -1,144 +1,71 @@
-diff --git a/design.json b/design.json
-index 655213c..7546429 100644
---- a/design.json
-+++ b/design.json
-@@ -79,7 +79,8 @@
-       "+test=registers",
-       "+test=resets",
-       "+test=side_resets",
--      "+test=reset_together"
-+      "+test=reset_together",
-+      "+test=credit_overflow"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff --git a/tb/README.rst b/tb/README.rst
-index ea27465..661aa52 100644
+index ea27465..04aa324 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -25,7 +25,8 @@ simulator. A receiver on the output link returns a pool of 24 credits once
+@@ -25,8 +25,9 @@ simulator. A receiver on the output link returns a pool of 24 credits once
  and, rarely, 300 to 1,323), seeded by ``+seed``. In the last symbol of the
  ``abort`` case it returns credits one at a time instead, each once the link
  has been still for 64 cycles (no beat sent and no credit returned), so that
 -the block stops at every reservation. A transmit word derived from
-+the block stops at every reservation. The ``credit_overflow`` run drives
-+``out_credit`` itself. A transmit word derived from
- a counter enters ``tx_in`` at every ``tx_clk`` edge and is checked at
+-a counter enters ``tx_in`` at every ``tx_clk`` edge and is checked at
++the block stops at every reservation. The credit overflow checks of the
++``registers`` run drive ``out_credit`` themselves. A transmit word derived
++from a counter enters ``tx_in`` at every ``tx_clk`` edge and is checked at
  ``tx_out`` two edges later.
  
-@@ -44,50 +45,67 @@ between them.
- 
- .. table:: Runs
- 
--   ==============  ===================================  ==================================================  ==========
--   run             content                              checks                                              covers
--   ==============  ===================================  ==================================================  ==========
--   workload        ``workload``: 74 HE 26-tone users    every beat, figures, activity for power, memory     R1, R2
--                                                        accesses
--   mixed           ``mixed``: 26 to 484 tones,          every beat, LOOP_GAIN and PILOT_OFFSET use,         R1, R2
--                   scrambled allocation                 memory accesses
--   wide            ``wide``: HE and EHT 2x996,          every beat, EHT tone plan, memory accesses          R2, S3
--                   EHT 484 and 996
--   stalls          ``workload`` twice with random       every beat under backpressure, credit rule, memory  R3, R6
--                   credit stalls, ``+seed=1``           accesses; in the second replay every credit is
--                                                        held for 21,000 cycles, so the next symbol
--                                                        completes and updates its loops while one is
--                                                        still being sent
--   errors          ``errors``, ``overrun`` and          STATUS and every counter, loop history after a      R6, S5
--                   ``real_pilots``                      tone-count error, overrun drop, pilot products on
--                                                        the negative real axis
--   next_alloc      ``next_alloc`` and ``abort``, the    allocation replaced during a PPDU, 18 early         S1
--                   last symbol of ``abort`` with        estimates during processing, credits after them,
--                   credits returned one at a time       credit stall rule at each reservation of that
--                                                        symbol
--   edge_ready      ``edge_ready``                       corrections at slots 0 and 73, a tone every cycle,  S2
--                                                        memory accesses
--   timeout         ``timeout``                          short last symbol, ``alloc_ready`` after the        S4
--                                                        23,040-cycle timeout
+ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, after a
+@@ -69,11 +70,18 @@ between them.
+                                                         memory accesses
+    timeout         ``timeout``                          short last symbol, ``alloc_ready`` after the        S4
+                                                         23,040-cycle timeout
 -   registers       bench-made                           reset values, RW, RO, W1C and clear-on-write
 -                                                        fields, unmapped and byte addresses, every
 -                                                        allocation error kind, tone-count errors,
 -                                                        ALLOCATION, counter saturation, writes against
 -                                                        errors in each cycle
--   resets          ``workload`` broken off, ``mixed``   ``rst_n`` alone during an idle and a stalled link,  R4, R5
--                                                        then full traffic from zero credits (CREDITS reads
--                                                        16); ``rst_n`` in each of 72 cycles of a read and
--                                                        of a write, first access after each
--   side_resets     ``mixed`` beside the resets          ``reg_rst_n`` in each of 72 cycles of an access,    R5
--                                                        first access raised in reset, in the first free
--                                                        cycle or later; ``tx_rst_n`` six times; core
--                                                        traffic undisturbed
--   reset_together  ``mixed`` broken off mid-symbol      all three resets at their minimum lengths, falling  R4, R5
--                                                        or rising together, with an access in flight;
--                                                        streams driven during reset and its last three
--                                                        cycles; first allocation, register and transmit
--                                                        transfer after each
--   ==============  ===================================  ==================================================  ==========
-+   ===============  ===================================  ==================================================  ==========
-+   run              content                              checks                                              covers
-+   ===============  ===================================  ==================================================  ==========
-+   workload         ``workload``: 74 HE 26-tone users    every beat, figures, activity for power, memory     R1, R2
-+                                                         accesses
-+   mixed            ``mixed``: 26 to 484 tones,          every beat, LOOP_GAIN and PILOT_OFFSET use,         R1, R2
-+                    scrambled allocation                 memory accesses
-+   wide             ``wide``: HE and EHT 2x996,          every beat, EHT tone plan, memory accesses          R2, S3
-+                    EHT 484 and 996
-+   stalls           ``workload`` twice with random       every beat under backpressure, credit rule, memory  R3, R6
-+                    credit stalls, ``+seed=1``           accesses; in the second replay every credit is
-+                                                         held for 21,000 cycles, so the next symbol
-+                                                         completes and updates its loops while one is
-+                                                         still being sent
-+   errors           ``errors``, ``overrun`` and          STATUS and every counter, loop history after a      R6, S5
-+                    ``real_pilots``                      tone-count error, overrun drop, pilot products on
-+                                                         the negative real axis
-+   next_alloc       ``next_alloc`` and ``abort``, the    allocation replaced during a PPDU, 18 early         S1
-+                    last symbol of ``abort`` with        estimates during processing, credits after them,
-+                    credits returned one at a time       credit stall rule at each reservation of that
-+                                                         symbol
-+   edge_ready       ``edge_ready``                       corrections at slots 0 and 73, a tone every cycle,  S2
-+                                                         memory accesses
-+   timeout          ``timeout``                          short last symbol, ``alloc_ready`` after the        S4
-+                                                         23,040-cycle timeout
-+   registers        bench-made                           reset values, RW, RO, W1C and clear-on-write
-+                                                         fields, unmapped and byte addresses, every
-+                                                         allocation error kind, tone-count errors,
-+                                                         ALLOCATION, counter saturation, writes against
-+                                                         errors in each cycle
-+   resets           ``workload`` broken off, ``mixed``   ``rst_n`` alone during an idle and a stalled link,  R4, R5
-+                                                         then full traffic from zero credits (CREDITS reads
-+                                                         16); ``rst_n`` in each of 72 cycles of a read and
-+                                                         of a write, first access after each
-+   side_resets      ``mixed`` beside the resets          ``reg_rst_n`` in each of 72 cycles of an access,    R5
-+                                                         first access raised in reset, in the first free
-+                                                         cycle or later; ``tx_rst_n`` six times; core
-+                                                         traffic undisturbed
-+   reset_together   ``mixed`` broken off mid-symbol      all three resets at their minimum lengths, falling  R4, R5
-+                                                         or rising together, with an access in flight;
-+                                                         streams driven during reset and its last three
-+                                                         cycles; first allocation, register and transmit
-+                                                         transfer after each
-+   credit_overflow  bench-made, then ``workload`` twice  STATUS bit 4 and ``CREDIT_OVERFLOWS``: reset
-+                    with ``out_credit`` driven by the    values, credits ignored while ``out_link_up`` is
-+                    run                                  low, W1C, clear by any write, saturation, resets
-+                                                         of the other domains, meetings with writes,
-+                                                         ``rst_n`` in mid-overflow, every beat and the
-+                                                         overflow count with extra credits, a credit
-+                                                         kept by the beat two cycles on
-+   ===============  ===================================  ==================================================  ==========
++   registers       bench-made, then the credit          reset values, RW, RO, W1C and clear-on-write
++                   overflow checks: bench-made and      fields, unmapped and byte addresses, every
++                   ``workload`` twice with              allocation error kind, tone-count errors,
++                   ``out_credit`` driven by the run     ALLOCATION, counter saturation, writes against
++                                                        errors in each cycle; then STATUS bit 4 and
++                                                        ``CREDIT_OVERFLOWS``: reset values, credits
++                                                        ignored while ``out_link_up`` is low, W1C, clear
++                                                        by any write, saturation, resets of the other
++                                                        domains, meetings with writes, ``rst_n`` in
++                                                        mid-overflow, every beat and the overflow count
++                                                        with extra credits, a credit kept by the beat
++                                                        two cycles on
+    resets          ``workload`` broken off, ``mixed``   ``rst_n`` alone during an idle and a stalled link,  R4, R5
+                                                         then full traffic from zero credits (CREDITS reads
+                                                         16); ``rst_n`` in each of 72 cycles of a read and
+@@ -89,6 +97,26 @@ between them.
+                                                         transfer after each
+    ==============  ===================================  ==================================================  ==========
+ 
++The credit overflow checks of release 1.1 are the second part of the
++``registers`` run and not a run of their own, because the sign-off
++configuration takes at most twelve bench runs and release 1.0's twelve keep
++their names. They start once the run's own checks are done, after all three
++resets and with the credit line taken from the receiver, which is the state
++in which ``+test=credit_overflow`` starts them alone. That selection is kept
++for debugging and is not one of the sign-off runs. The checks share the
++run's error count, so an error in either part makes the run end with
++``BENCH FAIL``.
 +
-+The ``credit_overflow`` run plays ``workload`` from a full count with a
++The credit overflow checks play ``workload`` from a full count with a
 +credit in the cycle of every beat and, at random, in one cycle of four, and
-+compares ``CREDIT_OVERFLOWS`` with the port model. It then plays the case
++compare ``CREDIT_OVERFLOWS`` with the port model. They then play the case
 +again after a core reset, with one credit two cycles ahead of the first
 +beat, whose cycle the first play gave, and none after it until the block
 +stops. The beats sent and the credits held must then add up to 64. Were
 +the credit taken to meet only a beat of its own cycle, it would be lost and
 +they would add up to 63. The ``STATUS`` reads of the first play's case are
 +masked at bit 4, because the case expects the bit clear.
- 
++
  Figures are printed only by runs that play cases without stalls or resets in
  traffic: ``workload``, ``mixed``, ``wide``, ``errors``, ``next_alloc``,
-@@ -126,8 +144,8 @@ skipped. A case with an abort reads ``CREDITS`` once it has drained.
+ ``edge_ready`` and ``timeout``.
+@@ -126,8 +154,8 @@ skipped. A case with an abort reads ``CREDITS`` once it has drained.
     ==========================================================  ==============================
     rule                                                        where
     ==========================================================  ==============================
@@ -149,7 +76,7 @@ index ea27465..661aa52 100644
     ``out_tones`` is 1 to 4, or 0 on a beat with ``out_last``   output monitor
     no beat outside a case, none beyond the expected stream     output monitor
     ``alloc_ready``, ``out_valid`` and ``out_link_up`` low      core reset tracker
-@@ -149,6 +167,14 @@ skipped. A case with an abort reads ``CREDITS`` once it has drained.
+@@ -149,6 +177,14 @@ skipped. A case with an abort reads ``CREDITS`` once it has drained.
     ``reg_ack`` once the first reset has acted
     ==========================================================  ==============================
  
@@ -159,32 +86,45 @@ index ea27465..661aa52 100644
 +up to cycle ``n+2``. It is lost as a credit overflow when the credits counted
 +before it, less those beats, number 63, and counted otherwise. A beat whose
 +cycle leaves the count below 0 fails. The same model gives the expected
-+``CREDITS`` and ``CREDIT_OVERFLOWS`` in the ``credit_overflow`` run.
++``CREDITS`` and ``CREDIT_OVERFLOWS`` in the credit overflow checks.
 +
  The credit stall rule follows from the Zaria-ULT interface specification,
  section 4, and the Zaria-ULT block specification, section 9. Credits are
  reserved as tones are issued, one beat at a time, except that the beats that
-@@ -236,7 +262,8 @@ needs a behavioural model of the cell::
+@@ -236,19 +272,25 @@ needs a behavioural model of the cell::
         --top-module zaria_ult_tb -f rtl/files.f -f tb/bench.f CLOCK_GATE_MODEL
     obj_dir/Vzaria_ult_tb +test=stalls +seed=1 +period_ns=0.694
  
 -The twelve runs take about 5 s together in Verilator. ``+case=NAME`` plays
-+The thirteen runs took 4.8 s together in Verilator on the release 1.1 RTL,
-+1.4 s of it in ``credit_overflow``. ``+case=NAME`` plays
- one case of ``tests/cases`` alone. The four-state run, in which no control
- output may be unknown after reset, is ``tests/four_state.sh``. Its simulator
- commands stand in ``tools/``. It runs the bench from an unknown start, from
-@@ -248,7 +275,8 @@ at the first falling edge, which must be caught.
+-one case of ``tests/cases`` alone. The four-state run, in which no control
+-output may be unknown after reset, is ``tests/four_state.sh``. Its simulator
+-commands stand in ``tools/``. It runs the bench from an unknown start, from
+-two random starts of the block's registers, and once with the resets released
+-at the first falling edge, which must be caught.
++Built by ``make eco-bench``, the twelve runs took 5.8 to 7.8 s together on
++the release 1.1 RTL in five repeats on a loaded machine, and the
++``registers`` run 2.6 to 3.6 s of that. Without the credit overflow checks
++that run took about 1 s. ``+case=NAME`` plays one case of ``tests/cases``
++alone. The four-state run, in which no control output may be unknown after
++reset, is ``tests/four_state.sh``. Its simulator commands stand in
++``tools/``. It runs the bench from an unknown start, from two random starts
++of the block's registers, and once with the resets released at the first
++falling edge, which must be caught.
+ 
+ 6 Checks seen to fail
+ =====================
  
  Each check below was seen to fail once on the fault given, either in an
  earlier revision of the RTL or in a copy with one change made for the
 -purpose.
-+purpose. The ``credit_overflow`` rows were made on copies of the release 1.1
-+RTL, one fault to a copy, and each made the run fail.
++purpose. The rows from ``CREDIT_OVERFLOWS`` on were made on copies of the
++release 1.1 RTL, one fault to a copy, and each made the ``registers`` run
++fail, with the credit overflow checks in it. The error counts and values
++given are those of that run.
  
  .. table:: Checks and the faults that made them fail
  
-@@ -286,6 +314,28 @@ purpose.
+@@ -286,6 +328,30 @@ purpose.
                                                  testbench's tone plan, so the ``wide`` run expected 28
                                                  and 56 reads a symbol too few (a bench error, since
                                                  corrected)
@@ -193,9 +133,11 @@ index ea27465..661aa52 100644
 +                                                00000005``
 +   ``CREDIT_OVERFLOWS`` against the port model  overflow taken as a credit at a count of 63 whatever the
 +                                                beat: 16,205 counted against 14,858 in traffic, and
-+                                                the replay's saved credit counted as lost
++                                                the replay's saved credit counted as an overflow
++                                                (0x0030 read 1)
 +   saturation at 0xFFFF                         counter passing 0xFFFF to 0, with its write also made
-+                                                to win over the event: 0x0030 read 0x7 at saturation
++                                                to win over the event: 0x0030 read 0x8 where 0xFFFF
++                                                was due
 +   W1C of bit 4                                 any ``STATUS`` write clears bit 4: a write of
 +                                                0xFFFFFFEF left ``STATUS`` at 0
 +   clear of the counter by any write            a write of 0 left the counter: 0x0030 read 5
@@ -203,21 +145,21 @@ index ea27465..661aa52 100644
 +   credits ignored while ``out_link_up`` is     credit registered at the port without ``out_link_up``:
 +   low                                          ``CREDITS`` read 1 after the link came up
 +   bit 4 against a write of 1                   the write's clear made to win over the overflow:
-+                                                write step 10 against read step 9, where bit 3
-+                                                has 7 and 7
++                                                write step 9 against read step 8, where bit 3
++                                                has 6 and 6
 +   counter against a write                      the write made to win over the overflow: write step
-+                                                10 against read step 9, where ``ALLOC_ERRORS`` has 7
-+                                                and 7
++                                                9 against read step 8, where ``ALLOC_ERRORS`` has 6
++                                                and 6
 +   counter cleared by ``rst_n``                 counter left out of the core reset: 0x0030 read 0xFFFF
 +                                                after ``rst_n`` in mid-overflow
     ===========================================  ==========================================================
  
  7 Limits
-@@ -319,6 +369,21 @@ as it stays within the bound. The pairing of half A with even symbols is the
+@@ -319,6 +385,21 @@ as it stays within the bound. The pairing of half A with even symbols is the
  testbench's reading of the memory map. The correction table's bits are
  stated outright, and a symbol given the wrong parity fails there as well.
  
-+The ``credit_overflow`` run sweeps a credit overflow and an allocation
++The credit overflow checks sweep a credit overflow and an allocation
 +error over 32 cycles of a write and of a read. Each access is raised from a
 +``reg_clk`` edge at one fixed ``clk`` phase, which recurs every 347
 +``reg_clk`` cycles at the default periods, so each sweep must change its
@@ -236,7 +178,7 @@ index ea27465..661aa52 100644
  tries.
  
 diff --git a/tb/zaria_ult_tb.sv b/tb/zaria_ult_tb.sv
-index 140569f..09158c7 100644
+index 140569f..d0c7cc0 100644
 --- a/tb/zaria_ult_tb.sv
 +++ b/tb/zaria_ult_tb.sv
 @@ -28,6 +28,9 @@ module zaria_ult_tb;
@@ -411,12 +353,12 @@ index 140569f..09158c7 100644
                   16'h0060, 16'h0080, 16'h0100, 16'h0204, 16'h0410, 16'h0820, 16'h1008, 16'h2000,
                   16'h4024, 16'h8000, 16'hFFF0, 16'hFFFC};
      foreach (unmapped[i]) begin
-@@ -1908,6 +1961,398 @@ module zaria_ult_tb;
+@@ -1908,6 +1961,417 @@ module zaria_ult_tb;
      play_case("workload");
    endtask
  
 +  // -------------------------------------------------------------------------
-+  // Credit overflow run
++  // Credit overflow checks
 +  // -------------------------------------------------------------------------
 +  localparam int EVENT_ALLOC    = 1;
 +  localparam int EVENT_OVERFLOW = 2;
@@ -807,18 +749,47 @@ index 140569f..09158c7 100644
 +    reg_check(ADDR_STATUS, '0);
 +  endtask
 +
++  // The credit overflow checks run at the end of the registers run, since
++  // the sign-off bench takes twelve runs at most. All three resets and a
++  // quiet credit line give them the start state of +test=credit_overflow.
++  task automatic test_registers_and_credit_overflow();
++    test_registers();
++
++    credit_manual = 1;
++    out_credit <= 1'b0;
++    fork
++      core_reset_pulse();
++      reg_reset_pulse();
++      tx_reset_pulse();
++    join
++    core_registers_reset();
++    repeat (SYNC_CYCLES + 1) @(negedge reg_clk);
++    to_clk();
++    test_credit_overflow();
++  endtask
++
    // -------------------------------------------------------------------------
    // Run selection
    // -------------------------------------------------------------------------
-@@ -1924,6 +2369,7 @@ module zaria_ult_tb;
-       "resets":         test_core_resets();
-       "side_resets":    test_side_resets();
-       "reset_together": test_resets_together();
+@@ -1919,11 +2383,12 @@ module zaria_ult_tb;
+       return;
+     end
+     case (test_name)
+-      "stalls":         test_stalls();
+-      "registers":      test_registers();
+-      "resets":         test_core_resets();
+-      "side_resets":    test_side_resets();
+-      "reset_together": test_resets_together();
++      "stalls":          test_stalls();
++      "registers":       test_registers_and_credit_overflow();
++      "resets":          test_core_resets();
++      "side_resets":     test_side_resets();
++      "reset_together":  test_resets_together();
 +      "credit_overflow": test_credit_overflow();
        default: begin
          cases_of(test_name, names);
          if (names.size() == 0)
-@@ -1978,6 +2424,7 @@ module zaria_ult_tb;
+@@ -1978,6 +2443,7 @@ module zaria_ult_tb;
      shadow_pilot_offset = '0;
      #0.0005;
      hold_credits = (test_name == "registers");

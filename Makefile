@@ -5,6 +5,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/east.mk
+include $(ROOT)/eco/credit_layout.mk
 
 SIGNOFF_CONFIG := signoff/zaria_ult.toml
 SIGNOFF_OUT    := build/signoff

@@ -12,7 +12,8 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
 
-.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff signoff-base signoff-east release release-base release-east ci
+.PHONY: all bench lint model-check cases cases-check signoff-bench signoff-mutants signoff-early signoff signoff-1.0 signoff-base signoff-east \
+        signoff-credit signoff-east-credit release release-1.0 release-base release-east release-credit release-east-credit ci
 
 all: place
 
@@ -69,11 +70,16 @@ signoff-early: $(RESULTS_DIR)/4_place.odb
 # machine's memory at this size
 SIGNOFF_FULL_CORES ?= 3
 
-# The whole runs rewrite runs/signoff.csv (--record); the target checks then
-# read the accumulator's slack with each run's own SS extraction. make
-# signoff judges both revisions, one after the other, and fails if either
-# fails.
+# The whole runs rewrite their rows of runs/signoff.csv (--record); the
+# target checks then read the accumulator's slack with each run's own SS
+# extraction. Each target judges both revisions, one after the other, and
+# fails if either fails. make signoff is release 1.1: both 1.0 databases
+# are built, the credit-overflow ECO is applied to each, and the two ECO'd
+# revisions are judged. Release 1.0's whole runs stay as signoff-1.0.
 signoff:
+	status=0; $(MAKE) signoff-credit || status=1; $(MAKE) signoff-east-credit || status=1; exit $$status
+
+signoff-1.0:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-east || status=1; exit $$status
 
 signoff-base: $(RESULTS_DIR)/final.gds
@@ -86,9 +92,28 @@ signoff-east: $(EAST_DIR)/final.gds
 	  status=$$?; $(MAKE) check-targets-east ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east/parasitics/SS.spef || status=1; \
 	  exit $$status
 
-# The release runs judge both revisions against the record that make signoff
-# wrote (a release may not write it), with every check and nothing open
+signoff-credit: $(CREDIT_DIR)/base/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+	signoff run signoff/zaria_ult_credit.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/credit; \
+	  status=$$?; $(MAKE) check-targets TARGETS_DEF=$(CREDIT_DIR)/base/final.def \
+	    TARGETS_SPEF=$(CREDIT_DIR)/base/final.spef TARGETS_DIR=$(CREDIT_DIR)/base/targets \
+	    ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/credit/parasitics/SS.spef || status=1; \
+	  exit $$status
+
+signoff-east-credit: $(CREDIT_DIR)/east/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+	signoff run signoff/zaria_ult_east_credit.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/east-credit; \
+	  status=$$?; $(MAKE) check-targets TARGETS_DEF=$(CREDIT_DIR)/east/final.def \
+	    TARGETS_SPEF=$(CREDIT_DIR)/east/final.spef TARGETS_DIR=$(CREDIT_DIR)/east/targets \
+	    UTILIZATION_MIN=63 UTILIZATION_MAX=69 \
+	    ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east-credit/parasitics/SS.spef || status=1; \
+	  exit $$status
+
+# The release runs judge the revisions against the record that the whole
+# runs wrote (a release may not write it), with every check and nothing
+# open: make release for release 1.1, release-1.0 for release 1.0
 release:
+	status=0; $(MAKE) release-credit || status=1; $(MAKE) release-east-credit || status=1; exit $$status
+
+release-1.0:
 	status=0; $(MAKE) release-base || status=1; $(MAKE) release-east || status=1; exit $$status
 
 release-base: $(RESULTS_DIR)/final.gds
@@ -96,6 +121,12 @@ release-base: $(RESULTS_DIR)/final.gds
 
 release-east: $(EAST_DIR)/final.gds
 	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east
+
+release-credit: $(CREDIT_DIR)/base/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+	signoff run signoff/zaria_ult_credit.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-credit
+
+release-east-credit: $(CREDIT_DIR)/east/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+	signoff run signoff/zaria_ult_east_credit.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east-credit
 
 ci:
 	bash scripts/ci.sh

@@ -99,15 +99,16 @@ $(foreach view,odb def v spef,$(CREDIT_DIR)/east/final.$(view)): $(CREDIT_DIR)/e
 views-eco: $(foreach revision,$(CREDIT_REVISIONS),$(CREDIT_DIR)/$(revision)/final.gds)
 	for revision in $(CREDIT_REVISIONS); do \
 	  dir=$(CREDIT_DIR)/$$revision; \
-	  mkdir -p $$dir/views; \
-	  grep -v '^set_driving_cell' $(SDC_FILE) > $$dir/views/zaria_ult_view.sdc; \
+	  mkdir -p $$dir/views $$dir/logs; \
+	  $(call handoff_sdc,$$dir/final.def,$$dir/final.spef,$$revision,$$dir/views,$$dir/handoff_sdc) \
+	    > $$dir/logs/3_handoff_sdc.log 2>&1 || { cat $$dir/logs/3_handoff_sdc.log; exit 1; }; \
 	  ln -sf final.odb $$dir/7_eco.odb; \
 	  for corner in $(VIEW_CORNERS); do \
-	    RESULTS_DIR=$$dir VIEW_CORNER=$$corner VIEW_SDC=$$dir/views/zaria_ult_view.sdc \
+	    grep -v '^set_driving_cell' $$dir/views/zaria_ult_func_$$corner.sdc > $$dir/views/zaria_ult_view_$$corner.sdc; \
+	    RESULTS_DIR=$$dir VIEW_CORNER=$$corner VIEW_SDC=$$dir/views/zaria_ult_view_$$corner.sdc \
 	      $(call credit_layout,$(FLOW_DIR)/views.tcl,$$dir/logs/3_views_$$corner.log) || exit 1; \
 	  done; \
 	  cp $$dir/final.v $$dir/final.gds $$dir/final.def $$dir/views/; \
-	  cp $(ROOT)/constraints/zaria_ult_func.sdc $(ROOT)/constraints/zaria_ult_shift.sdc $$dir/views/; \
 	  $(PYTHON_EXE) $(ROOT)/scripts/pin_list.py --def $$dir/final.def --out $$dir/views/zaria_ult_pins.txt || exit 1; \
 	done
 

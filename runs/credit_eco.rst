@@ -218,14 +218,30 @@ a patched netlist whose new registers were not cut out ended in a refusal
 built without error, and its proof ended without an answer (exit 2, no
 relation between the registers found, after 794 s), which fails.
 
-7 Not run
+7 Clean rebuild and static drop
+===============================
+
+CI in a fresh clone with an empty home folder (run ``ci-10``) rebuilt both
+1.0 databases, applied the ECO and proved both ECO'd netlists equal to the
+patched RTL. Both ECO'd DEF files came out equal to those of ``credit-eco-1``
+byte for byte. The sign-off command's ir check then ran alone on each ECO'd
+layout of that clone (runs ``credit-ir-1`` and ``credit-ir-east-1``) and
+passed with the release's figures on both.
+
+.. code-block:: text
+
+   zaria_ult-credit       PASS  ir  drop/VDD 0.88643 % (at most 3), 6.2 mV at u_pilot_combiner.u_pilot_est0.u_macro
+                                    drop/VSS 0.87771 % (at most 3), 6.14 mV at u_loop_update.u_user_table.u_macro
+   zaria_ult-east-credit  PASS  ir  drop/VDD 0.88643 %, drop/VSS 0.87771 %, at the same macros
+
+8 Not run
 =========
 
 The sign-off command ran only the groups named above. Not run on either
 ECO'd layout: equiv and rtl (``make equiv-eco`` stands in for the proof
 against the patched RTL), the testbench, gate simulation, coverage and
 mutants (the testbench patch was not yet in ``eco/``), crossings, grid,
-power and static IR drop, clocks (port skew), DRC, LVS, goals and the
-record. The die area is read from the placement figures and was not judged
+power, clocks (port skew), DRC, LVS, goals and the record. Static IR drop
+ran later (section 7). The die area is read from the placement figures and was not judged
 by the goals check. The scan shift run was not made on the new chains, whose
 list the script writes to ``reports/scan_chains.txt``. No picture was made.

@@ -113,7 +113,7 @@ credit-signoff-east-1,8bcad88,eco,8.4,,8.4,,0,89094,,zaria_ult-east-credit parti
 credit-targets-1,8bcad88,eco,,,,,,,,make check-targets-eco: base utilization 60.4% SLVT 23.5% clk insertion 400.8 ps clock slew 55.7 ps; east 66.5% 26.8% 403.0 ps 57.7 ps; accumulators with sign-off's SS SPEF base +93.2/+52.7 east +94.2/+41.2 ps; all pass
 credit-views-1,8bcad88,views,,,,,,,,make views-eco: LEF; Liberty and SPEF at ss tt ff; netlist DEF GDS SDC and pin list for both ECO'd revisions in 97 s; pin lists equal release 1.0's (before views-eco wrote the plain hand-off SDC)
 credit-bad-1,8bcad88,eco,,,,,,,,bad inputs: register search on unpaired netlists fails (eqcheck exit 3); ECO leaving core_rdata[4] on its old input is not proved (exit 2 after 794 s)
-ci-9,d9c3346,eco,,,,,,,,make ci in a fresh clone with an empty HOME before the layout ECO was merged: 14 passed 1 failed; cases-check failed on the hand-off SDC's bad case beside the case folders (tests/cases/handoff_func_ss_bad.sdc), which it now skips
+ci-9,d9c3346,eco,,,,,,,,make ci in a fresh clone with an empty HOME before the layout ECO was merged: 14 passed 1 failed; cases-check failed on the hand-off SDC's bad case beside the case folders (tests/cases/handoff_func_ss_bad.sdc); it now skips that file
 ci-10,9cf71dd,eco,,,,,,,,make ci in a fresh clone with an empty HOME in 28 min 42 s: 17 passed 0 failed; both DEFs equal release 1.0's (def_check); make eco rebuilt both ECO'd DEFs equal to credit-eco-1 byte for byte; equiv_eco exit 0 on both
 credit-ir-1,9cf71dd,eco,,,,,,,,the sign-off command's ir check alone on zaria_ult-credit (layout of ci-10) at -j 2: pass; drop VDD 0.886% and VSS 0.878% at the same macros as release 1.0
 credit-ir-east-1,9cf71dd,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%

@@ -18,7 +18,7 @@ revision's ``final.odb``, which stay as they are. One script,
 ``eco/credit_layout.tcl``, runs on each revision, and ``make eco`` builds
 both. Layout sessions ran at 4 threads, with the base's corners (SS and FF).
 
-Run ``credit-eco-1`` is ``make eco`` on commit ``6cf8251``. It rebuilt the
+Run ``credit-eco-1`` is ``make eco`` on commit ``a12a905``. It rebuilt the
 patched copy and its synthesis (the same netlist byte for byte), and both
 revisions gave the same DEF and netlist byte for byte as the first build of
 the same scripts, which differed from the committed ones by a comment.

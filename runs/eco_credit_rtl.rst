@@ -20,7 +20,7 @@ one more leg of the existing read multiplexer, so the value still crosses
 to ``reg_clk`` through the held ``core_rdata`` register.
 
 Run ``eco-rtl-1`` is ``make eco-clean eco-src eco-lint eco-bench eco-synth
-eco-registers eco-equiv`` on commit ``d80030f``, with the checks' bad
+eco-registers eco-equiv`` on commit ``30dddb5``, with the checks' bad
 inputs run by ``make eco-lint-bad eco-equiv-bad``. Synthesis ran on 3 cores
 (its script sets 8 threads), and the proof on 3 threads.
 

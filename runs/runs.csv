@@ -104,16 +104,16 @@ drc-east-s2,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 2 on the GDS of e
 drc-east-s3,1f5baaa,east,,,,,0,,,signoff run --only drc --seed 3 on the same GDS: pass; 189 windows; 43 not drawn before; the default draw and seeds 1 to 3 cover 420 of 943 windows (44.5%)
 release-base-2,d1d9cdc,final,8.1,,8.5,1,0,97964,123977,make release-base (signoff run --release -j 3) in the clone of d1d9cdc beside the locked limits on the layout of flow-hooks-1 (equal to flow-full-10) in 2 h 13 min: SIGNOFF PASS zaria_ult-base with 29 passed (lock included); record 17 of 17 (every figure equal to signoff-full-7's); the project's own pending rows were not counted as open; DRC on the same 207 windows as the whole run; survivors 93 and 108
 release-east-1,d1d9cdc,east,7.3,,8.4,8,0,89094,123977,make release-east (signoff run --release -j 4) in the same clone on the revision of flow-hooks-1 (equal to east-3) in 1 h 28 min: SIGNOFF PASS zaria_ult-east with 30 passed (lock and frozen included); record 17 of 17 (every figure equal to signoff-east-4's); frozen pin_order 0 changes; DRC on the same 189 windows as the whole run; survivors 93 and 108
-eco-rtl-1,d80030f,1_synth,,,,,,53444,124936,credit overflow ECO on release 1.0 RTL (make eco-clean then eco-src eco-lint eco-bench eco-synth eco-registers eco-equiv at 3 cores): 124936 cells against 123977 with 18 new register bits (event_credit_overflow; credit_overflows; status bit 4); reg_port +83 cells and the rest synthesis drift; netlist equal to the patched RTL (exit 0) in 66 s and 3.9 GB; bench 12 of 12 pass; lint adds no warning; bad patch fails the lint; proof against release 1.0 RTL ends exit 2
-eco-bench-2,94525ff,1_synth,,,,,,,,make eco-src eco-bench with both patches: the credit-overflow checks run at the end of the registers run (the sign-off command takes twelve bench runs at most): 12 runs pass on the patched RTL; the registers run fails on release 1.0's RTL (33 errors; 0x30 reads 0) and on each of eight hand-made faults of the new logic
-credit-eco-1,6cf8251,eco,,,,,0,,,make eco at 4 threads on both revisions from 1.0's 7_eco.odb and east final.odb: 18 new and 16 changed registers found by paired points (221 cone cells); base 296 added (57 repair) 90 removed 0 resized 0 moved 494 nets rerouted; east 299 added (60 repair) 90 removed 0 resized 0 moved 499 nets rerouted; 0 router markers; rebuilt byte for byte
-credit-equiv-1,6cf8251,eco,,,,,,,,make equiv-eco: both ECO'd netlists EQUIVALENT to the patched RTL (exit 0) in 74 s and 79 s at about 4 GB
-credit-signoff-1,8bcad88,eco,10.8,,8.5,,0,97964,,zaria_ult-credit partial runs (frozen placement routing at -j 4; frozen slack electrical at -j 2): SIGNOFF PARTIAL with frozen 7/7 placement 4/4 routing 6/6 slack 36/36 electrical 13/13; hold +24.6 ps at SS; nets_rerouted 606; a first -j 4 run of all groups was killed by the memory limit
-credit-signoff-east-1,8bcad88,eco,8.4,,8.4,,0,89094,,zaria_ult-east-credit partial runs as credit-signoff-1: SIGNOFF PARTIAL with frozen 7/7 placement 4/4 routing 6/6 slack 36/36 electrical 13/13; hold +24.4 ps at SS; nets_rerouted 633
-credit-targets-1,8bcad88,eco,,,,,,,,make check-targets-eco: base utilization 60.4% SLVT 23.5% clk insertion 400.8 ps clock slew 55.7 ps; east 66.5% 26.8% 403.0 ps 57.7 ps; accumulators with sign-off's SS SPEF base +93.2/+52.7 east +94.2/+41.2 ps; all pass
-credit-views-1,8bcad88,views,,,,,,,,make views-eco: LEF; Liberty and SPEF at ss tt ff; netlist DEF GDS SDC and pin list for both ECO'd revisions in 97 s; pin lists equal release 1.0's (before views-eco wrote the plain hand-off SDC)
-credit-bad-1,8bcad88,eco,,,,,,,,bad inputs: register search on unpaired netlists fails (eqcheck exit 3); ECO leaving core_rdata[4] on its old input is not proved (exit 2 after 794 s)
-ci-9,d9c3346,eco,,,,,,,,make ci in a fresh clone with an empty HOME before the layout ECO was merged: 14 passed 1 failed; cases-check failed on the hand-off SDC's bad case beside the case folders (tests/cases/handoff_func_ss_bad.sdc); it now skips that file
-ci-10,9cf71dd,eco,,,,,,,,make ci in a fresh clone with an empty HOME in 28 min 42 s: 17 passed 0 failed; both DEFs equal release 1.0's (def_check); make eco rebuilt both ECO'd DEFs equal to credit-eco-1 byte for byte; equiv_eco exit 0 on both
-credit-ir-1,9cf71dd,eco,,,,,,,,the sign-off command's ir check alone on zaria_ult-credit (layout of ci-10) at -j 2: pass; drop VDD 0.886% and VSS 0.878% at the same macros as release 1.0
-credit-ir-east-1,9cf71dd,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%
+eco-rtl-1,30dddb5,1_synth,,,,,,53444,124936,credit overflow ECO on release 1.0 RTL (make eco-clean then eco-src eco-lint eco-bench eco-synth eco-registers eco-equiv at 3 cores): 124936 cells against 123977 with 18 new register bits (event_credit_overflow; credit_overflows; status bit 4); reg_port +83 cells and the rest synthesis drift; netlist equal to the patched RTL (exit 0) in 66 s and 3.9 GB; bench 12 of 12 pass; lint adds no warning; bad patch fails the lint; proof against release 1.0 RTL ends exit 2
+eco-bench-2,abaf933,1_synth,,,,,,,,make eco-src eco-bench with both patches: the credit-overflow checks run at the end of the registers run (the sign-off command takes twelve bench runs at most): 12 runs pass on the patched RTL; the registers run fails on release 1.0's RTL (33 errors; 0x30 reads 0) and on each of eight hand-made faults of the new logic
+credit-eco-1,a12a905,eco,,,,,0,,,make eco at 4 threads on both revisions from 1.0's 7_eco.odb and east final.odb: 18 new and 16 changed registers found by paired points (221 cone cells); base 296 added (57 repair) 90 removed 0 resized 0 moved 494 nets rerouted; east 299 added (60 repair) 90 removed 0 resized 0 moved 499 nets rerouted; 0 router markers; rebuilt byte for byte
+credit-equiv-1,a12a905,eco,,,,,,,,make equiv-eco: both ECO'd netlists EQUIVALENT to the patched RTL (exit 0) in 74 s and 79 s at about 4 GB
+credit-signoff-1,8c10bcd,eco,10.8,,8.5,,0,97964,,zaria_ult-credit partial runs (frozen placement routing at -j 4; frozen slack electrical at -j 2): SIGNOFF PARTIAL with frozen 7/7 placement 4/4 routing 6/6 slack 36/36 electrical 13/13; hold +24.6 ps at SS; nets_rerouted 606; a first -j 4 run of all groups was killed by the memory limit
+credit-signoff-east-1,8c10bcd,eco,8.4,,8.4,,0,89094,,zaria_ult-east-credit partial runs as credit-signoff-1: SIGNOFF PARTIAL with frozen 7/7 placement 4/4 routing 6/6 slack 36/36 electrical 13/13; hold +24.4 ps at SS; nets_rerouted 633
+credit-targets-1,8c10bcd,eco,,,,,,,,make check-targets-eco: base utilization 60.4% SLVT 23.5% clk insertion 400.8 ps clock slew 55.7 ps; east 66.5% 26.8% 403.0 ps 57.7 ps; accumulators with sign-off's SS SPEF base +93.2/+52.7 east +94.2/+41.2 ps; all pass
+credit-views-1,8c10bcd,views,,,,,,,,make views-eco: LEF; Liberty and SPEF at ss tt ff; netlist DEF GDS SDC and pin list for both ECO'd revisions in 97 s; pin lists equal release 1.0's (before views-eco wrote the plain hand-off SDC)
+credit-bad-1,8c10bcd,eco,,,,,,,,bad inputs: register search on unpaired netlists fails (eqcheck exit 3); ECO leaving core_rdata[4] on its old input is not proved (exit 2 after 794 s)
+ci-9,abaf933,eco,,,,,,,,make ci in a fresh clone with an empty HOME before the layout ECO was merged: 14 passed 1 failed; cases-check failed on the hand-off SDC's bad case beside the case folders (tests/cases/handoff_func_ss_bad.sdc); it now skips that file
+ci-10,a5228b4,eco,,,,,,,,make ci in a fresh clone with an empty HOME in 28 min 42 s: 17 passed 0 failed; both DEFs equal release 1.0's (def_check); make eco rebuilt both ECO'd DEFs equal to credit-eco-1 byte for byte; equiv_eco exit 0 on both
+credit-ir-1,a5228b4,eco,,,,,,,,the sign-off command's ir check alone on zaria_ult-credit (layout of ci-10) at -j 2: pass; drop VDD 0.886% and VSS 0.878% at the same macros as release 1.0
+credit-ir-east-1,a5228b4,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%

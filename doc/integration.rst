@@ -244,9 +244,19 @@ stage is redone when the content of its inputs changes.
    scan-shift               patterns through every chain of the routed netlist
    picture, picture-east    the layout pictures in ``doc/``
    signoff-early            the sign-off command's early run on the placement
-   signoff-base,            one revision to GDS, its whole sign-off run
-   signoff-east             (recorded) and the target checks
-   signoff                  signoff-base, then signoff-east
-   release                  the release bars on both revisions, after
-                            ``make signoff``
+   eco-src, eco-bench,      release 1.1: patched copy of the sources, its
+   eco-synth, eco-equiv     bench, its synthesis and that netlist's proof
+   eco, views-eco           the credit-overflow ECO of both 1.0 databases in
+                            ``build/eco``, and its hand-off views
+   equiv-eco,               ECO'd netlists against the patched RTL, and the
+   check-targets-eco        target checks on both ECO'd layouts
+   signoff-base,            one release 1.0 revision to GDS, its whole
+   signoff-east             sign-off run (recorded) and the target checks
+   signoff-credit,          the same for one release 1.1 revision
+   signoff-east-credit
+   signoff-1.0              signoff-base, then signoff-east
+   signoff                  release 1.1: signoff-credit, then
+                            signoff-east-credit
+   release-1.0, release     the release bars on both revisions of release 1.0
+                            or 1.1, after the whole runs
    =======================  =====================================================

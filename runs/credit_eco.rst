@@ -234,6 +234,17 @@ passed with the release's figures on both.
                                     drop/VSS 0.87771 % (at most 3), 6.14 mV at u_loop_update.u_user_table.u_macro
    zaria_ult-east-credit  PASS  ir  drop/VDD 0.88643 %, drop/VSS 0.87771 %, at the same macros
 
+The drc and lvs checks then ran on the base's ECO'd layout of the same
+clone (run ``credit-decks-1``, ``-j 4``, 28 min) and passed: no marker on
+the 207 windows of the default draw, and no open, short, port or well
+fault.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1667 s
+           note: the deck ran on 207 of the die's 1035 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 278 s
+
 8 Not run
 =========
 
@@ -241,7 +252,8 @@ The sign-off command ran only the groups named above. Not run on either
 ECO'd layout: equiv and rtl (``make equiv-eco`` stands in for the proof
 against the patched RTL), the testbench, gate simulation, coverage and
 mutants (the testbench patch was not yet in ``eco/``), crossings, grid,
-power, clocks (port skew), DRC, LVS, goals and the record. Static IR drop
-ran later (section 7). The die area is read from the placement figures and was not judged
+power, clocks (port skew), goals and the record, and DRC and LVS on the
+revision. Static IR drop on both, and DRC and LVS on the base, ran later
+(section 7). The die area is read from the placement figures and was not judged
 by the goals check. The scan shift run was not made on the new chains, whose
 list the script writes to ``reports/scan_chains.txt``. No picture was made.

@@ -117,3 +117,4 @@ ci-9,abaf933,eco,,,,,,,,make ci in a fresh clone with an empty HOME before the l
 ci-10,a5228b4,eco,,,,,,,,make ci in a fresh clone with an empty HOME in 28 min 42 s: 17 passed 0 failed; both DEFs equal release 1.0's (def_check); make eco rebuilt both ECO'd DEFs equal to credit-eco-1 byte for byte; equiv_eco exit 0 on both
 credit-ir-1,a5228b4,eco,,,,,,,,the sign-off command's ir check alone on zaria_ult-credit (layout of ci-10) at -j 2: pass; drop VDD 0.886% and VSS 0.878% at the same macros as release 1.0
 credit-ir-east-1,a5228b4,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%
+credit-decks-1,a5228b4,eco,,,,,0,,,the sign-off command's drc and lvs checks alone on zaria_ult-credit (the base's ECO'd layout of ci-10) at -j 4 in 28 min: both pass; DRC on the default 207 windows with no marker; LVS 7 of 7

@@ -245,6 +245,10 @@ fault.
            note: the deck ran on 207 of the die's 1035 windows; --seed draws others
    PASS  lvs          7 of 7 items passed, 278 s
 
+A clocks check of the base's ECO'd layout (run ``credit-clocks-1``,
+``-j 2``) was stopped unfinished after 63 minutes, so port skew stays
+unmeasured.
+
 8 Not run
 =========
 

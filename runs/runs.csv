@@ -118,3 +118,4 @@ ci-10,a5228b4,eco,,,,,,,,make ci in a fresh clone with an empty HOME in 28 min 4
 credit-ir-1,a5228b4,eco,,,,,,,,the sign-off command's ir check alone on zaria_ult-credit (layout of ci-10) at -j 2: pass; drop VDD 0.886% and VSS 0.878% at the same macros as release 1.0
 credit-ir-east-1,a5228b4,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%
 credit-decks-1,a5228b4,eco,,,,,0,,,the sign-off command's drc and lvs checks alone on zaria_ult-credit (the base's ECO'd layout of ci-10) at -j 4 in 28 min: both pass; DRC on the default 207 windows with no marker; LVS 7 of 7
+credit-clocks-1,a5228b4,eco,,,,,,,,the sign-off command's clocks check alone on zaria_ult-credit (layout of ci-10) at -j 2: stopped unfinished after 63 min to land; no verdict; port skew of release 1.1 stays unmeasured

@@ -8,6 +8,7 @@ and its constraints stay the release's."""
 
 import argparse
 import json
+import os
 import pathlib
 import sys
 
@@ -19,8 +20,12 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
 
-    root = arguments.root.resolve()
-    copy = arguments.copy.resolve()
+    # Absolute but unresolved: build/ may be a link to a folder elsewhere,
+    # and sign-off names the sources through it
+    root = pathlib.Path(os.path.abspath(arguments.root))
+    copy = pathlib.Path(os.path.abspath(arguments.copy))
+    if not copy.is_relative_to(root):
+        sys.exit(f"credit_design: {copy} is not inside {root}")
     prefix = copy.relative_to(root).as_posix()
     design = json.loads((copy / "design.json").read_text())
 

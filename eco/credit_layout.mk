@@ -125,3 +125,17 @@ check-targets-eco: $(foreach revision,$(CREDIT_REVISIONS),$(CREDIT_DIR)/$(revisi
 	  TARGETS_SPEF=$(CREDIT_DIR)/east/final.spef TARGETS_DIR=$(CREDIT_DIR)/east/targets \
 	  UTILIZATION_MIN=63 UTILIZATION_MAX=69 || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------------
+# make scan-shift on each ECO'd netlist: the new registers stand in the
+# chains that the ECO script wrote to reports/scan_chains.txt
+.PHONY: scan-shift-eco
+scan-shift-eco: $(foreach revision,$(CREDIT_REVISIONS),$(CREDIT_DIR)/$(revision)/final.gds)
+	status=0; for revision in $(CREDIT_REVISIONS); do \
+	  $(PYTHON) $(ROOT)/scripts/scan_shift.py --netlist $(CREDIT_DIR)/$$revision/final.v \
+	    --chains $(CREDIT_DIR)/$$revision/reports/scan_chains.txt \
+	    --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --macros $(ROOT)/tb/macros \
+	    --out $(CREDIT_DIR)/$$revision/scan_shift || status=1; \
+	done; exit $$status

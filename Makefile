@@ -72,12 +72,15 @@ SIGNOFF_FULL_CORES ?= 3
 
 # The whole runs rewrite their rows of runs/signoff.csv (--record); the
 # target checks then read the accumulator's slack with each run's own SS
-# extraction. Each target judges both revisions, one after the other, and
-# fails if either fails. make signoff is release 1.1: both 1.0 databases
-# are built, the credit-overflow ECO is applied to each, and the two ECO'd
-# revisions are judged. Release 1.0's whole runs stay as signoff-1.0.
+# extraction. Each target judges both revisions and fails if either fails.
+# make signoff is release 1.1: both 1.0 databases are built (the base's
+# routed DEF is also the frozen check's start), the credit-overflow ECO is
+# applied to each, and the two ECO'd revisions are judged. Release 1.0's
+# whole runs stay as signoff-1.0. make -j 2 signoff (and release) judges
+# the two revisions side by side, each run at SIGNOFF_FULL_CORES; -k judges
+# the second when the first fails.
 signoff:
-	status=0; $(MAKE) signoff-credit || status=1; $(MAKE) signoff-east-credit || status=1; exit $$status
+	$(MAKE) -k signoff-credit signoff-east-credit
 
 signoff-1.0:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-east || status=1; exit $$status
@@ -92,14 +95,14 @@ signoff-east: $(EAST_DIR)/final.gds
 	  status=$$?; $(MAKE) check-targets-east ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east/parasitics/SS.spef || status=1; \
 	  exit $$status
 
-signoff-credit: $(CREDIT_DIR)/base/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+signoff-credit: $(CREDIT_DIR)/base/final.gds $(RESULTS_DIR)/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
 	signoff run signoff/zaria_ult_credit.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/credit; \
 	  status=$$?; $(MAKE) check-targets TARGETS_DEF=$(CREDIT_DIR)/base/final.def \
 	    TARGETS_SPEF=$(CREDIT_DIR)/base/final.spef TARGETS_DIR=$(CREDIT_DIR)/base/targets \
 	    ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/credit/parasitics/SS.spef || status=1; \
 	  exit $$status
 
-signoff-east-credit: $(CREDIT_DIR)/east/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+signoff-east-credit: $(CREDIT_DIR)/east/final.gds $(EAST_DIR)/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
 	signoff run signoff/zaria_ult_east_credit.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/east-credit; \
 	  status=$$?; $(MAKE) check-targets TARGETS_DEF=$(CREDIT_DIR)/east/final.def \
 	    TARGETS_SPEF=$(CREDIT_DIR)/east/final.spef TARGETS_DIR=$(CREDIT_DIR)/east/targets \
@@ -111,7 +114,7 @@ signoff-east-credit: $(CREDIT_DIR)/east/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_N
 # runs wrote (a release may not write it), with every check and nothing
 # open: make release for release 1.1, release-1.0 for release 1.0
 release:
-	status=0; $(MAKE) release-credit || status=1; $(MAKE) release-east-credit || status=1; exit $$status
+	$(MAKE) -k release-credit release-east-credit
 
 release-1.0:
 	status=0; $(MAKE) release-base || status=1; $(MAKE) release-east || status=1; exit $$status
@@ -122,10 +125,10 @@ release-base: $(RESULTS_DIR)/final.gds
 release-east: $(EAST_DIR)/final.gds
 	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east
 
-release-credit: $(CREDIT_DIR)/base/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+release-credit: $(CREDIT_DIR)/base/final.gds $(RESULTS_DIR)/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
 	signoff run signoff/zaria_ult_credit.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-credit
 
-release-east-credit: $(CREDIT_DIR)/east/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
+release-east-credit: $(CREDIT_DIR)/east/final.gds $(EAST_DIR)/final.gds $(CREDIT_DESIGN) $(ECO_SYNTH_NETLIST)
 	signoff run signoff/zaria_ult_east_credit.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east-credit
 
 ci:

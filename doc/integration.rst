@@ -223,6 +223,8 @@ stage is redone when the content of its inputs changes.
    place                    synthesis to placement, in ``build/flow``
    cts, groute, route       clock tree, global route, detailed route
    eco                      port buffers, reroute of marked nets, routed repair
+                            (the flow's stage; make eco also builds the
+                            credit-overflow ECO below)
    final                    final DEF, netlist, SPEF and GDS
    views                    hand-off views of the base (section 7)
    east, views-east         the east-strip revision from the base's routed
@@ -250,13 +252,18 @@ stage is redone when the content of its inputs changes.
                             ``build/eco``, and its hand-off views
    equiv-eco,               ECO'd netlists against the patched RTL, and the
    check-targets-eco        target checks on both ECO'd layouts
+   scan-shift-eco           scan-shift on both ECO'd netlists
+   eco-drc-windows          how many windows that hold an ECO cell the whole
+                            runs' DRC draws held
    signoff-base,            one release 1.0 revision to GDS, its whole
    signoff-east             sign-off run (recorded) and the target checks
    signoff-credit,          the same for one release 1.1 revision
    signoff-east-credit
    signoff-1.0              signoff-base, then signoff-east
-   signoff                  release 1.1: signoff-credit, then
-                            signoff-east-credit
+   signoff                  release 1.1: signoff-credit and
+                            signoff-east-credit, side by side under
+                            ``make -j 2``
    release-1.0, release     the release bars on both revisions of release 1.0
-                            or 1.1, after the whole runs
+                            or 1.1, after the whole runs (``release`` side by
+                            side under ``make -j 2``)
    =======================  =====================================================

@@ -139,3 +139,18 @@ scan-shift-eco: $(foreach revision,$(CREDIT_REVISIONS),$(CREDIT_DIR)/$(revision)
 	    --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --macros $(ROOT)/tb/macros \
 	    --out $(CREDIT_DIR)/$$revision/scan_shift || status=1; \
 	done; exit $$status
+
+# --------------------------------------------------------------------------
+# DRC windows of the ECO
+# --------------------------------------------------------------------------
+# How many of the windows that hold an ECO cell each whole run's DRC draw
+# held (base: the run in $(SIGNOFF_OUT)/credit, revision: east-credit)
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	status=0; for pair in base:credit east:east-credit; do \
+	  revision=$${pair%%:*}; run=$(SIGNOFF_OUT)/$${pair#*:}; \
+	  $(PYTHON_EXE) $(ROOT)/scripts/drc_windows.py $$run/drc --list $(CREDIT_DIR)/$$revision/drc_windows.txt \
+	    && $(PYTHON_EXE) $(ROOT)/scripts/eco_drc_windows.py --def $(CREDIT_DIR)/$$revision/final.def \
+	      --cells $(CREDIT_DIR)/$$revision/reports/credit_cells.txt \
+	      --windows $(CREDIT_DIR)/$$revision/drc_windows.txt || status=1; \
+	done; exit $$status

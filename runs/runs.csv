@@ -15,7 +15,7 @@ flow-main-2-groute,3f029b9,6_groute,-217.8,-12523.3,6.0,137,,,,worst paths SRAM 
 equiv-1,e0b0c63,4_place,,,,,,,155624,placed netlist equal to the RTL (exit 0) in 62 s and 4.1 GB at 4 threads; scan_en held at 0; 28 macros at their pins; two planted faults fail (exit 2 and 1)
 equiv-2,ffc723e,4_place,,,,,,,,placed netlist of flow-main-2 proved equal to the RTL with scan_en held at 0: EQUIVALENT (exit 0) in 59 s at 4.2 GB
 ci-2,19d8d3e,4_place,,,,,,,,make ci in a fresh clone with an empty HOME: 8 passed 0 failed in 17 minutes; mutants 90.0% and 85.0% with 6 survivors; equivalence exit 0; early sign-off and floorplan check pass
-flow-main-3,915b063,4_place,-151.2,-67612.8,9.3,,,59905,161776,147098 synthesized cells; bank registers beside the macros; 1159 failing endpoints (canceller 540, lanes 367, pilot combiner 166)
+flow-main-3,915b063,4_place,-151.2,-67612.8,9.3,,,59905,161776,147098 synthesized cells; bank registers beside the macros; 1159 failing endpoints (canceller 540; lanes 367; pilot combiner 166)
 flow-main-3-cts,915b063,5_cts,-58.9,-214.7,5.1,,,60769,168201,clk skew 44.4 ps at SS (mean 399 ps); port registers within 18.4 ps of the mean; clock-pin slew 43.3 ps
 flow-main-3-groute,915b063,6_groute,-82.7,-378.9,6.3,321,,61075,,worst path bank register to lane select register (-82.7 ps); then the sequencer's read index (-47.0 ps); detailed route not started
 ci-3,c5277b6,4_place,-151.2,-67612.8,,,,,,make ci in a fresh clone with an empty HOME: 9 passed 0 failed in about 15 minutes; placement equals flow-main-3; mutants 93.3% and 85.0% with 5 survivors; equivalence exit 0; scan shift 16 chains pass
@@ -119,3 +119,10 @@ credit-ir-1,a5228b4,eco,,,,,,,,the sign-off command's ir check alone on zaria_ul
 credit-ir-east-1,a5228b4,eco,,,,,,,,the same on zaria_ult-east-credit: pass; drop VDD 0.886% and VSS 0.878%
 credit-decks-1,a5228b4,eco,,,,,0,,,the sign-off command's drc and lvs checks alone on zaria_ult-credit (the base's ECO'd layout of ci-10) at -j 4 in 28 min: both pass; DRC on the default 207 windows with no marker; LVS 7 of 7
 credit-clocks-1,a5228b4,eco,,,,,,,,the sign-off command's clocks check alone on zaria_ult-credit (layout of ci-10) at -j 2: stopped unfinished after 63 min to land; no verdict; port skew of release 1.1 stays unmeasured
+credit-mutants-1,a5228b4,eco,,,,,,,,the sign-off command's lock/design/bench/mutants alone on zaria_ult-credit (patched RTL and bench; patches equal to fbd4fd3's) in the clone of ci-10 at -j 3 in 20 min: mutants pass 100% and 90%; survivors 93 and 108 as in release 1.0; none in the new logic
+signoff-1.1-1,44ca320,eco,,,,,,,,make signoff in a fresh clone: stopped at the patched copy's design file before any check (credit_design.py resolved build/'s link; fixed in a34c16c)
+signoff-credit-1,0d8ced1,eco,10.8,,8.5,,0,97964,124936,base half of make signoff (signoff-1.1-2) in a fresh clone at -j 4 in 1 h 46 min: SIGNOFF FAIL with 28 passed and frozen failed (frozen.start build/flow/final.def missing; make signoff did not build the base's 1.0 GDS; fixed in fbd4fd3); stopped before the revision
+signoff-credit-2,fbd4fd3,eco,10.8,,8.5,,0,97964,124936,base half of make -j 2 signoff SIGNOFF_FULL_CORES=4 (signoff-1.1-3) in a fresh clone: flow and ECO rebuilt (1.0 DEFs equal to release_1_0_def.sha256; ECO'd DEFs equal to ci-10's) then the whole run with --record in 1 h 45 min: SIGNOFF PASS zaria_ult-credit with 29 passed (lock and frozen included); drop 0.89% VDD and 0.88% VSS; port skew 21.2 ps at SS; power 220.2 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 207 of 1035 windows (4 of the 39 windows with an ECO cell); own target checks pass
+signoff-east-credit-1,fbd4fd3,eco,,,,,,,,revision half of the same make -j 2 signoff: ended by the kernel's out-of-memory killer after about 58 min (its oom score raised to 500 so that the base's run would survive; 45 GB of 47 used with both runs); no verdict; its target checks on the run's SS extraction passed
+scan-shift-eco-1,fbd4fd3,eco,,,,,,,,make scan-shift-eco on the ECO'd netlists of signoff-1.1-3 (clone of fbd4fd3): both revisions PASS with 16 chains and 22736 flops; chain 3 holds the new registers (1596 flops)
+signoff-east-credit-2,fbd4fd3,eco,8.4,,8.4,,0,89094,124936,revision's whole run again by make signoff-east-credit SIGNOFF_FULL_CORES=3 in the same clone and build as signoff-1.1-3 (beside signoff-credit-2 and then release-credit-1) in 2 h 11 min: SIGNOFF PASS zaria_ult-east-credit with 29 passed (lock and frozen included); drop 0.89% VDD and 0.88% VSS; port skew 22.6 ps at SS; power 220.4 mW; mutants 100% and 90% with survivors 93 and 108; DRC on 189 of 943 windows (11 of the 38 windows with an ECO cell); own target checks pass

@@ -14,6 +14,21 @@ zaria_ult-base,setup_slack_ns,0.008093
 zaria_ult-base,synth_cells,123977
 zaria_ult-base,timed_endpoints,102292
 zaria_ult-base,wire_length_um,1.42033e+06
+zaria_ult-credit,bench_latency_cycles,37
+zaria_ult-credit,bench_symbol_cycles,962
+zaria_ult-credit,cell_area_um2,22264.2
+zaria_ult-credit,core_area_um2,96535.2
+zaria_ult-credit,die_area_um2,97964
+zaria_ult-credit,excepted_endpoints,780
+zaria_ult-credit,exceptions,14
+zaria_ult-credit,hold_slack_ns,0.00851
+zaria_ult-credit,max_delays_ns,0.694
+zaria_ult-credit,period_ns,0.694
+zaria_ult-credit,power_mw,220.15
+zaria_ult-credit,setup_slack_ns,0.010775
+zaria_ult-credit,synth_cells,124936
+zaria_ult-credit,timed_endpoints,102364
+zaria_ult-credit,wire_length_um,1.42559e+06
 zaria_ult-east,bench_latency_cycles,37
 zaria_ult-east,bench_symbol_cycles,962
 zaria_ult-east,cell_area_um2,22307.1
@@ -29,3 +44,18 @@ zaria_ult-east,setup_slack_ns,0.00732
 zaria_ult-east,synth_cells,123977
 zaria_ult-east,timed_endpoints,102292
 zaria_ult-east,wire_length_um,1.46435e+06
+zaria_ult-east-credit,bench_latency_cycles,37
+zaria_ult-east-credit,bench_symbol_cycles,962
+zaria_ult-east-credit,cell_area_um2,22332.1
+zaria_ult-east-credit,core_area_um2,87751.8
+zaria_ult-east-credit,die_area_um2,89094
+zaria_ult-east-credit,excepted_endpoints,780
+zaria_ult-east-credit,exceptions,14
+zaria_ult-east-credit,hold_slack_ns,0.008388
+zaria_ult-east-credit,max_delays_ns,0.694
+zaria_ult-east-credit,period_ns,0.694
+zaria_ult-east-credit,power_mw,220.402
+zaria_ult-east-credit,setup_slack_ns,0.008429
+zaria_ult-east-credit,synth_cells,124936
+zaria_ult-east-credit,timed_endpoints,102364
+zaria_ult-east-credit,wire_length_um,1.46961e+06

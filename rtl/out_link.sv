@@ -34,7 +34,8 @@ module out_link #(
   output logic                    out_link_up,
   input  logic                    out_credit,
 
-  output logic                    event_symbol_done
+  output logic                    event_symbol_done,
+  output logic                    event_credit_overflow
 );
 
   // -------------------------------------------------------------------------
@@ -186,6 +187,16 @@ module out_link #(
       endcase
       available <= credit_counted ? available_next + 6'd1 : available_next;
     end
+  end
+
+  // Credit overflow
+  // A credit that is not counted is the one lost at a full count. The event
+  // is registered here, because the register port sits at the far edge.
+  always_ff @(posedge clk) begin
+    if (reset)
+      event_credit_overflow <= 1'b0;
+    else
+      event_credit_overflow <= credit_in & ~credit_counted;
   end
 
 endmodule

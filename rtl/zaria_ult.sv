@@ -330,6 +330,7 @@ module zaria_ult
   // Register port
   // -------------------------------------------------------------------------
   logic       event_symbol_done;
+  logic       event_credit_overflow;
   logic [5:0] credits_held;
 
   reg_port u_reg_port (
@@ -351,6 +352,7 @@ module zaria_ult
     .event_early_estimate   (event_early_estimate),
     .event_alloc_error      (event_alloc_error),
     .event_symbol_done      (event_symbol_done),
+    .event_credit_overflow  (event_credit_overflow),
     .alloc_units_current    (alloc_units_current),
     .alloc_units_pending    (alloc_units_pending),
     .alloc_pending_complete (alloc_pending_complete),
@@ -610,28 +612,29 @@ module zaria_ult
   out_link #(
     .LANES (LANES)
   ) u_out_link (
-    .clk               (clk),
-    .reset             (core_reset),
-    .tone_valid        (corrected_valid),
-    .tone_data         (corrected_data),
-    .tone_unit_first   (corrected_unit_first),
-    .tone_unit_last    (corrected_unit_last),
-    .tone_user         (corrected_user),
-    .tone_symbol_end   (corrected_symbol_end),
-    .tone_close        (corrected_close),
-    .credit_reserve    (credit_reserve),
-    .credit_release    (credit_release),
-    .credits_available (credits_available),
-    .credits_held      (credits_held),
-    .out_valid         (out_valid),
-    .out_data          (out_data),
-    .out_tones         (out_tones),
-    .out_user          (out_user),
-    .out_first         (out_first),
-    .out_last          (out_last),
-    .out_link_up       (out_link_up),
-    .out_credit        (out_credit),
-    .event_symbol_done (event_symbol_done)
+    .clk                   (clk),
+    .reset                 (core_reset),
+    .tone_valid            (corrected_valid),
+    .tone_data             (corrected_data),
+    .tone_unit_first       (corrected_unit_first),
+    .tone_unit_last        (corrected_unit_last),
+    .tone_user             (corrected_user),
+    .tone_symbol_end       (corrected_symbol_end),
+    .tone_close            (corrected_close),
+    .credit_reserve        (credit_reserve),
+    .credit_release        (credit_release),
+    .credits_available     (credits_available),
+    .credits_held          (credits_held),
+    .out_valid             (out_valid),
+    .out_data              (out_data),
+    .out_tones             (out_tones),
+    .out_user              (out_user),
+    .out_first             (out_first),
+    .out_last              (out_last),
+    .out_link_up           (out_link_up),
+    .out_credit            (out_credit),
+    .event_symbol_done     (event_symbol_done),
+    .event_credit_overflow (event_credit_overflow)
   );
 
 endmodule

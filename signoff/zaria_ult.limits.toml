@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 160000                      # ceiling: twice the planned 80,000
+cells = 80000                       # planned size; sign-off bounds the synthesized netlist at 1.5 times it
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail

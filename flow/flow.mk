@@ -220,13 +220,16 @@ sdc-check-selftest:
 # Route gate
 # --------------------------------------------------------------------------
 # Router markers, antenna faults and negative slack after detailed routing
-# fail unless signoff/pending lists them
+# fail unless a row of signoff/pending lists them with a figure that is at
+# least as bad as the measured one
 .PHONY: route-gate
 route-gate: $(RESULTS_DIR)/final.gds
 	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --summary $(RESULTS_DIR)/reports/route_summary.txt \
 	  --summary $(RESULTS_DIR)/reports/eco_summary.txt --pending $(ROOT)/signoff/pending
 	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --expect-fail \
 	  --summary $(ROOT)/tests/cases/route_summary_bad.txt --pending $(ROOT)/tests/cases/route_pending_bad
+	$(PYTHON_EXE) $(ROOT)/scripts/check_route.py --expect-fail \
+	  --summary $(ROOT)/tests/cases/route_summary_figure_bad.txt --pending $(ROOT)/tests/cases/route_pending_figure_bad
 
 # Pictures of the routed layout, its cell density and global-route
 # congestion for the documents

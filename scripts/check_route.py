@@ -8,7 +8,8 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Fail on global route overflow, router markers, antenna faults or negative slack "
-                                             "that the pending list does not name.")
+                                             "that the pending list does not name, or that is worse than the figure "
+                                             "its row records.")
 parser.add_argument("--summary", required=True, action="append",
                     help="route_summary.txt of the detailed route; a later summary's figures replace an earlier's")
 parser.add_argument("--pending", required=True, help="the sign-off pending list")
@@ -17,13 +18,14 @@ parser.add_argument("--revision", default="",
 parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if the gate fails")
 arguments = parser.parse_args()
 
-# figure in the summary, the pending key that may excuse it, and its test
+# figure in the summary, the pending key that may excuse it, the unit of
+# the figure in that row's text, and whether a larger figure is worse
 RULES = [
-    ("overflow",     "route_overflow", lambda value: value == 0),
-    ("markers",      "route_markers",  lambda value: value == 0),
-    ("antennas",     "route_antennas", lambda value: value == 0),
-    ("setup_wns_ps", "route_setup",    lambda value: value >= 0.0),
-    ("hold_wns_ps",  "route_hold",     lambda value: value >= 0.0),
+    ("overflow",     "route_overflow", r"tracks?",   True),
+    ("markers",      "route_markers",  r"markers?",  True),
+    ("antennas",     "route_antennas", r"antennas?", True),
+    ("setup_wns_ps", "route_setup",    r"ps",        False),
+    ("hold_wns_ps",  "route_hold",     r"ps",        False),
 ]
 
 
@@ -41,13 +43,24 @@ def read_summary(path):
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as pending:
         for line in pending:
-            words = line.split()
+            words = line.split(maxsplit=1)
             if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+# A row records its figure as the first number followed by the figure's
+# unit (for example "1 track" or "-4.5 ps"); a slack is written signed
+def recorded_figure(text, unit):
+    match = re.search(r"(?<![\w.-])(-?\d+(?:\.\d+)?)\s+" + unit + r"\b", text)
+    return float(match.group(1)) if match else None
+
+
+def within(value, recorded, larger_is_worse):
+    return value <= recorded if larger_is_worse else value >= recorded
 
 
 def gate():
@@ -60,7 +73,7 @@ def gate():
         print(f"route gate: FAIL, {error}")
         return False
     passed = True
-    for figure, key, test in RULES:
+    for figure, key, unit, larger_is_worse in RULES:
         if arguments.revision:
             key = f"{arguments.revision}_{key}"
         if figure not in figures:
@@ -68,12 +81,19 @@ def gate():
             passed = False
             continue
         value = figures[figure]
-        if test(value):
+        recorded = recorded_figure(pending[key], unit) if key in pending else None
+        if within(value, 0.0, larger_is_worse):
             verdict = "pass"
-        elif key in pending:
-            verdict = f"open, listed as {key}"
-        else:
+        elif key not in pending:
             verdict = "FAIL, not listed"
+            passed = False
+        elif recorded is None:
+            verdict = f"FAIL, {key} records no figure in {unit}"
+            passed = False
+        elif within(value, recorded, larger_is_worse):
+            verdict = f"open, listed as {key} at {recorded:g}"
+        else:
+            verdict = f"FAIL, worse than the {recorded:g} that {key} records"
             passed = False
         print(f"{figure:14s} {value:12.1f}   {verdict}")
     print(f"route gate: {'PASS' if passed else 'FAIL'}")

@@ -526,18 +526,18 @@ macro field.
 12 Size
 =======
 
-The plan's size was 80,000 cells at ``LANES`` = 2, with 30,000 cells a lane
-and 20,000 shared. The first synthesis gave 147,098 cells, mostly in the
+The block is planned at 80,000 cells at ``LANES`` = 2, with 30,000 cells a
+lane and 20,000 shared. The first synthesis gave 147,098 cells, mostly in the
 canceller's bit-exact slicer and leakage products. The canceller and the
 rotator lanes were then rebuilt for area with the same function (commit
 ``d4a6652``). The table below gives the count by unit from a synthesis that
-keeps the hierarchy. The flat synthesis that the flow places has 124,005
+keeps the hierarchy. The flat synthesis that the flow places had 124,005
 cells, 22,718 of them registers.
 
 .. table:: Synthesized cells by unit at LANES = 2
 
    ================================  ========  ===========  ===========  ==========
-   unit                              plan      first count  first pass   corrected
+   unit                              plan      first count  first pass   estimate
    ================================  ========  ===========  ===========  ==========
    rotator lanes (two)               38,000    41,671       33,546       33,500
    leakage canceller                 22,000    65,207       51,717       51,700
@@ -556,12 +556,12 @@ alone is more than twice its planned share. Every register also carries
 an inverter unless the stage after it takes the inverted value, because
 the scan flops have only an inverted output.
 
-The planned size is therefore corrected to about 124,000 cells at
-``LANES`` = 2, unit by unit as in the last column. The flat synthesis merges
-logic across the units' boundaries and gives 124,005 cells (run
-``flow-full-1``), within the ceiling of 160,000 cells that the sign-off
-limits set. At ``LANES`` = 1 the block would be about 100,000 cells and a
-full symbol would take 1,920 cycles, past the limit of 1,024, so ``LANES``
-stays at 2. The corrected size is above the roughly 110,000 cells that one
-sign-off run fits on this machine with every core, so the whole run takes
-three.
+The size target is missed. The sign-off size check bounds the synthesized
+netlist at 1.5 times the planned size, 120,000 cells, and the flat synthesis
+of release 1.1 has 124,936 cells (run ``signoff-credit-2``), so the check
+fails. The miss stands in ``signoff/pending`` as ``planned_size``, and the
+design is not signed off while it is open. At ``LANES`` = 1 the block would
+be about 100,000 cells and a full symbol would take 1,920 cycles, past the
+limit of 1,024, so ``LANES`` stays at 2. The size is above the roughly
+110,000 cells that one sign-off run fits on this machine with every core,
+so the whole run takes three.

@@ -77,6 +77,9 @@ Estimates are written to the estimate banks, and the estimates of every pilot
 position also to the pilot table. The symbol is written to the buffer half of
 its parity. Its pilots drive the loops as they arrive, and its processing
 starts when it is complete (see the Zaria-ULT block specification, section 9).
+A symbol whose allocation holds no unit sends no beat, and its processing ends
+33 cycles after its last tone. Estimate tones with ``est_first`` low before
+any ``est_first``, or after a set's 2,048th tone, are ignored and not counted.
 
 3 Allocation
 ============
@@ -85,6 +88,8 @@ An entry is transferred in a cycle in which ``alloc_valid`` and
 ``alloc_ready`` are both high. The entries of one allocation may come in any
 order, the last with ``alloc_last`` high. ``alloc_ready`` is high only while
 the core is out of reset and no symbol is being received or processed.
+``alloc_ready`` is low for five cycles after each entry, so entries are taken
+at most every sixth cycle.
 
 .. table:: Allocation entry
 
@@ -126,7 +131,7 @@ the Zaria-ULT block specification, section 7.
 The block holds a credit count, which is 0 after reset and which
 ``CREDITS`` reads. It sends a beat only against a credit, and a cycle with
 ``out_credit`` high returns one credit. ``out_link_up`` is low while the core
-is in reset and rises in the fourth cycle after ``rst_n`` rises. The receiver
+is in reset and is high from cycle 4 after ``rst_n`` rises (section 7). The receiver
 must return its whole credit pool after ``out_link_up`` rises. Credits
 returned while it is low are ignored, and they are neither counted nor
 reported as credit overflows. Credits are reserved
@@ -183,8 +188,8 @@ write never changes a symbol in progress.
    address  name              access  reset        contents
    =======  ================  ======  ===========  ====================================================
    0x00     ID                RO      0x5A554C54   block identification
-   0x04     CONTROL           RW      0x00000001   0: canceller enable, sampled when a symbol's
-                                                   processing starts
+   0x04     CONTROL           RW      0x00000001   0: canceller enable, sampled in the third cycle
+                                                   after a symbol's last tone
    0x08     LOOP_GAIN         RW      0x00003131   3..0 phase_p, 7..4 phase_i, 11..8 slope_p,
                                                    15..12 slope_i; sampled at tone_first
    0x0C     PILOT_OFFSET      RW      0x00000000   6..0 z, 0 to 126; sampled at est_first
@@ -195,10 +200,13 @@ write never changes a symbol in progress.
    0x1C     EARLY_ESTIMATES   WC      0x00000000   15..0 count of early estimates
    0x20     ALLOC_ERRORS      WC      0x00000000   15..0 count of allocation errors
    0x24     SYMBOLS           WC      0x00000000   15..0 count of data symbols whose processing
-                                                   has ended
+                                                   has ended, including symbols aborted while
+                                                   being processed
    0x28     ALLOCATION        RO      0x00000000   6..0 units in the current allocation, 14..8 units
                                                    in the pending one, 16 pending allocation
-                                                   complete, 17 current format
+                                                   complete, 17 current format; bits 14..8 and
+                                                   16 read 0 from the cycle in which the pending
+                                                   allocation takes effect until the next entry
    0x2C     CREDITS           RO      0x00000000   5..0 credits held
    0x30     CREDIT_OVERFLOWS  WC      0x00000000   15..0 count of credit overflows
    =======  ================  ======  ===========  ====================================================
@@ -226,7 +234,10 @@ update, or two of the block's own updates, meet in one ``clk`` cycle.
    counter at 0xFFFF and the event           the counter stays at 0xFFFF
    LOOP_GAIN write and tone_first            the symbol uses the old value
    PILOT_OFFSET write and est_first          the PPDU uses the old value
-   CONTROL write and a processing start      the symbol uses the old value
+   alloc_last and est_first                  that allocation takes effect at this
+                                             est_first
+   CONTROL write and the third cycle after   the symbol uses the old value
+   a symbol's last tone
    credit counted at a count of 63 and a     the credit counts, the count stays at 63
    beat's credit taken (section 4)           and no credit overflow is reported
    user table read by the input side and     the input side reads first, the sequencer
@@ -244,11 +255,16 @@ its register.
    ================  ===============================================  ==============================================
    error             case                                             action
    ================  ===============================================  ==============================================
-   tone count        a symbol's next ``tone_first`` or ``est_first``  the symbol is dropped and every unit's loop
-                     comes before its 2,048th tone, or 23,040         history is cleared, so the next complete symbol
-                     cycles (the longest symbol, 16 us) pass from     is each unit's first; tones after the 2,048th
-                     its ``tone_first`` without it; or tones follow   are ignored and counted once
-                     the 2,048th before the next ``tone_first``
+   tone count        a symbol's next ``tone_first`` or ``est_first``  A short or timed-out symbol is dropped. A
+                     comes before its 2,048th tone, or 23,040         complete symbol followed by more tones is
+                     cycles (the longest symbol, 16 us) pass from     processed and sent. A tone with ``tone_first``
+                     its ``tone_first`` without it; or tones follow   low while no symbol is being received (after a
+                     the 2,048th before the next ``tone_first``       2,048th tone, a time-out or an ``est_first``
+                                                                      that ended a symbol) is ignored. The first such
+                                                                      tone after each ``tone_first`` or
+                                                                      ``est_first`` counts once. Each of these
+                                                                      clears every unit's loop history, so the next
+                                                                      complete symbol is each unit's first.
    overrun           ``tone_first`` while the buffer half of that     the symbol is dropped whole; no pilot of it is
                      symbol's parity is still being processed         used and every loop is left as it was
    early estimate    ``est_first`` while a symbol is being received   the symbol is aborted; the open unit ends with
@@ -259,8 +275,13 @@ its register.
                      (section 4)
    ================  ===============================================  ==============================================
 
-An ``est_first`` that comes while a symbol is being received is both a
-tone-count error and an early estimate, and both are counted. The symbol
+With ``tone_first`` in cycle f, a 2,048th tone in cycle f + 23,039 completes
+the symbol, and one in cycle f + 23,040 is late. An ``est_first`` that comes
+while a symbol is being received is both a tone-count error and an early
+estimate, and both are counted. A symbol that is being dropped for an
+overrun and is cut short is also a tone-count error, and every unit's loop
+history is cleared. An aborted symbol is being processed until its last beat
+has been sent, so an ``est_first`` in that time is another early estimate. The symbol
 count ``n`` of the pilot polarity advances at every ``tone_first``,
 for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
 symbol never holds the block. When an aborted unit's last beat was already
@@ -291,8 +312,9 @@ reset.
    reg_rst_n    8 reg_clk cycles (32 ns)     clears the interface side: ``reg_ack`` falls
    ===========  ===========================  =====================================================
 
-The synchronized reset of a domain ends three of its clock cycles after its
-pin rises. A transfer in those cycles is not taken.
+Counting the cycle that ends with the first clock edge at which the pin is
+high as cycle 0, the synchronized reset is low from cycle 3 of its clock. A
+transfer in cycles 0 to 2 is not taken, and the first can be taken in cycle 3.
 
 The register port's interface side holds a synchronized copy of the core
 reset. A request that is pending or in flight while the core is in reset gets

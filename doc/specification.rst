@@ -280,7 +280,7 @@ Each antenna's sample is then rotated and rounded:
 Two units that are next to each other in tone order form a boundary when the
 first tone of the upper unit is at most 8 tones above the last tone of the
 lower unit. The edge tones of a unit are its first three and its last three
-tones (data tones, in segment order). Every edge tone of a boundary takes
+tones (pilots included, in segment order). Every edge tone of a boundary takes
 leakage from the three edge tones of the other unit at that boundary. A unit's
 first three tones are cancelled only if it has a lower boundary, and its last
 three only if it has an upper boundary. All other tones leave the canceller as
@@ -299,15 +299,15 @@ Each of ``m_I`` and ``m_Q`` is sliced by the unit's MCS to a level ``d``.
 
 .. table:: Slicer classes
 
-   ======  ==============  ===============================  =====  ==========
-   MCS     class           level of axis value u            Q      N
-   ======  ==============  ===============================  =====  ==========
-   0       BPSK            I: sign(u); Q: 0                 1      16384
-   1, 2    QPSK            sign(u)                          1      11585
-   3, 4    16-QAM          sign(u) * (1 + 2 t), t = 0..1    1      5181
-   5 to 7  64-QAM          sign(u) * (1 + 2 t), t = 0..3    3      2528
-   8+      not sliced      0                                0      0
-   ======  ==============  ===============================  =====  ==========
+   ======  ==============  ===============================  ==========
+   MCS     class           level of axis value u            N
+   ======  ==============  ===============================  ==========
+   0       BPSK            I: sign(u); Q: 0                 16384
+   1, 2    QPSK            sign(u)                          11585
+   3, 4    16-QAM          sign(u) * (1 + 2 t), t = 0..1    5181
+   5 to 7  64-QAM          sign(u) * (1 + 2 t), t = 0..3    2528
+   8+      not sliced      0                                0
+   ======  ==============  ===============================  ==========
 
 ``sign(u)`` is +1 for ``u >= 0``. ``t`` counts the thresholds that ``|u|``
 reaches or exceeds: for 16-QAM ``(P * 41449) >> 16``, and for 64-QAM
@@ -330,8 +330,8 @@ with ``delta = omega(source unit) - omega(victim unit)`` from the rates after
 this symbol's update, and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
 leakage is ``j * g * r_a``, and the victim's sample is
 
-* ``I'' = sat_16(I' - ((sum over sources of (-g * r_aQ)) + 2^14) >>> 15)``
-* ``Q'' = sat_16(Q' - ((sum over sources of (g * r_aI)) + 2^14) >>> 15)``
+* ``I'' = sat_16(I' - (((sum over sources of (-g * r_aQ)) + 2^14) >>> 15))``
+* ``Q'' = sat_16(Q' - (((sum over sources of (g * r_aI)) + 2^14) >>> 15))``
 
 When ``CONTROL`` bit 0 is 0 for the symbol, no tone is changed. A source tone
 that was never issued (an aborted symbol) contributes nothing.
@@ -339,7 +339,7 @@ that was never issued (an aborted symbol) contributes nothing.
 7 Output order
 ==============
 
-Each unit's data tones leave in tone order, four to a beat, in the unit's
+Each unit's tones (pilots included) leave in tone order, four to a beat, in the unit's
 segment order. A unit that does not fill its last beat sends it short. Units
 leave in tone order, so the slot order of the user table is the output order,
 whatever order the allocation listed them in. Symbols leave in arrival order.

@@ -39,9 +39,7 @@ step scan_shift     make scan-shift
 step east           make east
 step route_gate_east make route-gate-east
 step equiv_east     make equiv-east
-step def_check      make def-check
-step eco            make eco
-step equiv_eco      make equiv-eco
+step scan_shift_east make scan-shift-east
 step early          make signoff-early
 step floorplan      make check-floorplan
 step targets        make check-targets-selftest

@@ -223,47 +223,30 @@ stage is redone when the content of its inputs changes.
    place                    synthesis to placement, in ``build/flow``
    cts, groute, route       clock tree, global route, detailed route
    eco                      port buffers, reroute of marked nets, routed repair
-                            (the flow's stage; make eco also builds the
-                            credit-overflow ECO below)
    final                    final DEF, netlist, SPEF and GDS
    views                    hand-off views of the base (section 7)
    east, views-east         the east-strip revision from the base's routed
                             database, and its views
-   def-check                both DEF files against those of release 1.0
    handoff-sdc,             plain hand-off SDC per mode and corner (section 8)
    handoff-sdc-east
    sdc-check,               port slacks of the hand-off SDC against the
    sdc-check-east           project's SDC on the routed layout
    equiv, equiv-east        routed netlist against the RTL, revision against
                             the base
-   route-gate,              overflow, markers and slack against the pending
-   route-gate-east          list
+   route-gate,              overflow, markers and slack against the figures
+   route-gate-east          that the pending list records
    check-floorplan          floorplan and scan targets on the placed DEF
    check-targets,           utilization, SLVT share, clock insertion, clock
    check-targets-east       slew and the phase accumulators
    four_state               four-state run: no control output unknown after
                             reset
-   scan-shift               patterns through every chain of the routed netlist
+   scan-shift,              patterns through every chain of the routed
+   scan-shift-east          netlist of each revision
    picture, picture-east    the layout pictures in ``doc/``
    signoff-early            the sign-off command's early run on the placement
-   eco-src, eco-bench,      release 1.1: patched copy of the sources, its
-   eco-synth, eco-equiv     bench, its synthesis and that netlist's proof
-   eco, views-eco           the credit-overflow ECO of both 1.0 databases in
-                            ``build/eco``, and its hand-off views
-   equiv-eco,               ECO'd netlists against the patched RTL, and the
-   check-targets-eco        target checks on both ECO'd layouts
-   scan-shift-eco           scan-shift on both ECO'd netlists
-   eco-drc-windows          how many windows that hold an ECO cell the whole
-                            runs' DRC draws held
-   signoff-base,            one release 1.0 revision to GDS, its whole
-   signoff-east             sign-off run (recorded) and the target checks
-   signoff-credit,          the same for one release 1.1 revision
-   signoff-east-credit
-   signoff-1.0              signoff-base, then signoff-east
-   signoff                  release 1.1: signoff-credit and
-                            signoff-east-credit, side by side under
-                            ``make -j 2``
-   release-1.0, release     the release bars on both revisions of release 1.0
-                            or 1.1, after the whole runs (``release`` side by
-                            side under ``make -j 2``)
+   signoff-base,            one revision to GDS, its whole sign-off run
+   signoff-east             (recorded), the target checks and the scan shift
+   signoff                  signoff-base, then signoff-east, then four_state
+   release                  the release bars on both revisions, after the
+                            whole runs
    =======================  =====================================================

@@ -71,7 +71,9 @@ A PPDU is an estimate set followed by data symbols. The estimate set must be
 complete (2,048 tones) before the first ``tone_first`` of the PPDU. A data
 symbol is complete at its 2,048th tone. A symbol is being received from its
 ``tone_first`` to that tone, and being processed from then until its last beat
-has been sent.
+has been sent. It holds the buffer half of its parity for that whole time. A
+``tone_first`` or ``est_first`` in the cycle of the last beat (``out_valid``
+high) comes after the processing.
 
 Estimates are written to the estimate banks, and the estimates of every pilot
 position also to the pilot table. The symbol is written to the buffer half of
@@ -265,7 +267,8 @@ count ``n`` of the pilot polarity advances at every ``tone_first``,
 for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
 symbol never holds the block. When an aborted unit's last beat was already
 complete, a beat with ``out_tones`` 0 and ``out_last`` high closes it. That
-beat needs a credit like any other.
+beat needs a credit like any other. An aborted symbol is being processed until
+its closing beat has been sent.
 
 7 Resets
 ========

@@ -22,7 +22,6 @@ module alloc_in
   input  logic             tone_first,
   input  logic             receiving,
   input  logic             processing,
-  input  logic [1:0]       half_busy,
   input  logic             estimate_start,
 
   // pending copy writes into the user table
@@ -369,7 +368,7 @@ module alloc_in
   logic blocked;
 
   assign busy    = take | in_valid | s1_valid | s2_valid | user_write;
-  assign blocked = receiving | processing | (|half_busy) | (tone_valid & tone_first);
+  assign blocked = receiving | processing | (tone_valid & tone_first);
 
   always_ff @(posedge clk) begin
     if (reset)

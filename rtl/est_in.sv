@@ -18,7 +18,6 @@ module est_in
   input  logic         alloc_format,
   input  logic         receiving,
   input  logic         processing,
-  input  logic [1:0]   half_busy,
 
   // estimate bank writes
   output logic         est_write,
@@ -192,7 +191,7 @@ module est_in
   logic [1:0] start_delay;
   logic [1:0] abort_delay;
 
-  assign early = estimate_start & (receiving | processing | (|half_busy));
+  assign early = estimate_start & (receiving | processing);
 
   always_ff @(posedge clk) begin
     if (reset) begin

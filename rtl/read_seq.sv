@@ -205,11 +205,9 @@ module read_seq
       close_unit <= 1'b0;
       close_credit <= 1'b0;
       markers_owed <= '0;
-      half_busy <= '0;
     end else if (abort) begin
       active <= 1'b0;
       pending <= 1'b0;
-      half_busy <= '0;
       if (active) begin
         close_pending <= 1'b1;
         close_unit <= unit_open;
@@ -219,7 +217,6 @@ module read_seq
     end else begin
       // symbol arrival
       if (symbol_complete) begin
-        half_busy[symbol_complete_parity] <= 1'b1;
         if (!start_now || pending) begin
           pending <= 1'b1;
           pending_parity <= symbol_complete_parity;
@@ -242,10 +239,8 @@ module read_seq
       end
 
       // end of issue
-      if (finish) begin
+      if (finish)
         active <= 1'b0;
-        half_busy[active_parity] <= 1'b0;
-      end
 
       if (issue_close_now)
         close_pending <= 1'b0;
@@ -267,6 +262,29 @@ module read_seq
       open_symbols <= open_next;
       processing <= open_next != 2'd0;
     end
+  end
+
+  // An open symbol keeps its buffer half, because its last bank reads follow
+  // the end of issue by the command delay and the bank registers. Open
+  // symbols hold different halves and end in order, so each end frees the
+  // half of the oldest one.
+  logic oldest_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      oldest_parity <= 1'b0;
+    else if (open_symbols == 2'd0 || (open_symbols == 2'd1 && symbol_done))
+      oldest_parity <= symbol_complete_parity;
+    else if (symbol_done)
+      oldest_parity <= !oldest_parity;
+  end
+
+  always_comb begin
+    half_busy = '0;
+    if (open_symbols[1])
+      half_busy = 2'b11;
+    else if (open_symbols[0])
+      half_busy[oldest_parity] = 1'b1;
   end
 
   // -------------------------------------------------------------------------

@@ -76,9 +76,11 @@ has been sent. It holds the buffer half of its parity for that whole time. A
 high) comes after the processing.
 
 Estimates are written to the estimate banks, and the estimates of every pilot
-position also to the pilot table. The symbol is written to the buffer half of
-its parity. Its pilots drive the loops as they arrive, and its processing
-starts when it is complete (see the Zaria-ULT block specification, section 9).
+position also to the pilot table. After an early estimate a few tones that no
+unit holds are not written (Zaria-ULT block specification, section 8). The
+symbol is written to the buffer half of its parity. Its pilots drive the
+loops as they arrive, and its processing starts when it is complete (see the
+Zaria-ULT block specification, section 9).
 
 3 Allocation
 ============

@@ -388,6 +388,18 @@ current symbol, and the sequencer reads an entry only when its bit is set.
 Both read ports of the two tables are shared between the input side and the
 sequencer, with the input side first.
 
+The symbol and estimate banks are single-port, and a write never meets a
+read in them. A buffer half is busy from its symbol's completion until the
+symbol's last beat has been sent, which comes well after the bank reads of
+its last tones, and a ``tone_first`` that finds its half busy is an overrun.
+An early estimate stops the issue two cycles after its ``est_first`` is in
+the input register, and the estimate reads already issued reach the banks up
+to six cycles after the new set's first tone would be written. The first
+seven tones of such a set (-1024 to -1018) are therefore not written. No
+unit holds a tone below -1012, so these words are never read. The pilot table
+gives an estimate write the port and retries the read, and the two register
+files have a read port of their own.
+
 9 Pipeline and budgets
 ======================
 

@@ -127,8 +127,10 @@ module bank_read
   // -------------------------------------------------------------------------
   // Bank controls, registered beside the macros
   // -------------------------------------------------------------------------
-  // A write takes the bank when it meets a read; in operation only an
-  // aborted symbol's estimate read can meet the new estimate set.
+  // A write would take the bank from a read, but none meets one. A buffer
+  // half stays busy until its symbol's last beat has been sent, and an
+  // estimate set that aborts a symbol leaves unwritten the first seven
+  // tones, which that symbol's last estimate reads could meet.
   logic [7:0]      sym_a_enable;
   logic [7:0]      sym_a_write;
   logic [7:0][7:0] sym_a_address;

@@ -92,12 +92,31 @@ module est_in
     end
   end
 
+  // After an early estimate the aborted symbol's last reads reach the banks
+  // up to eight cycles after estimate_start, and tone t of the new set is
+  // written t + 2 cycles after it, so tones 0 to 6 are not written. No unit
+  // holds a tone below -1012, so those words are never read.
+  localparam int GUARD_TONES = 7;
+
+  logic early;
+  logic guard_skip;
+  logic guard_now;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      guard_skip <= 1'b0;
+    else if (estimate_start)
+      guard_skip <= early;
+  end
+
+  assign guard_now = (estimate_start ? early : guard_skip) && tone < 11'(GUARD_TONES);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       est_write      <= 1'b0;
       est_write_tone <= '0;
     end else begin
-      est_write      <= take;
+      est_write      <= take && !guard_now;
       est_write_tone <= tone;
     end
   end
@@ -187,7 +206,6 @@ module est_in
   // ppdu_start follows est_first by two cycles, so that it comes in the cycle
   // in which the allocation intake commits a complete pending allocation,
   // and the new allocation holds from the cycle after ppdu_start.
-  logic       early;
   logic [1:0] start_delay;
   logic [1:0] abort_delay;
 

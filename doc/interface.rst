@@ -88,7 +88,9 @@ Zaria-ULT block specification, section 9).
 An entry is transferred in a cycle in which ``alloc_valid`` and
 ``alloc_ready`` are both high. The entries of one allocation may come in any
 order, the last with ``alloc_last`` high. ``alloc_ready`` is high only while
-the core is out of reset and no symbol is being received or processed.
+the core is out of reset and no symbol is being received or processed. It is
+low from the cycle after a ``tone_first`` until that symbol's processing has
+ended, or until its reception has ended if it is dropped.
 
 .. table:: Allocation entry
 

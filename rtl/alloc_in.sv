@@ -20,6 +20,7 @@ module alloc_in
   // symbol state; tone_valid and tone_first come straight from the pins
   input  logic             tone_valid,
   input  logic             tone_first,
+  input  logic             tone_first_registered,
   input  logic             receiving,
   input  logic             processing,
   input  logic             estimate_start,
@@ -363,12 +364,13 @@ module alloc_in
   // Ready
   // ---------------------------------------------------------------------------
   // One entry at a time. The ready register falls in the cycle after an
-  // entry or a tone_first at the pins, before the input register shows it.
+  // entry or a tone_first at the pins, and the tone_first in the tone input
+  // register holds it low for the cycle before receiving rises.
   logic busy;
   logic blocked;
 
   assign busy    = take | in_valid | s1_valid | s2_valid | user_write;
-  assign blocked = receiving | processing | (tone_valid & tone_first);
+  assign blocked = receiving | processing | tone_first_registered | (tone_valid & tone_first);
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -32,7 +32,8 @@ module tone_in
   output logic         symbol_complete,
   output logic         symbol_complete_parity,
 
-  // symbol state for the pilot path
+  // symbol state for the pilot path and the allocation intake
+  output logic         tone_first_registered,
   output logic         receiving,
   output logic         symbol_start,
   output logic         symbol_parity,
@@ -170,6 +171,9 @@ module tone_in
       end
     end
   end
+
+  // tone_first in the input register, for alloc_ready
+  assign tone_first_registered = first;
 
   // ---------------------------------------------------------------------------
   // Tone tap for the pilot path

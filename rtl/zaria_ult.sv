@@ -100,6 +100,7 @@ module zaria_ult
   logic [127:0]       sym_write_data;
   logic               symbol_complete;
   logic               symbol_complete_parity;
+  logic               tone_first_registered;
   logic               receiving;
   logic               symbol_start;
   logic               symbol_parity;
@@ -165,6 +166,7 @@ module zaria_ult
     .sym_write_data         (sym_write_data),
     .symbol_complete        (symbol_complete),
     .symbol_complete_parity (symbol_complete_parity),
+    .tone_first_registered  (tone_first_registered),
     .receiving              (receiving),
     .symbol_start           (symbol_start),
     .symbol_parity          (symbol_parity),
@@ -209,6 +211,7 @@ module zaria_ult
     .alloc_ready            (alloc_ready),
     .tone_valid             (tone_valid),
     .tone_first             (tone_first),
+    .tone_first_registered  (tone_first_registered),
     .receiving              (receiving),
     .processing             (processing),
     .estimate_start         (estimate_start),

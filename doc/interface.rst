@@ -71,15 +71,19 @@ A PPDU is an estimate set followed by data symbols. The estimate set must be
 complete (2,048 tones) before the first ``tone_first`` of the PPDU. A data
 symbol is complete at its 2,048th tone. A symbol is being received from its
 ``tone_first`` to that tone, and being processed from then until its last beat
-has been sent.
+has been sent. It holds the buffer half of its parity for that whole time. A
+``tone_first`` or ``est_first`` in the cycle of the last beat (``out_valid``
+high) comes after the processing.
 
 Estimates are written to the estimate banks, and the estimates of every pilot
-position also to the pilot table. The symbol is written to the buffer half of
-its parity. Its pilots drive the loops as they arrive, and its processing
-starts when it is complete (see the Zaria-ULT block specification, section 9).
-A symbol whose allocation holds no unit sends no beat, and its processing ends
-33 cycles after its last tone. Estimate tones with ``est_first`` low before
-any ``est_first``, or after a set's 2,048th tone, are ignored and not counted.
+position also to the pilot table. After an early estimate a few tones that no
+unit holds are not written (Zaria-ULT block specification, section 8). The
+symbol is written to the buffer half of its parity. Its pilots drive the
+loops as they arrive, and its processing starts when it is complete (see the
+Zaria-ULT block specification, section 9). A symbol whose allocation holds no
+unit sends no beat, and its processing ends 33 cycles after its last tone.
+Estimate tones with ``est_first`` low before any ``est_first``, or after a
+set's 2,048th tone, are ignored and not counted.
 
 3 Allocation
 ============
@@ -87,9 +91,11 @@ any ``est_first``, or after a set's 2,048th tone, are ignored and not counted.
 An entry is transferred in a cycle in which ``alloc_valid`` and
 ``alloc_ready`` are both high. The entries of one allocation may come in any
 order, the last with ``alloc_last`` high. ``alloc_ready`` is high only while
-the core is out of reset and no symbol is being received or processed.
-``alloc_ready`` is low for five cycles after each entry, so entries are taken
-at most every sixth cycle.
+the core is out of reset and no symbol is being received or processed. It is
+low from the cycle after a ``tone_first`` until that symbol's processing has
+ended, or until its reception has ended if it is dropped. ``alloc_ready`` is
+low for five cycles after each entry, so entries are taken at most every
+sixth cycle.
 
 .. table:: Allocation entry
 
@@ -286,7 +292,8 @@ count ``n`` of the pilot polarity advances at every ``tone_first``,
 for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
 symbol never holds the block. When an aborted unit's last beat was already
 complete, a beat with ``out_tones`` 0 and ``out_last`` high closes it. That
-beat needs a credit like any other.
+beat needs a credit like any other. An aborted symbol is being processed until
+its closing beat has been sent.
 
 7 Resets
 ========

@@ -317,21 +317,47 @@ remodulated symbol is ``x = d * N`` for each axis (Q14, unit energy).
 6.3 Leakage
 -----------
 
-The source tone ``j`` (an edge tone of the other unit) with decision ``x``
-gives, at antenna ``a``,
+A source unit with a carrier offset of eps tone spacings leaks eps / (j - k)
+of its received tone ``j`` into tone ``k``, and the leakage reaches the
+victim's output turned by the source unit's correction less the victim
+unit's. The canceller subtracts this term for every source tone ``j`` (an
+edge tone of the other unit) and victim tone ``k``.
 
-``r_a = (H_a(j) * x) >>> 14`` (complex, 18 bits each for I and Q)
+The turn is taken once per boundary, at the lower unit's last tone ``l`` and
+the upper unit's first tone ``u``. With ``a(t)`` the bits 23 to 16 of the
+derotation angle ``(2^24 - phi(t)) mod 2^24`` of tone ``t`` in its own unit
+(section 5),
+
+* ``psi = (a(u) - a(l)) mod 2^8`` (2^-8 turn)
+* ``c = round(32 cos(2 pi psi / 256))`` and ``s = round(32 sin(2 pi psi / 256))``
+
+A source in the lower unit takes ``c`` and ``s``, and a source in the upper
+unit takes ``c`` and ``-s``. The decision ``x`` of source tone ``j`` is
+remodulated through its estimate turned in this way, at antenna ``a``:
+
+* ``H'_aI = (H_aI(j) * c - H_aQ(j) * s) >>> 5`` and
+  ``H'_aQ = (H_aI(j) * s + H_aQ(j) * c) >>> 5`` (17 bits each)
+* ``r_a = (H'_a * x) >>> 14`` (complex, 18 bits each for I and Q)
 
 The tap from source ``j`` into victim ``k`` is
 
-``g = sign(k - j) * ((delta * G(|k - j|)) >>> 18)``
+``g = sign(j - k) * ((omega * G(|j - k|)) >>> 18)``
 
-with ``delta = omega(source unit) - omega(victim unit)`` from the rates after
-this symbol's update, and ``G(d) = floor(32768 / d)`` for d = 1 to 16. The
-leakage is ``j * g * r_a``, and the victim's sample is
+with ``omega`` the source unit's rate after this symbol's update and
+``G(d) = floor(2^17 / (5 d))`` for d = 1 to 16. The rate is
+``omega = eps * (N + N_GI) / N * 2^18`` with N = 2,048 and N_GI = 512, so
+``g / 2^15`` is eps / (j - k) to within the rounding of ``G`` and of the
+shift. The victim's sample is
 
-* ``I'' = sat_16(I' - ((sum over sources of (-g * r_aQ)) + 2^14) >>> 15)``
-* ``Q'' = sat_16(Q' - ((sum over sources of (g * r_aI)) + 2^14) >>> 15)``
+* ``I'' = sat_16(I' - (((sum over sources of g * r_aI) + 2^14) >>> 15))``
+* ``Q'' = sat_16(Q' - (((sum over sources of g * r_aQ) + 2^14) >>> 15))``
+
+One turn per boundary stands in for the turn of each pair of tones, which
+differs from it by at most ``2 (|tau_lower| + |tau_upper|)``, and the 8-bit
+angles and the 32 steps of ``c`` and ``s`` leave the turned term within 5%
+of the exact one. The tap is only as accurate as the source unit's
+rate, so the canceller removes less while the loop of section 4.4 has not
+settled on the offset.
 
 When ``CONTROL`` bit 0 is 0 for the symbol, no tone is changed. A source tone
 that was never issued (an aborted symbol) contributes nothing.
@@ -550,9 +576,10 @@ cells, 22,718 of them registers.
    ================================  ========  ===========  ===========  ==========
 
 The canceller's slicer and leakage arithmetic needs about 24 products of
-16 by 16 bits and 24 of 10 by 18 bits for one edge tone a cycle, and a
-multiplier of 16 by 16 bits takes 470 to 700 cells here, so the canceller
-alone is more than twice its planned share. Every register also carries
+16 by 16 bits, 16 of 16 by 6 bits for the turned estimate and 24 of 10 by
+18 bits for one edge tone a cycle, and a multiplier of 16 by 16 bits takes
+470 to 700 cells here, so the canceller alone is more than twice its
+planned share. Every register also carries
 an inverter unless the stage after it takes the inverted value, because
 the scan flops have only an inverted output.
 

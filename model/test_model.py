@@ -195,10 +195,62 @@ def check_slicer_and_taps():
         failures.append("64-QAM slice %s" % (model.slice_tone(5, word, estimate),))
     if model.slice_tone(0, word, estimate) != (16384, 0) or model.slice_tone(9, word, estimate) != (0, 0):
         failures.append("BPSK or unsliced")
-    if model.leak_tap(100, 10, 9) != 12 or model.leak_tap(100, 9, 12) != -4 \
-            or model.leak_tap(-100, 10, 9) != -13:
+    # (100 * 26214) >> 18 = 9 and (100 * 8738) >> 18 = 3; the sign follows the shift
+    if model.leak_tap(100, 10, 9) != -9 or model.leak_tap(100, 9, 12) != 3 \
+            or model.leak_tap(-100, 10, 9) != 10:
         failures.append("leak taps")
     return failures
+
+
+def check_canceller():
+    failures = []
+    worst = 0
+    for angle in range(256):
+        cosine, sine = model.turn_factors(angle)
+        turn = 2 * math.pi * angle / 256
+        worst = max(worst, abs(cosine - 32 * math.cos(turn)), abs(sine - 32 * math.sin(turn)))
+    if worst > 0.5:
+        failures.append("turn table error %.2f" % worst)
+    # a quarter turn maps H = 1000 to 1000j
+    estimate = model.pack_word([(1000, 0), (0, 1000), (-640, 320), (0, 0)])
+    if model.turn_estimate(estimate, *model.turn_factors(64))[:3] != [(0, 1000), (-1000, 0), (-320, -640)]:
+        failures.append("quarter turn of the estimate")
+
+    # Physical leakage: a source unit below with carrier offset eps leaks
+    # eps / (j - k) of its received value into tone k, turned by the
+    # source's correction less the victim's. The canceller must remove it to
+    # within the rounding of the tap, the table and the turned estimate.
+    sources = (100, 101, 102)
+    victims = (104, 105, 106)
+    for eps, phase in ((0.006, 0.1), (-0.004, 0.37), (0.005, 0.8)):
+        omega = round(eps * 1.25 * (1 << 18))
+        angle = round(phase * 256) % 256
+        turn = complex(math.cos(2 * math.pi * angle / 256), math.sin(2 * math.pi * angle / 256))
+        cosine, sine = model.turn_factors(angle)
+        leaked = []
+        physical = {victim: [0j] * model.ANTENNAS for victim in victims}
+        for index, source in enumerate(sources):
+            estimate = model.pack_word([(6000 + 500 * index, -3000), (-4000, 7000 - 300 * index),
+                                        (8000, 1000), (-2500, -6500)])
+            decision = ((-1) ** index * 3 * 5181, 5181)
+            remodulated = model.remodulate(model.turn_estimate(estimate, cosine, sine), decision)
+            leaked.append((source, omega, remodulated))
+            for (h_i, h_q), antenna in zip(model.unpack_word(estimate), range(model.ANTENNAS)):
+                value = complex(h_i, h_q) * complex(*decision) / 16384
+                for victim in victims:
+                    physical[victim][antenna] += eps / (source - victim) * value * turn
+        for victim in victims:
+            own = [(1200, -800)] * model.ANTENNAS
+            received = [(own_i + round(leak.real), own_q + round(leak.imag))
+                        for (own_i, own_q), leak in zip(own, physical[victim])]
+            word = model.cancel_tone(model.pack_word(received), victim, leaked)
+            for (got_i, got_q), (own_i, own_q), leak in zip(model.unpack_word(word), own,
+                                                             physical[victim]):
+                residual = abs(complex(got_i - own_i, got_q - own_q))
+                if residual > 0.03 * abs(leak) + 2:
+                    failures.append("eps %g, victim %d: residual %.1f of leakage %.1f"
+                                    % (eps, victim, residual, abs(leak)))
+    return failures[:4]
 
 
 def check_credit_overflow():
@@ -285,7 +337,7 @@ def check_cases():
 
 CHECKS = [check_polarity, check_tone_plan, check_pilots, check_cordic_angle,
           check_cordic_sincos, check_rotation, check_loop, check_slicer_and_taps,
-          check_credit_overflow, check_cases]
+          check_canceller, check_credit_overflow, check_cases]
 
 # ---------------------------------------------------------------------------
 # Deliberate faults, to see each check fail once
@@ -314,6 +366,9 @@ def break_model(name):
         model.LEVEL_16QAM = 5180
     elif name == "tap":
         model.LEAK_TAP = (32767,) + model.LEAK_TAP[1:]
+    elif name == "turn":
+        original_factors = model.turn_factors
+        model.turn_factors = lambda angle: (original_factors(angle)[0], -original_factors(angle)[1])
     elif name == "credit":
         model.CREDIT_MAX = 64
     elif name == "w1c":

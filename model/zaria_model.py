@@ -2,6 +2,8 @@
 # zaria_model.py : bit-exact reference model of Zaria-ULT
 # ===========================================================================
 
+import math
+
 # ---------------------------------------------------------------------------
 # Constants
 # ---------------------------------------------------------------------------
@@ -46,7 +48,11 @@ LEVEL_64QAM = 2528
 THRESHOLD_16QAM = (41449,)
 THRESHOLD_64QAM = (20225, 40450, 60675)
 
-LEAK_TAP = tuple(32768 // distance for distance in range(1, 17))
+# G(d) = floor(2^17 / (5 d)): 2^15 / d, times N / (N + N_GI) = 4/5 to turn a
+# rate per symbol into an offset in tone spacings
+LEAK_TAP = tuple((1 << 17) // (5 * distance) for distance in range(1, 17))
+# round(32 cos(2 pi i / 256)) for i = 0 to 64
+TURN_COSINE = tuple(round(32 * math.cos(2 * math.pi * index / 256)) for index in range(65))
 BOUNDARY_GAP = 8
 EDGE_TONES = 3
 BEAT_TONES = 4
@@ -524,27 +530,47 @@ def slice_tone(mcs, word, estimate_word):
     return 0, 0
 
 
-def remodulate(estimate_word, decision):
-    x_i, x_q = decision
-    return [((h_i * x_i - h_q * x_q) >> 14, (h_i * x_q + h_q * x_i) >> 14)
+def turn_factors(angle):
+    """c and s of an angle in 2^-8 turn, 32 for 1."""
+    quadrant = (angle >> 6) & 3
+    index = angle & 63
+    near = TURN_COSINE[index]
+    far = TURN_COSINE[64 - index]
+    return ((near, far), (-far, near), (-near, -far), (far, -near))[quadrant]
+
+
+def turn_estimate(estimate_word, cosine, sine):
+    return [((h_i * cosine - h_q * sine) >> 5, (h_i * sine + h_q * cosine) >> 5)
             for h_i, h_q in unpack_word(estimate_word)]
 
 
-def leak_tap(delta, victim, source):
+def remodulate(estimate, decision):
+    # estimate: samples per antenna, already turned to the victim's frame
+    x_i, x_q = decision
+    return [((h_i * x_i - h_q * x_q) >> 14, (h_i * x_q + h_q * x_i) >> 14)
+            for h_i, h_q in estimate]
+
+
+def derotation_angle(state, tone):
+    """Bits 23..16 of the lane's derotation angle 2^24 - phi for a tone."""
+    return ((1 << 24) - tone_phase(state.theta, state.tau, tone)) % (1 << 24) >> 16
+
+
+def leak_tap(omega, victim, source):
     distance = abs(victim - source)
-    sign = 1 if victim > source else -1
-    return sign * ((delta * LEAK_TAP[distance - 1]) >> 18)
+    sign = 1 if source > victim else -1
+    return sign * ((omega * LEAK_TAP[distance - 1]) >> 18)
 
 
-def cancel_tone(word, victim, sources, delta):
-    # sources: list of (tone, remodulated samples per antenna)
+def cancel_tone(word, victim, sources):
+    # sources: list of (tone, source unit's omega, remodulated samples per antenna)
     sums_i = [0] * ANTENNAS
     sums_q = [0] * ANTENNAS
-    for source, leaked in sources:
-        tap = leak_tap(delta, victim, source)
+    for source, omega, leaked in sources:
+        tap = leak_tap(omega, victim, source)
         for antenna, (r_i, r_q) in enumerate(leaked):
-            sums_i[antenna] += -tap * r_q
-            sums_q[antenna] += tap * r_i
+            sums_i[antenna] += tap * r_i
+            sums_q[antenna] += tap * r_q
     samples = []
     for antenna, (i_part, q_part) in enumerate(unpack_word(word)):
         i_out = sat(i_part - ((sums_i[antenna] + (1 << 14)) >> 15), 16)
@@ -580,7 +606,7 @@ def process_symbol(units, symbol, estimates, states, cancel_enable):
     if not cancel_enable:
         return result
 
-    def edge(unit, upper_end):
+    def edge(unit, upper_end, cosine, sine):
         positions = range(len(unit.tones) - EDGE_TONES, len(unit.tones)) if upper_end \
             else range(EDGE_TONES)
         edges = []
@@ -588,21 +614,27 @@ def process_symbol(units, symbol, estimates, states, cancel_enable):
             tone = unit.tones[position]
             estimate = estimates[tone + 1024]
             decision = slice_tone(unit.mcs, rotated[unit.first_slot][position], estimate)
-            edges.append((position, tone, remodulate(estimate, decision)))
+            leaked = remodulate(turn_estimate(estimate, cosine, sine), decision)
+            edges.append((position, tone, leaked))
         return edges
 
+    # One relative phase per boundary, from the lower unit's last tone and the
+    # upper unit's first: the lower unit's correction less the upper's
     for lower, upper in boundaries(units):
-        lower_edges = edge(lower, True)
-        upper_edges = edge(upper, False)
-        lower_omega = states[lower.first_slot].omega
-        upper_omega = states[upper.first_slot].omega
-        for victim, victim_edges, source_edges, delta in (
-                (lower, lower_edges, upper_edges, upper_omega - lower_omega),
-                (upper, upper_edges, lower_edges, lower_omega - upper_omega)):
-            sources = [(tone, leaked) for _, tone, leaked in source_edges]
+        lower_state = states[lower.first_slot]
+        upper_state = states[upper.first_slot]
+        turn = (derotation_angle(upper_state, upper.tones[0])
+                - derotation_angle(lower_state, lower.tones[-1])) & 0xFF
+        cosine, sine = turn_factors(turn)
+        lower_edges = edge(lower, True, cosine, sine)
+        upper_edges = edge(upper, False, cosine, -sine)
+        for victim, victim_edges, source_edges, omega in (
+                (lower, lower_edges, upper_edges, upper_state.omega),
+                (upper, upper_edges, lower_edges, lower_state.omega)):
+            sources = [(tone, omega, leaked) for _, tone, leaked in source_edges]
             for position, tone, _ in victim_edges:
                 word = rotated[victim.first_slot][position]
-                result[victim.first_slot][position] = cancel_tone(word, tone, sources, delta)
+                result[victim.first_slot][position] = cancel_tone(word, tone, sources)
     return result
 
 

@@ -33,7 +33,6 @@ module bank_read
   input  logic [11:0]             issue_user,
   input  logic [3:0]              issue_mcs,
   input  logic [11:0]             issue_omega,
-  input  logic [11:0]             issue_neighbour_omega,
   input  logic [3:0]              issue_gap,
   input  logic                    issue_boundary_id,
   input  logic                    issue_cancel_enable,
@@ -52,7 +51,6 @@ module bank_read
   output logic [11:0]             read_user,
   output logic [3:0]              read_mcs,
   output logic [11:0]             read_omega,
-  output logic [11:0]             read_neighbour_omega,
   output logic [3:0]              read_gap,
   output logic                    read_boundary_id,
   output logic                    read_cancel_enable,
@@ -479,7 +477,7 @@ module bank_read
   // Sideband delay
   // -------------------------------------------------------------------------
   localparam int LANE_BITS   = 6;
-  localparam int COMMON_BITS = 46;
+  localparam int COMMON_BITS = 34;
 
   logic [LANES-1:0]                control_lane [READ_LATENCY];
   logic [1:0]                      control_marker [READ_LATENCY];
@@ -511,7 +509,7 @@ module bank_read
 
   always_ff @(posedge read_clk) begin
     lane_sideband[0] <= lane_sideband_in;
-    common_sideband[0] <= {issue_user, issue_mcs, issue_omega, issue_neighbour_omega, issue_gap,
+    common_sideband[0] <= {issue_user, issue_mcs, issue_omega, issue_gap,
                            issue_boundary_id, issue_cancel_enable};
     for (int stage = 1; stage < READ_LATENCY; stage++) begin
       lane_sideband[stage] <= lane_sideband[stage - 1];
@@ -521,7 +519,7 @@ module bank_read
 
   assign read_lane_valid = control_lane[READ_LATENCY - 1];
   assign {read_symbol_end, read_close} = control_marker[READ_LATENCY - 1];
-  assign {read_user, read_mcs, read_omega, read_neighbour_omega, read_gap, read_boundary_id,
+  assign {read_user, read_mcs, read_omega, read_gap, read_boundary_id,
           read_cancel_enable} = common_sideband[READ_LATENCY - 1];
 
   always_comb begin

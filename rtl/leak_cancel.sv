@@ -22,7 +22,6 @@ module leak_cancel
   input  logic [11:0]             user,
   input  logic [3:0]              mcs,
   input  logic [11:0]             omega,
-  input  logic [11:0]             neighbour_omega,
   input  logic [3:0]              gap,
   // A boundary is recognised by the first tone of its lower side instead
   /* verilator lint_off UNUSEDSIGNAL */
@@ -34,6 +33,9 @@ module leak_cancel
 
   // rotated tones, twelve cycles after issue
   input  logic [LANES-1:0][127:0] rotated,
+
+  // bits 23..16 of the lanes' derotation angles, one cycle after issue
+  input  logic [LANES-1:0][7:0]   lane_angle,
 
   // corrected tones, OUTPUT_STAGE cycles after issue, tone_data unregistered
   output logic [LANES-1:0]        tone_valid,
@@ -54,7 +56,11 @@ module leak_cancel
   // estimate enters step 0 of the slicer at stage 10 + wait, its rotated
   // tone is read at step 2, and its leakage is in the sums at step 9. The
   // first victim of a boundary takes its correction from the sums in the
-  // cycle after the last source is in, and leaves in the next.
+  // cycle after the last source is in, and leaves in the next. The turn of a
+  // boundary is loaded when its fourth source, the upper unit's first tone,
+  // is at step 0. Its sources read it at step 5, two to seven cycles after
+  // the cycle of the load, so one register serves every boundary: the next
+  // one loads it at least nine cycles later.
   localparam int WAIT         = (LANES == 1) ? 0 : (LANES == 2) ? 2 : 3;
   localparam int MATCH_STEP   = 2;
   localparam int SUM_STEP     = 9;
@@ -220,6 +226,35 @@ module leak_cancel
   assign rotated_out = rotated_stage[OUTPUT_STAGE] ^ {(128 * LANES){(OUTPUT_STAGE - 13) % 2 == 1}};
 
   // -------------------------------------------------------------------------
+  // Lane angles and the angles of a boundary
+  // -------------------------------------------------------------------------
+  // The angles are delayed to meet the estimates at stage 9, inverted in
+  // every other stage like the other delay lines. The lower unit's last tone
+  // and the upper unit's first leave their angles for the turn of the
+  // boundary.
+  logic [LANES-1:0][7:0] angle_stage [2:9];
+  logic [LANES-1:0][7:0] angle_in;
+  logic [7:0]            angle_lower;
+  logic [7:0]            angle_upper;
+
+  always_ff @(posedge clk) begin
+    angle_stage[2] <= lane_angle;
+    for (int stage = 3; stage <= 9; stage++)
+      angle_stage[stage] <= ~angle_stage[stage - 1];
+  end
+
+  assign angle_in = angle_stage[9] ^ {(8 * LANES){(9 - 2) % 2 == 1}};
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_valid[lane] && high_edge[lane] && edge_index[lane] == 2'd2)
+        angle_lower <= angle_in[lane];
+      if (lane_valid[lane] && low_edge[lane] && edge_index[lane] == 2'd0)
+        angle_upper <= angle_in[lane];
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Edge tones waiting for the slicer
   // -------------------------------------------------------------------------
   // Index w holds the tones at stage 9 + w; index 0 is the input itself
@@ -229,11 +264,10 @@ module leak_cancel
   logic [LANES-1:0][1:0]   wait_index [0:WAIT];
   logic [3:0]              wait_mcs [0:WAIT];
   logic [11:0]             wait_omega [0:WAIT];
-  logic [11:0]             wait_neighbour [0:WAIT];
   logic [3:0]              wait_gap [0:WAIT];
   logic [WAIT:0][LANES-1:0] pick;
   logic [LANES-1:0][127:0]  tone_view [0:WAIT];
-  localparam int            WAIT_BITS = 131 * LANES + 32;
+  localparam int            WAIT_BITS = 131 * LANES + 20;
 
   assign wait_estimate[0] = estimate;
   assign wait_edge[0] = lane_valid & (low_edge | high_edge);
@@ -241,7 +275,6 @@ module leak_cancel
   assign wait_index[0] = edge_index;
   assign wait_mcs[0] = mcs;
   assign wait_omega[0] = omega;
-  assign wait_neighbour[0] = neighbour_omega;
   assign wait_gap[0] = gap;
   assign tone_view[0] = rotated;
 
@@ -260,8 +293,7 @@ module leak_cancel
 
     if (w == 1) begin : first
       always_ff @(posedge clk) begin
-        stored <= {wait_estimate[0], wait_low[0], wait_index[0], wait_mcs[0], wait_omega[0], wait_neighbour[0],
-                   wait_gap[0]};
+        stored <= {wait_estimate[0], wait_low[0], wait_index[0], wait_mcs[0], wait_omega[0], wait_gap[0]};
       end
     end else begin : later
       always_ff @(posedge clk) begin
@@ -269,8 +301,8 @@ module leak_cancel
       end
     end
 
-    assign {wait_estimate[w], wait_low[w], wait_index[w], wait_mcs[w], wait_omega[w], wait_neighbour[w],
-            wait_gap[w]} = (w % 2 == 0) ? ~stored : stored;
+    assign {wait_estimate[w], wait_low[w], wait_index[w], wait_mcs[w], wait_omega[w], wait_gap[w]}
+      = (w % 2 == 0) ? ~stored : stored;
   end
 
   // oldest first, then the lowest lane
@@ -305,17 +337,16 @@ module leak_cancel
   logic                      step_open [0:SUM_STEP-1];
   logic [1:0]                step_index [0:4];
   logic [2:0]                step_class [0:6];
-  logic signed [12:0]        step_delta [0:6];
+  logic [11:0]               step_omega [0:6];
   logic [3:0]                step_gap [0:4];
-  logic [127:0]              step_estimate [0:6];
-  logic [127:0]              estimate_stored [0:6];
+  logic [127:0]              step_estimate [0:5];
+  logic [127:0]              estimate_stored [0:5];
   logic [WAIT:0][LANES-1:0]  step_pick [0:1];
   logic [127:0]              picked_estimate;
   logic                      picked_low;
   logic [1:0]                picked_index;
   logic [3:0]                picked_mcs;
   logic [11:0]               picked_omega;
-  logic [11:0]               picked_neighbour;
   logic [3:0]                picked_gap;
 
   always_comb begin
@@ -324,7 +355,6 @@ module leak_cancel
     picked_index = '0;
     picked_mcs = '0;
     picked_omega = '0;
-    picked_neighbour = '0;
     picked_gap = '0;
     for (int w = 0; w <= WAIT; w++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -334,7 +364,6 @@ module leak_cancel
           picked_index = picked_index | wait_index[w][lane];
           picked_mcs = picked_mcs | wait_mcs[w];
           picked_omega = picked_omega | wait_omega[w];
-          picked_neighbour = picked_neighbour | wait_neighbour[w];
           picked_gap = picked_gap | wait_gap[w];
         end
       end
@@ -357,7 +386,7 @@ module leak_cancel
     step_open[0] <= !picked_low && picked_index == 2'd0;
     step_index[0] <= picked_index;
     step_class[0] <= slicer_class(picked_mcs);
-    step_delta[0] <= 13'(signed'(picked_omega)) - 13'(signed'(picked_neighbour));
+    step_omega[0] <= picked_omega;
     step_gap[0] <= picked_gap;
     estimate_stored[0] <= ~picked_estimate;
     step_pick[0] <= pick;
@@ -370,17 +399,17 @@ module leak_cancel
       step_index[step] <= step_index[step - 1];
       step_gap[step] <= step_gap[step - 1];
     end
-    for (int step = 1; step <= 6; step++) begin
-      step_delta[step] <= step_delta[step - 1];
+    for (int step = 1; step <= 6; step++)
+      step_omega[step] <= step_omega[step - 1];
+    for (int step = 1; step <= 5; step++)
       estimate_stored[step] <= ~estimate_stored[step - 1];
-    end
     for (int step = 1; step <= 6; step++)
       step_class[step] <= step_class[step - 1];
   end
 
   // Like the delay lines, the estimate is held inverted at every other step
   always_comb begin
-    for (int step = 0; step <= 6; step++)
+    for (int step = 0; step <= 5; step++)
       step_estimate[step] = estimate_stored[step] ^ {128{step % 2 == 0}};
   end
 
@@ -389,6 +418,63 @@ module leak_cancel
 
   always_ff @(posedge clk) begin
     match_select <= step_pick[1];
+  end
+
+  // -------------------------------------------------------------------------
+  // Turn of the boundary, step 0
+  // -------------------------------------------------------------------------
+  // The turn psi = upper angle - lower angle is the lower unit's correction
+  // less the upper unit's, in 2^-8 turn. Its c and s (32 for 1) come from a
+  // quarter-wave table as three radix-4 digits each for step 5, one copy
+  // for each antenna to keep the fanout low. A quadrant that negates c or s
+  // inverts the signs of its digits.
+  function automatic logic [2:0][2:0] turn_digits(input logic [5:0] magnitude, input logic flip);
+    logic [6:0]      bits;
+    logic [2:0][2:0] digits;
+    logic            one;
+    logic            two;
+    bits = {1'b0, magnitude[4:0], 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      one = bits[2*digit+1] ^ bits[2*digit];
+      two = (bits[2*digit+2] ^ bits[2*digit+1]) & !one;
+      digits[digit] = {bits[2*digit+2] ^ flip, two, one};
+    end
+    // 32 is one digit of 2 at weight 16
+    if (magnitude[5])
+      digits = {{flip, 2'b10}, {flip, 2'b00}, {flip, 2'b00}};
+    return digits;
+  endfunction
+
+  logic            turn_load;
+  logic [7:0]      turn;
+  logic [5:0]      turn_near;
+  logic [5:0]      turn_far;
+  logic [2:0][2:0] next_cosine;
+  logic [2:0][2:0] next_sine;
+  logic [3:0][2:0] cosine_one;
+  logic [3:0][2:0] cosine_two;
+  logic [3:0][2:0] cosine_negative;
+  logic [3:0][2:0] sine_one;
+  logic [3:0][2:0] sine_two;
+  logic [3:0][2:0] sine_negative;
+
+  assign turn_load = step_valid[0] && step_side[0] && step_index[0] == 2'd0;
+  assign turn = angle_upper - angle_lower;
+  assign turn_near = TURN_COSINE[7'(turn[5:0])];
+  assign turn_far = TURN_COSINE[7'd64 - 7'(turn[5:0])];
+  assign next_cosine = turn_digits(turn[6] ? turn_far : turn_near, turn[7] ^ turn[6]);
+  assign next_sine = turn_digits(turn[6] ? turn_near : turn_far, turn[7]);
+
+  always_ff @(posedge clk) begin
+    if (turn_load) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        for (int digit = 0; digit < 3; digit++) begin
+          {cosine_negative[antenna][digit], cosine_two[antenna][digit], cosine_one[antenna][digit]}
+            <= next_cosine[digit];
+          {sine_negative[antenna][digit], sine_two[antenna][digit], sine_one[antenna][digit]} <= next_sine[digit];
+        end
+      end
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -527,9 +613,77 @@ module leak_cancel
   end
 
   // -------------------------------------------------------------------------
-  // Remodulation r = (N * H * d) >>> 14, steps 6 and 7
+  // Turned estimate H' = (H * (c + js)) >>> 5, step 5
   // -------------------------------------------------------------------------
-  // H * d is formed first and scaled by N in the next step. Both products
+  // A source in the upper unit takes s negated. Each output is one sum of six
+  // rows, three from the digits of c and three from those of s. A row is a
+  // 17-bit signed multiple of a sample, inverted for a negative digit, with
+  // its sign bit inverted as in the leakage rows below. |H'| stays below
+  // 47,154, so the sum fits 22 bits and H' 17.
+  localparam logic [21:0] TURN_SIGNS = 22'h2A0000;
+
+  function automatic logic [2:0][21:0] turn_rows(input logic signed [15:0] value, input logic [2:0] one,
+                                                 input logic [2:0] two, input logic [2:0] negative);
+    logic [16:0]      wide;
+    logic [16:0]      row;
+    logic [2:0][21:0] rows;
+    wide = 17'(value);
+    for (int digit = 0; digit < 3; digit++) begin
+      row = (({17{one[digit]}} & wide) | ({17{two[digit]}} & (wide << 1))) ^ {17{negative[digit]}};
+      rows[digit] = 22'({!row[16], row[15:0]}) << (2 * digit);
+    end
+    return rows;
+  endfunction
+
+  // the carries of two products' negative digits, at bits 2d and 2d + 1
+  function automatic logic [21:0] turn_carries(input logic [2:0] first, input logic [2:0] second);
+    logic [21:0] carries;
+    carries = 22'd0 - TURN_SIGNS;
+    for (int digit = 0; digit < 3; digit++) begin
+      carries[2 * digit] = first[digit] ^ second[digit];
+      carries[2 * digit + 1] = first[digit] & second[digit];
+    end
+    return carries;
+  endfunction
+
+  logic [3:0][2:0]       source_sine_negative;
+  logic [3:0][2:0][21:0] i_cosine;
+  logic [3:0][2:0][21:0] q_sine;
+  logic [3:0][2:0][21:0] i_sine;
+  logic [3:0][2:0][21:0] q_cosine;
+  logic [7:0][21:0]      turned_sum;
+  logic [7:0][16:0]      turned;
+
+  assign source_sine_negative = sine_negative ^ {12{step_side[5]}};
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      i_cosine[antenna] = turn_rows(sample(step_estimate[5], 2*antenna), cosine_one[antenna], cosine_two[antenna],
+                                    cosine_negative[antenna]);
+      q_sine[antenna] = turn_rows(sample(step_estimate[5], 2*antenna+1), sine_one[antenna], sine_two[antenna],
+                                  ~source_sine_negative[antenna]);
+      i_sine[antenna] = turn_rows(sample(step_estimate[5], 2*antenna), sine_one[antenna], sine_two[antenna],
+                                  source_sine_negative[antenna]);
+      q_cosine[antenna] = turn_rows(sample(step_estimate[5], 2*antenna+1), cosine_one[antenna], cosine_two[antenna],
+                                    cosine_negative[antenna]);
+      turned_sum[2*antenna] = turn_carries(cosine_negative[antenna], ~source_sine_negative[antenna]);
+      turned_sum[2*antenna+1] = turn_carries(source_sine_negative[antenna], cosine_negative[antenna]);
+      for (int digit = 0; digit < 3; digit++) begin
+        turned_sum[2*antenna] = turned_sum[2*antenna] + i_cosine[antenna][digit] + q_sine[antenna][digit];
+        turned_sum[2*antenna+1] = turned_sum[2*antenna+1] + i_sine[antenna][digit] + q_cosine[antenna][digit];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++)
+      turned[part] <= turned_sum[part][21:5];
+  end
+
+  // -------------------------------------------------------------------------
+  // Remodulation r = (N * H' * d) >>> 14, steps 6 and 7
+  // -------------------------------------------------------------------------
+  // H' * d is formed first and scaled by N in the next step. Both products
   // are exact, so the order does not change r.
   logic [7:0][19:0] level_sum;
   logic [7:0][3:0]  scale_select;
@@ -538,10 +692,10 @@ module leak_cancel
 
   always_ff @(posedge clk) begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      level_sum[2*antenna] <= 20'(sample(step_estimate[6], 2*antenna) * decision_i)
-                            - 20'(sample(step_estimate[6], 2*antenna+1) * decision_q);
-      level_sum[2*antenna+1] <= 20'(sample(step_estimate[6], 2*antenna) * decision_q)
-                              + 20'(sample(step_estimate[6], 2*antenna+1) * decision_i);
+      level_sum[2*antenna] <= 20'(signed'(turned[2*antenna]) * decision_i)
+                            - 20'(signed'(turned[2*antenna+1]) * decision_q);
+      level_sum[2*antenna+1] <= 20'(signed'(turned[2*antenna]) * decision_q)
+                              + 20'(signed'(turned[2*antenna+1]) * decision_i);
     end
   end
 
@@ -566,13 +720,12 @@ module leak_cancel
   end
 
   // -------------------------------------------------------------------------
-  // Leakage taps g = sign(k - j) * ((delta * G(|k - j|)) >>> 18), steps 4 to 7
+  // Leakage taps g = sign(j - k) * ((omega * G(|j - k|)) >>> 18), steps 4 to 7
   // -------------------------------------------------------------------------
-  // Each source feeds the three edge tones of the other side. The Q sample
-  // of a victim takes g * rI and the I sample -g * rQ, so both signs of g
-  // are kept.
+  // Each source feeds the three edge tones of the other side, and both
+  // samples of a victim take the same real tap.
   logic [2:0][3:0]   distance;
-  logic [2:0][15:0]  tap_scale;
+  logic [2:0][14:0]  tap_scale;
   logic [2:0][9:0]   tap;
   logic [2:0][4:0]   gain_one;
   logic [2:0][4:0]   gain_two;
@@ -592,17 +745,16 @@ module leak_cancel
       tap_scale[victim] <= LEAK_TAP[distance[victim] - 4'd1];
   end
 
-  // |delta| is below 2^12 and G at most 2^15, so the tap lies in -512 to
-  // 511 and fits 10 bits
+  // |omega| is at most 2^11 and G below 2^15, so the tap lies in -205 to
+  // 204 and fits 10 bits
   always_ff @(posedge clk) begin
     for (int victim = 0; victim < 3; victim++)
-      tap[victim] <= 10'((29'(step_delta[6]) * 29'(signed'({1'b0, tap_scale[victim]}))) >>> 18);
+      tap[victim] <= 10'((28'(signed'(step_omega[6])) * 28'(signed'({1'b0, tap_scale[victim]}))) >>> 18);
   end
 
   // The tap is kept as radix-4 digits, so that the leakage product needs no
-  // encoder in its step. The digits are those of the I sample's gain, which
-  // is -g for a victim above its source, and the Q sample's gain -g * rI
-  // inverts their signs.
+  // encoder in its step. The digits are those of g, which is the tap negated
+  // for a victim above its source.
   logic [10:0] tap_bits [3];
 
   always_comb begin
@@ -650,10 +802,10 @@ module leak_cancel
   always_comb begin
     for (int victim = 0; victim < 3; victim++) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
-        leakage[victim][2*antenna] = leakage_rows(remodulated[2*antenna+1], gain_one[victim], gain_two[victim],
+        leakage[victim][2*antenna] = leakage_rows(remodulated[2*antenna], gain_one[victim], gain_two[victim],
                                                   gain_negative[victim]);
-        leakage[victim][2*antenna+1] = leakage_rows(remodulated[2*antenna], gain_one[victim], gain_two[victim],
-                                                    ~gain_negative[victim]);
+        leakage[victim][2*antenna+1] = leakage_rows(remodulated[2*antenna+1], gain_one[victim], gain_two[victim],
+                                                    gain_negative[victim]);
       end
     end
   end

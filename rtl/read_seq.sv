@@ -61,7 +61,6 @@ module read_seq
   output logic [11:0]             issue_user,
   output logic [3:0]              issue_mcs,
   output logic [11:0]             issue_omega,
-  output logic [11:0]             issue_neighbour_omega,
   output logic [3:0]              issue_gap,
   output logic                    issue_boundary_id,
   output logic                    issue_cancel_enable,
@@ -579,12 +578,10 @@ module read_seq
   segment_t           head_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [10:0] after_first;
-  logic [11:0]        after_omega;
 
   assign head = segment_entry[read_index[0]];
   assign head_data = segment_entry[read_index[1]];
   assign after_first = segment_entry[!read_index[1]].first;
-  assign after_omega = segment_entry[!read_index[1]].omega;
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -608,10 +605,8 @@ module read_seq
   // -------------------------------------------------------------------------
   logic               upper_known;
   logic               upper_boundary;
-  logic [11:0]        upper_omega;
   logic [3:0]         upper_gap;
   logic               lower_boundary;
-  logic [11:0]        lower_omega;
   logic [3:0]         lower_gap;
   logic               lower_id;
   logic               boundary_id;
@@ -631,7 +626,6 @@ module read_seq
       end else if (segment_count == 2'd2) begin
         upper_known <= 1'b1;
         upper_boundary <= upper_distance <= 12'sd8;
-        upper_omega <= after_omega;
         upper_gap <= upper_distance[3:0];
       end
     end
@@ -645,7 +639,6 @@ module read_seq
       lower_boundary <= 1'b0;
     end else if (unit_end) begin
       lower_boundary <= upper_boundary;
-      lower_omega <= head_data.omega;
       lower_gap <= upper_gap;
       lower_id <= boundary_id;
       if (upper_boundary)
@@ -784,7 +777,6 @@ module read_seq
       issue_user <= head_data.user;
       issue_mcs <= head_data.mcs;
       issue_omega <= head_data.omega;
-      issue_neighbour_omega <= any_low ? lower_omega : upper_omega;
       issue_gap <= any_low ? lower_gap : upper_gap;
       issue_boundary_id <= any_low ? lower_id : boundary_id;
       issue_cancel_enable <= active_cancel;

@@ -11,7 +11,8 @@ module rotator_lane
   input  logic [23:0]  phase_reload,
   input  logic [23:0]  phase_step,
   input  logic [127:0] tone_in,
-  output logic [127:0] tone_out
+  output logic [127:0] tone_out,
+  output logic [7:0]   angle_out
 );
 
   // -------------------------------------------------------------------------
@@ -73,6 +74,9 @@ module rotator_lane
       phase_acc <= phase_acc - step;
     end
   end
+
+  // the canceller's relative phase of two units
+  assign angle_out = phase_acc[23:16];
 
   // -------------------------------------------------------------------------
   // CORDIC directions, one stage ahead of the vector

@@ -387,7 +387,6 @@ module zaria_ult
   logic [11:0]            issue_user;
   logic [3:0]             issue_mcs;
   logic [11:0]            issue_omega;
-  logic [11:0]            issue_neighbour_omega;
   logic [3:0]             issue_gap;
   logic                   issue_boundary_id;
   logic                   issue_cancel_enable;
@@ -437,7 +436,6 @@ module zaria_ult
     .issue_user             (issue_user),
     .issue_mcs              (issue_mcs),
     .issue_omega            (issue_omega),
-    .issue_neighbour_omega  (issue_neighbour_omega),
     .issue_gap              (issue_gap),
     .issue_boundary_id      (issue_boundary_id),
     .issue_cancel_enable    (issue_cancel_enable),
@@ -464,7 +462,6 @@ module zaria_ult
   logic [11:0]             read_user;
   logic [3:0]              read_mcs;
   logic [11:0]             read_omega;
-  logic [11:0]             read_neighbour_omega;
   logic [3:0]              read_gap;
   logic                    read_boundary_id;
   logic                    read_cancel_enable;
@@ -503,7 +500,6 @@ module zaria_ult
     .issue_user            (issue_user),
     .issue_mcs             (issue_mcs),
     .issue_omega           (issue_omega),
-    .issue_neighbour_omega (issue_neighbour_omega),
     .issue_gap             (issue_gap),
     .issue_boundary_id     (issue_boundary_id),
     .issue_cancel_enable   (issue_cancel_enable),
@@ -520,7 +516,6 @@ module zaria_ult
     .read_user             (read_user),
     .read_mcs              (read_mcs),
     .read_omega            (read_omega),
-    .read_neighbour_omega  (read_neighbour_omega),
     .read_gap              (read_gap),
     .read_boundary_id      (read_boundary_id),
     .read_cancel_enable    (read_cancel_enable),
@@ -532,6 +527,7 @@ module zaria_ult
   // Rotator lanes
   // -------------------------------------------------------------------------
   logic [LANES-1:0][127:0] rotated;
+  logic [LANES-1:0][7:0]   lane_angle;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic lane_clk;
@@ -551,7 +547,8 @@ module zaria_ult
       .phase_reload  (phase_reload[lane]),
       .phase_step    (phase_step),
       .tone_in       (read_symbol[lane]),
-      .tone_out      (rotated[lane])
+      .tone_out      (rotated[lane]),
+      .angle_out     (lane_angle[lane])
     );
   end
 
@@ -590,13 +587,13 @@ module zaria_ult
     .user            (read_user),
     .mcs             (read_mcs),
     .omega           (read_omega),
-    .neighbour_omega (read_neighbour_omega),
     .gap             (read_gap),
     .boundary_id     (read_boundary_id),
     .cancel_enable   (read_cancel_enable),
     .symbol_end      (read_symbol_end),
     .close           (read_close),
     .rotated         (rotated),
+    .lane_angle      (lane_angle),
     .tone_valid      (corrected_valid),
     .tone_data       (corrected_data),
     .tone_unit_first (corrected_unit_first),

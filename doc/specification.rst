@@ -592,3 +592,10 @@ full symbol would take 1,920 cycles, past the limit of 1,024, so ``LANES``
 stays at 2. The corrected size is above the roughly 110,000 cells that one
 sign-off run fits on this machine with every core, so the whole run takes
 three.
+
+The turned estimate and the lane angles of section 6.3 add about 1,900
+cells to the canceller, which has 54,287 in the synthesis that keeps the
+hierarchy, and the flat synthesis has 126,102 cells, 22,782 of them
+registers (run ``canceller-synth-2``). The same synthesis of the design
+before them gives 52,409 and 124,964 (run ``canceller-synth-1``). No layout
+has been made of the design with the turned estimate.

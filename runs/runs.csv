@@ -129,3 +129,4 @@ signoff-east-credit-2,fbd4fd3,eco,8.4,,8.4,,0,89094,124936,revision's whole run 
 release-credit-1,fbd4fd3,eco,10.8,,8.5,,0,97964,124936,make release-credit SIGNOFF_FULL_CORES=4 in the clone of signoff-1.1-3 after signoff-credit-2 wrote its record (beside signoff-east-credit-2; oom score 1000) in 1 h 53 min: SIGNOFF PASS zaria_ult-credit with 30 passed (lock included); record 17 of 17; the project's own pending rows were not counted as open; DRC on the same 207 windows as the whole run
 canceller-synth-1,5f9d2fa,1_synth,-3126.3,-1760061.0,,,,53444,124964,synthesis by a copy of tools/synth.tcl that sets 3 threads instead of 8 (flat and units views) on the RTL before the physical leakage tap: 22736 registers; leak_cancel 52409 cells in the units view; slacks by ideal clocks before any repair (worst at the user table's write mask); canceller ends from -448.1 ps (level_sum) to -217.9 ps
 canceller-synth-2,b020f54,1_synth,-2958.2,-1575094.0,,,,53732,126102,as canceller-synth-1 with the physical leakage tap and the turned estimate: 22782 registers; leak_cancel 54287 cells in the units view (+1878); bank_read -210 and read_seq -65; canceller ends from -309.0 ps (level_sum) to -188.1 ps with the turned estimate at -193.1 ps; no placement or routing made
+bench-3,60ebe4c,rtl,,,,,,,,the 12 bench runs of make bench (built by hand at -j 3) on the RTL with the physical leakage tap: all pass with 0 beats different from the model; latency 37 cycles and full symbol 962 (wide 994 as before); the RTL of 5f9d2fa fails workload and mixed against the new cases (188 and 116 beats differ)

@@ -566,8 +566,12 @@ def boundaries(units):
 # Symbol processing
 # ---------------------------------------------------------------------------
 
-def process_symbol(units, symbol, estimates, states, cancel_enable):
-    """Rotate and cancel one complete symbol; returns {first_slot: [words]}."""
+def process_symbol(units, symbol, estimates, states, cancel_enable, issued=None):
+    """Rotate and cancel one complete symbol; returns {first_slot: [words]}.
+
+    issued, where given, holds the tones that were issued before an abort. A
+    source tone outside it contributes nothing.
+    """
     rotated = {}
     for unit in units:
         state = states[unit.first_slot]
@@ -599,7 +603,8 @@ def process_symbol(units, symbol, estimates, states, cancel_enable):
         for victim, victim_edges, source_edges, delta in (
                 (lower, lower_edges, upper_edges, upper_omega - lower_omega),
                 (upper, upper_edges, lower_edges, lower_omega - upper_omega)):
-            sources = [(tone, leaked) for _, tone, leaked in source_edges]
+            sources = [(tone, leaked) for _, tone, leaked in source_edges
+                       if issued is None or tone in issued]
             for position, tone, _ in victim_edges:
                 word = rotated[victim.first_slot][position]
                 result[victim.first_slot][position] = cancel_tone(word, tone, sources, delta)

@@ -16,6 +16,8 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 SYMBOL_SPACING = 19584
 DRAIN_TIMEOUT = 50000
 ABORT_DELAYS = range(16, 34)
+EDGE_ABORT_DELAYS = range(30, 91)
+HALF_BUSY_POINTS = 34
 CHANNEL_RMS = 900
 WIDE_RMS = 3000
 NOISE_STEP = 14
@@ -162,9 +164,14 @@ class Case:
         self.busy = False
         self.tone_firsts = 0
         self.overruns = []
+        self.pin_decided = []
+        self.symbol_beats = []
+        self.victims = None
         self.ppdu = None
 
     def emit(self, op, payload):
+        if op == model.OP_TONE_FIRST:
+            self.symbol_beats.append(len(self.block.beats))
         self.lines.append(model.record_line(op, payload))
 
     def drain(self):
@@ -213,14 +220,19 @@ class Case:
             self.emit(model.OP_ESTIMATE_FIRST if index == 0 else model.OP_ESTIMATE, word)
             self.block.estimate(word, index == 0)
 
-    def symbol(self, tones=model.TONES, overrun=False, spacing=None):
+    def symbol(self, tones=model.TONES, overrun=False, spacing=None, pin_decided=False):
         words = self.ppdu.symbol_words()
+        beats = len(self.block.beats)
         for index in range(tones):
             first = index == 0
             self.emit(model.OP_TONE_FIRST if first else model.OP_TONE, words[index])
             self.block.tone(words[index], first, first and overrun)
+        if self.victims is not None and len(self.block.beats) > beats:
+            self.add_victims(words, beats)
         if overrun:
             self.overruns.append(self.tone_firsts)
+        if pin_decided:
+            self.pin_decided.append(self.tone_firsts)
         self.tone_firsts += 1
         if tones == model.TONES and not overrun:
             self.busy = True
@@ -232,6 +244,40 @@ class Case:
             word = model.pack_word([(self.rng.randint(-50, 50), 0)] * model.ANTENNAS)
             self.emit(model.OP_TONE, word)
             self.block.tone(word, False)
+
+    def add_victims(self, words, first_beat):
+        """Allowed values of the last three tones below each boundary.
+
+        The symbol may be aborted while the edge tones of the unit above are
+        in flight. Such a victim is given for 0 to 3 issued sources, in the
+        order in which the sources are issued.
+        """
+        block = self.block
+        if not block.control & 1:
+            return
+        units = sorted(block.current.units, key=lambda unit: unit.first_slot)
+        beat_of = {}
+        for unit in units:
+            beat_of[unit.first_slot] = first_beat
+            first_beat += -(-len(unit.tones) // model.BEAT_TONES)
+        for lower, upper in model.boundaries(units):
+            pair = [lower, upper]
+            everything = set(lower.tones) | set(upper.tones)
+            sources = upper.tones[:model.EDGE_TONES]
+            values = []
+            for count in range(model.EDGE_TONES + 1):
+                issued = everything - set(sources[count:])
+                corrected = model.process_symbol(pair, words, block.estimates, block.states,
+                                                 block.control & 1, issued)
+                values.append(corrected[lower.first_slot][-model.EDGE_TONES:])
+            for edge in range(model.EDGE_TONES):
+                position = len(lower.tones) - model.EDGE_TONES + edge
+                beat = beat_of[lower.first_slot] + position // model.BEAT_TONES
+                place = position % model.BEAT_TONES
+                whole = block.beats[beat].data >> (128 * place) & ((1 << 128) - 1)
+                assert whole == values[-1][edge], "victim with every source differs from the beat"
+                self.victims.append((beat, beat_of[upper.first_slot], place,
+                                     [value[edge] for value in values]))
 
     def note(self, text):
         self.notes.append(text)
@@ -246,6 +292,19 @@ class Case:
         beats = [beat.line() for beat in self.block.beats] + [model.END_LINE]
         with open(os.path.join(folder, "expect.hex"), "w") as handle:
             handle.write("\n".join(beats) + "\n")
+        assert len(self.symbol_beats) == self.tone_firsts
+        marks = self.symbol_beats + [len(self.block.beats)]
+        plan = []
+        for index in range(self.tone_firsts):
+            kind = 1 if index in self.overruns else 2 if index in self.pin_decided else 0
+            plan.append("%08x" % (kind << 28 | (marks[index + 1] - marks[index]) << 16 | marks[index]))
+        with open(os.path.join(folder, "plan.hex"), "w") as handle:
+            handle.write("\n".join(plan + ["ffffffff"]) + "\n")
+        if self.victims is not None:
+            lines = ["%04x%04x%x" % (beat, upper, place) + "".join("%032x" % word for word in reversed(values))
+                     for beat, upper, place, values in self.victims]
+            with open(os.path.join(folder, "victims.hex"), "w") as handle:
+                handle.write("\n".join(lines + ["f" * 137]) + "\n")
         processed = sum(1 for line in self.block.log if " processed" in line)
         text = [self.title, "=" * len(self.title), ""]
         text += self.notes
@@ -637,6 +696,7 @@ def case_real_pilots():
 
 def case_abort():
     case = Case("abort", 1010, "Early estimates during processing")
+    case.victims = []
     he = model.HE
     case.allocate([entry(700 + slot, slot % 8, model.SIZE_26, he, slot_start(he, slot))
                    for slot in (17, 19, 54, 56)]
@@ -663,9 +723,94 @@ def case_abort():
     case.write_files()
 
 
+def case_abort_edges():
+    case = Case("abort_edges", 1111, "Early estimates while edge tones are in flight")
+    case.victims = []
+    he = model.HE
+    users = case.rng.sample(range(1, 4095), 9)
+    case.allocate([entry(users[slot], case.rng.randint(1, 7), model.SIZE_26, he, slot_start(he, slot))
+                   for slot in range(9)])
+    case.start_ppdu(strong=True)
+    for delay in EDGE_ABORT_DELAYS:
+        case.symbol()
+        case.symbol()
+        case.idle(delay)
+        # the next estimate set starts while symbol 1 is processed
+        case.busy = False
+        case.start_ppdu(strong=True)
+    case.symbol()
+    case.symbol()
+    case.drain()
+    case.note("Nine adjacent HE 26-tone units in slots 0 to 8 of block 0 (starts -1011, -985,")
+    case.note("-957, -931, -904, -877, -851, -823 and -797) with MCS 1 to 7, so every unit but")
+    case.note("the first has a lower boundary and every unit but the last an upper one. Each of")
+    case.note("the first %d PPDUs has two symbols, and the next estimate set, with other"
+              % len(EDGE_ABORT_DELAYS))
+    case.note("estimates, starts %d to %d idle cycles after symbol 1's last tone, one cycle later"
+              % (EDGE_ABORT_DELAYS[0], EDGE_ABORT_DELAYS[-1]))
+    case.note("in each PPDU, while symbol 1 is processed. Symbol 1 has non-zero phase rates, so")
+    case.note("its leakage taps are not zero. victims.hex gives each tone below a boundary for")
+    case.note("0 to 3 issued sources of the unit above. The last PPDU is not aborted.")
+    case.write_files()
+
+
+def case_half_busy():
+    case = Case("half_busy", 1212, "Buffer half busy until the last beat")
+    he = model.HE
+    case.allocate([entry(0x2A1, 4, model.SIZE_26, he, slot_start(he, 1))])
+    for _ in range(HALF_BUSY_POINTS):
+        case.start_ppdu()
+        case.symbol()
+        case.symbol()
+        case.symbol(pin_decided=True)
+    case.drain()
+    case.note("One HE 26-tone unit at start -985, so every symbol has seven beats. Each of the")
+    case.note("%d PPDUs holds symbols A, B and C, and C has A's parity. The half_busy run"
+              % HALF_BUSY_POINTS)
+    case.note("holds the receiver's pool at 6 credits, so A's seventh beat waits for a credit")
+    case.note("that the run returns in a cycle X, and it starts C in cycle X+1 in the first")
+    case.note("PPDU, one cycle later in each further PPDU. C is an overrun exactly when its")
+    case.note("tone_first comes before A's last beat, which only the pins show, so the model")
+    case.note("takes every C and plan.hex marks C as decided at the pins. Its beats are")
+    case.note("skipped where the pins give an overrun.")
+    case.write_files()
+
+
+def case_ready_hold():
+    case = Case("ready_hold", 1313, "Allocation entry offered while a symbol is received")
+    he = model.HE
+    case.allocate([entry(801, 2, model.SIZE_52, he, block_start(he, 3, 55)),
+                   entry(802, 5, model.SIZE_26, he, slot_start(he, 33))])
+    case.start_ppdu()
+    case.symbol()
+    case.drain()
+    words = case.ppdu.symbol_words()
+    case.emit(model.OP_TONE_FIRST, words[0])
+    case.block.tone(words[0], True)
+    case.emit(model.OP_TONE, words[1])
+    case.block.tone(words[1], False)
+    case.tone_firsts += 1
+    case.send_entry(entry(803, 3, model.SIZE_106, he, block_start(he, 6, 135)), True)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.read(model.REG_ALLOCATION)
+    case.read_and_clear(model.REG_STATUS)
+    case.start_ppdu()
+    case.symbol()
+    case.drain()
+    case.read(model.REG_ALLOCATION)
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.note("PPDU 1 has a 52-tone and a 26-tone unit and one complete symbol. The next")
+    case.note("symbol's tone_first comes in a cycle T and one more tone in T+1, and an allocation")
+    case.note("entry (a 106-tone unit, alloc_last) is offered from T+2 on. alloc_ready must stay")
+    case.note("low while the symbol is received, so the entry waits for the 23,040-cycle")
+    case.note("timeout, which counts a tone-count error. An entry taken in T+2 leaves")
+    case.note("TONE_ERRORS at 0 when it is read. PPDU 2 uses the new allocation.")
+    case.write_files()
+
+
 CASE_MAKERS = [case_workload, case_mixed, case_wide, case_errors, case_next_alloc,
                case_edge_ready, case_timeout, case_overrun, case_real_pilots,
-               case_abort]
+               case_abort, case_abort_edges, case_half_busy, case_ready_hold]
 
 
 def main(arguments):

@@ -9,8 +9,10 @@ module zaria_ult_tb;
   // =========================================================================
   // Constants
   // =========================================================================
-  localparam int STIMULUS_DEPTH    = 1 << 17;
+  localparam int STIMULUS_DEPTH    = 1 << 19;
   localparam int EXPECT_DEPTH      = 1 << 15;
+  localparam int PLAN_DEPTH        = 1 << 12;
+  localparam int VICTIM_DEPTH      = 1 << 13;
   localparam int TONES             = 2048;
   localparam int LONG_SYMBOL       = 23040;
   localparam int CREDIT_POOL       = 24;
@@ -21,7 +23,6 @@ module zaria_ult_tb;
   localparam int REG_RESET_CYCLES  = 8;
   localparam int SYNC_CYCLES       = 3;
   localparam int LINK_UP_CYCLE     = 4;
-  localparam int READY_GRACE       = 3;
   localparam int ALLOC_WAIT        = 40000;
   localparam int FINAL_WAIT        = 60000;
   localparam int REG_WAIT          = 200;
@@ -31,6 +32,9 @@ module zaria_ult_tb;
   localparam int COUNTER_MAX       = 65535;
   localparam int SWEEP_DELAYS      = 32;
   localparam int PHASE_WAIT        = 1000;
+  localparam int EDGE_TONES        = 3;
+  localparam int HALF_POOL         = 6;
+  localparam int HALF_SETTLE       = 48;
 
   localparam real TX_HALF_NS       = 0.52085;
   localparam real REG_HALF_NS      = 2.0;
@@ -74,6 +78,16 @@ module zaria_ult_tb;
   localparam int STOP_IDLE    = 1;
   localparam int STOP_STALLED = 2;
   localparam int STOP_TONES   = 3;
+
+  // what a case's plan says of a symbol
+  localparam int PLAN_TAKEN   = 0;
+  localparam int PLAN_OVERRUN = 1;
+  localparam int PLAN_PINS    = 2;
+
+  // what the pins say of a tone_first
+  localparam int FATE_TAKEN   = 0;
+  localparam int FATE_OVERRUN = 1;
+  localparam int FATE_OPEN    = 2;
 
   // =========================================================================
   // Ports
@@ -276,6 +290,57 @@ module zaria_ult_tb;
   int           tone_firsts_in_case;
   string        current_case;
 
+  // per tone_first record: plan kind, beats, first beat in expect.hex
+  logic [31:0]  plan [PLAN_DEPTH];
+  int           plan_count;
+
+  // per tone below a boundary: its beat, the first beat of the unit above,
+  // its place, and its value for 3, 2, 1 and 0 issued sources
+  logic [547:0] victim_lines [VICTIM_DEPTH];
+  logic [511:0] victim_values [int];
+  int           victim_upper [int];
+  bit           victims_loaded;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_plan(input string name, input string folder);
+    int key;
+    for (int i = 0; i < PLAN_DEPTH; i++)
+      plan[i] = '1;
+    plan_count = 0;
+    if (!file_exists({folder, "plan.hex"}))
+      fail($sformatf("case %s: no plan.hex, so no overrun decision is judged", name));
+    else begin
+      $readmemh({folder, "plan.hex"}, plan);
+      while (plan_count < PLAN_DEPTH && plan[plan_count] !== 32'hFFFFFFFF)
+        plan_count++;
+      if (plan_count != tone_firsts_in_case)
+        fail($sformatf("case %s: plan.hex has %0d symbols, the stimulus %0d", name, plan_count, tone_firsts_in_case));
+    end
+
+    victim_values.delete();
+    victim_upper.delete();
+    victims_loaded = 0;
+    if (file_exists({folder, "victims.hex"})) begin
+      for (int i = 0; i < VICTIM_DEPTH; i++)
+        victim_lines[i] = '1;
+      $readmemh({folder, "victims.hex"}, victim_lines);
+      for (int i = 0; i < VICTIM_DEPTH && victim_lines[i][547:532] !== 16'hFFFF; i++) begin
+        key = 4 * int'(victim_lines[i][547:532]) + int'(victim_lines[i][513:512]);
+        victim_values[key] = victim_lines[i][511:0];
+        victim_upper[key] = int'(victim_lines[i][531:516]);
+      end
+      victims_loaded = 1;
+    end
+  endtask
+
   task automatic load_case(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
@@ -299,6 +364,12 @@ module zaria_ult_tb;
       fail($sformatf("case %s: expect.hex has no end marker", name));
       expect_count = 0;
     end
+    load_plan(name, folder);
+    plan_index = 0;
+    overruns_judged = 0;
+    taken_judged = 0;
+    victims_judged = 0;
+    victims_by_sources = '{0, 0, 0, 0};
     current_case = name;
     $display("case %s: %0d expected beats", name, expect_count);
   endtask
@@ -341,6 +412,7 @@ module zaria_ult_tb;
   int     quiet_cycles;
   int     mismatches;
   int     case_mismatches;
+  int     mismatches_shown;
   int     credits_model;
   int     credits_owed;
   bit     link_seen_up;
@@ -386,6 +458,46 @@ module zaria_ult_tb;
   int     user_start [4096];
   bit     user_format [4096];
 
+  // Buffer halves at the pins. A processed symbol holds the half of its
+  // parity from its 2,048th tone to the edge that samples its last beat.
+  int     half_queue [$];
+  longint half_freed [2];
+  bit     half_unknown;
+  int     ppdu_tone_firsts;
+  int     plan_index;
+  int     rx_parity;
+  int     rx_fate;
+  int     rx_plan_index;
+  int     rx_plan_kind;
+  int     skip_first [$];
+  int     skip_count [$];
+  int     overruns_judged;
+  int     taken_judged;
+
+  // victims of an aborted symbol, judged once it has sent all it will
+  int           abort_sent [int];
+  int           victim_keys [$];
+  logic [127:0] victim_words [$];
+  int           victims_judged;
+  int           victims_by_sources [4];
+
+  // half_busy run: a pool of six credits and one credit in a chosen cycle
+  bit     half_busy_run;
+  bit     half_hold;
+  longint half_credit_cycle;
+  int     half_returned;
+  int     half_point;
+  int     half_point_beats;
+  int     half_delay;
+  int     half_symbols_played;
+  int     half_point_end;
+  int     half_extra_beats;
+  longint half_x;
+  int     pins_fate;
+  int     half_fates [$];
+  int     half_delays [$];
+  int     half_freed_after [$];
+
   // figures
   longint symbol_first_cycle;
   int     worst_latency;
@@ -430,6 +542,15 @@ module zaria_ult_tb;
       check_aborted_beat();
       return;
     end
+    if (half_busy_run && expect_index >= half_point_end) begin
+      mismatches++;
+      if (half_extra_beats++ == 0)
+        fail($sformatf("case %s: PPDU %0d: a beat (user 0x%03h) after the PPDU's last expected beat, so a symbol that the pins dropped as an overrun was sent",
+                       current_case, half_point, out_user));
+      else
+        errors++;
+      return;
+    end
     line = expected[expect_index];
     flags = line[535:532];
     if (line[519])
@@ -439,7 +560,8 @@ module zaria_ult_tb;
     if ({out_user, out_first, out_last, out_tones, out_data} !== {line[531:515], line[511:0]}) begin
       mismatches++;
       case_mismatches++;
-      if (case_mismatches <= 3) begin
+      mismatches_shown++;
+      if (mismatches_shown <= 3) begin
         fail($sformatf("case %s: beat %0d differs from the model", current_case, expect_index));
         show_mismatch(line);
       end else
@@ -452,7 +574,7 @@ module zaria_ult_tb;
         first_beat_cycle = cycle;
         first_beat_latency = int'(cycle - completion_cycle);
       end
-      if (completions > 0 && figures_enabled && !trickle) begin
+      if (completions > 0 && figures_enabled && !trickle && !credit_manual) begin
         symbols_measured++;
         if (cycle - completion_cycle > longint'(worst_latency))
           worst_latency = int'(cycle - completion_cycle);
@@ -461,7 +583,8 @@ module zaria_ult_tb;
     if (flags[2]) begin
       symbol_open = 0;
       ended_in_case++;
-      if (figures_enabled && !trickle && cycle - symbol_first_cycle > longint'(worst_symbol))
+      free_half();
+      if (figures_enabled && !trickle && !credit_manual && cycle - symbol_first_cycle > longint'(worst_symbol))
         worst_symbol = int'(cycle - symbol_first_cycle);
     end
     beat_in_unit++;
@@ -479,8 +602,9 @@ module zaria_ult_tb;
 
   // An aborted symbol sends a prefix of its beats. The beat that ends the
   // prefix carries out_last and may be short, or hold no tone at all when the
-  // abort fell on a beat boundary. The last three tones of a unit are not
-  // compared, because their leakage sources above may never have been issued.
+  // abort fell on a beat boundary. The last three tones of a unit below a
+  // boundary may have lost sources above that were never issued, so they are
+  // held back and judged once the symbol has sent all it will.
   task automatic check_aborted_beat();
     logic [535:0] line;
     logic [3:0]   flags;
@@ -502,10 +626,14 @@ module zaria_ult_tb;
     else if (out_tones > line[517:515])
       bad = 1;
     count = unit_tone_count(int'(line[531:520]));
+    abort_sent[expect_index] = int'(out_tones);
     for (int i = 0; i < 4; i++) begin
       if (i >= int'(out_tones))
         bad = bad || out_data[128*i +: 128] !== 128'd0;
-      else if (4 * beat_in_unit + i < count - 3)
+      else if (4 * beat_in_unit + i >= count - EDGE_TONES && victim_values.exists(4 * expect_index + i)) begin
+        victim_keys.push_back(4 * expect_index + i);
+        victim_words.push_back(out_data[128*i +: 128]);
+      end else
         bad = bad || out_data[128*i +: 128] !== line[128*i +: 128];
     end
     if (bad) begin
@@ -529,6 +657,47 @@ module zaria_ult_tb;
     symbol_open = 0;
     ended_in_case++;
     expect_index = abort_end + 1;
+    judge_victims();
+  endfunction
+
+  // A victim takes the sources above that were issued before the abort, in
+  // tone order. Tones of the unit above that were sent were issued, so they
+  // set the least count; tones issued but not sent are not seen at the pins.
+  function automatic void judge_victims();
+    int           key;
+    int           upper;
+    int           least;
+    int           found;
+    int           user;
+    logic [511:0] values;
+    foreach (victim_keys[v]) begin
+      key = victim_keys[v];
+      upper = victim_upper[key];
+      values = victim_values[key];
+      least = abort_sent.exists(upper) ? abort_sent[upper] : 0;
+      if (abort_sent.exists(upper + 1) || least > EDGE_TONES)
+        least = EDGE_TONES;
+      found = -1;
+      for (int sources = EDGE_TONES; sources >= least; sources--)
+        if (victim_words[v] === values[128*sources +: 128])
+          found = sources;
+      victims_judged++;
+      if (found >= 0)
+        victims_by_sources[found]++;
+      else begin
+        mismatches++;
+        case_mismatches++;
+        user = int'(expected[key / 4][531:520]);
+        fail($sformatf("case %s: beat %0d of an aborted symbol, tone %0d of the beat (user 0x%03h): no count of issued sources from %0d to %0d gives it",
+                       current_case, key / 4, key % 4, user, least, EDGE_TONES));
+        $display("  got             %032h", victim_words[v]);
+        for (int sources = EDGE_TONES; sources >= 0; sources--)
+          $display("  %0d sources%s %032h", sources, sources >= least ? ":        " : " (ruled out):", values[128*sources +: 128]);
+      end
+    end
+    victim_keys.delete();
+    victim_words.delete();
+    abort_sent.delete();
   endfunction
 
   // an estimate set that starts while a symbol is processed aborts it
@@ -542,6 +711,95 @@ module zaria_ult_tb;
     abort_beats = 0;
     abort_closed = 0;
     aborts_in_case++;
+    abort_sent.delete();
+    victim_keys.delete();
+    victim_words.delete();
+    if (!victims_loaded)
+      fail($sformatf("case %s: an abort with no victims.hex, so the tones below its boundaries cannot be judged", current_case));
+  endfunction
+
+  // =========================================================================
+  // Buffer halves and overruns at the pins
+  // =========================================================================
+  function automatic bit half_held(input int parity);
+    foreach (half_queue[i])
+      if (half_queue[i] == parity)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void free_half();
+    int parity;
+    if (half_queue.size() == 0)
+      return;
+    parity = half_queue.pop_front();
+    half_freed[parity] = cycle;
+  endfunction
+
+  function automatic void clear_halves();
+    half_queue.delete();
+    half_unknown = 0;
+    ppdu_tone_firsts = 0;
+    skip_first.delete();
+    skip_count.delete();
+    rx_fate = FATE_OPEN;
+    rx_plan_index = -1;
+  endfunction
+
+  function automatic void skip_symbol(input int index);
+    skip_first.push_back(int'(plan[index][15:0]));
+    skip_count.push_back(int'(plan[index][27:16]));
+  endfunction
+
+  // A tone_first while the half of its parity is being processed is an
+  // overrun. The edge that samples the half's last beat is not judged, since
+  // the block may count the beat's own cycle either way.
+  function automatic void judge_tone_first();
+    string half_name [2];
+    int    fate;
+    half_name = '{"A", "B"};
+    rx_parity = ppdu_tone_firsts % 2;
+    ppdu_tone_firsts++;
+    rx_plan_index = -1;
+    rx_plan_kind = -1;
+    if (expect_open && plan_index < plan_count) begin
+      rx_plan_index = plan_index;
+      rx_plan_kind = int'(plan[plan_index][31:28]);
+    end
+    plan_index++;
+    if (half_unknown || abort_active)
+      fate = FATE_OPEN;
+    else if (half_held(rx_parity))
+      fate = FATE_OVERRUN;
+    else if (half_freed[rx_parity] == cycle)
+      fate = FATE_OPEN;
+    else
+      fate = FATE_TAKEN;
+    if (fate == FATE_OVERRUN)
+      overruns_judged++;
+    else if (fate == FATE_TAKEN)
+      taken_judged++;
+    if (rx_plan_kind == PLAN_TAKEN && fate == FATE_OVERRUN)
+      fail($sformatf("case %s: tone_first %0d of the case in cycle %0d while half %s is being processed is an overrun, but the case has the symbol taken",
+                     current_case, rx_plan_index, cycle, half_name[rx_parity]));
+    if (rx_plan_kind == PLAN_OVERRUN && fate == FATE_TAKEN)
+      fail($sformatf("case %s: tone_first %0d of the case in cycle %0d finds half %s free, but the case has an overrun",
+                     current_case, rx_plan_index, cycle, half_name[rx_parity]));
+    pins_fate = fate;
+    if (fate == FATE_OPEN && rx_plan_kind != PLAN_PINS)
+      fate = rx_plan_kind == PLAN_OVERRUN ? FATE_OVERRUN : FATE_TAKEN;
+    rx_fate = fate;
+    if (rx_plan_kind == PLAN_PINS && fate == FATE_OVERRUN)
+      skip_symbol(rx_plan_index);
+  endfunction
+
+  // a processed symbol with beats holds its half
+  function automatic void complete_half();
+    if (rx_fate == FATE_OVERRUN)
+      return;
+    completed_in_case++;
+    if (rx_plan_index >= 0 && plan[rx_plan_index][27:16] != 12'd0)
+      half_queue.push_back(rx_parity);
   endfunction
 
   // the aborted symbol has sent all that it will
@@ -551,6 +809,8 @@ module zaria_ult_tb;
     if (abort_beats && !abort_closed)
       fail($sformatf("case %s: the unit open at an abort was not closed with out_last", current_case));
     end_abort();
+    if (quiet_cycles >= QUIET_CYCLES)
+      half_unknown = 0;
   endfunction
 
   // =========================================================================
@@ -803,12 +1063,25 @@ module zaria_ult_tb;
         fail("out_link_up not high in the fourth cycle after rst_n rose");
     end
 
-    // alloc_ready stays low while a symbol is received or processed
-    if (receiving && cycle >= tone_first_cycle + READY_GRACE && cycle < tone_first_cycle + LONG_SYMBOL
+    // alloc_ready stays low from the cycle after a tone_first until the
+    // symbol's processing has ended
+    if (receiving && cycle > tone_first_cycle && cycle < tone_first_cycle + LONG_SYMBOL
         && alloc_ready === 1'b1)
-      fail($sformatf("alloc_ready high while a symbol is received (tone %0d)", tone_count));
+      fail($sformatf("alloc_ready high %0d cycles after a tone_first, while the symbol is received (tone %0d)",
+                     cycle - tone_first_cycle, tone_count));
     if (symbol_open && !abort_active && alloc_ready === 1'b1)
       fail("alloc_ready high while a symbol is sent");
+    if (!symbol_open && !receiving && !abort_active && !half_unknown && half_queue.size() > 0
+        && alloc_ready === 1'b1)
+      fail("alloc_ready high while a symbol is processed and its first beat not yet sent");
+
+    // symbols that the pins dropped as overruns send none of their beats
+    while (skip_first.size() > 0 && expect_index >= skip_first[0]) begin
+      if (expect_index == skip_first[0])
+        expect_index += skip_count[0];
+      void'(skip_first.pop_front());
+      void'(skip_count.pop_front());
+    end
 
     // output beats
     if (out_valid === 1'b1 && core_checked) begin
@@ -865,31 +1138,46 @@ module zaria_ult_tb;
         user_format[alloc_data[11:0]] = alloc_data[19];
         user_start[alloc_data[11:0]] = int'($signed(alloc_data[30:20]));
       end
-      if (est_valid === 1'b1 && est_first === 1'b1)
+      if (est_valid === 1'b1 && est_first === 1'b1) begin
         receiving = 0;
+        ppdu_tone_firsts = 0;
+        if (half_queue.size() > 0) begin
+          half_queue.delete();
+          half_unknown = 1;
+        end
+      end
       if (tone_valid === 1'b1) begin
         if (tone_first === 1'b1) begin
           receiving = 1;
           tone_count = 1;
           tone_first_cycle = cycle;
+          judge_tone_first();
         end else if (receiving)
           tone_count++;
         if (receiving && tone_count == TONES) begin
           receiving = 0;
           completion_cycle = cycle;
           completions++;
-          completed_in_case++;
+          complete_half();
         end
       end
       if (receiving && cycle >= tone_first_cycle + LONG_SYMBOL)
         receiving = 0;
-    end else
+    end else begin
       receiving = 0;
+      clear_halves();
+    end
+
+    // an abort leaves the halves unknown until the link has been quiet
+    if (half_unknown && !abort_active && quiet_cycles >= QUIET_CYCLES)
+      half_unknown = 0;
 
     // receiver: the pool after link-up, then one credit per beat
     if (credit_manual) begin
       link_seen_up = (out_link_up === 1'b1);
       credits_owed = 0;
+      if (half_busy_run)
+        half_receiver();
     end else if (out_link_up !== 1'b1 || !core_checked) begin
       link_seen_up = 0;
       credits_owed = 0;
@@ -1247,6 +1535,7 @@ module zaria_ult_tb;
     symbol_open = 0;
     beat_in_unit = 0;
     case_mismatches = 0;
+    mismatches_shown = 0;
     abort_active = 0;
     aborts_in_case = 0;
     completed_in_case = 0;
@@ -1279,6 +1568,8 @@ module zaria_ult_tb;
           if (op == OP_EST_FIRST && !receiving && alloc_ready !== 1'b1 && completed_in_case > ended_in_case
               && !abort_active)
             start_abort();
+          if (op == OP_EST_FIRST && half_busy_run)
+            half_start_point();
           est_valid <= 1'b1;
           est_first <= (op == OP_EST_FIRST);
           est_data <= payload;
@@ -1290,11 +1581,18 @@ module zaria_ult_tb;
             tone_firsts_played++;
             if (trickled(name) && tone_firsts_played == tone_firsts_in_case)
               trickle = 1;
+            if (half_busy_run && half_symbols_played == 2)
+              half_align();
+            half_symbols_played++;
           end
           tone_valid <= 1'b1;
           tone_first <= (op == OP_TONE_FIRST);
           tone_data <= payload;
           @(negedge clk);
+          if (op == OP_TONE_FIRST && half_busy_run && half_symbols_played == 3)
+            fork
+              half_judge();
+            join_none
         end
         OP_IDLE:
           for (int unsigned i = 0; i < payload[31:0]; i++) begin
@@ -1355,6 +1653,12 @@ module zaria_ult_tb;
              current_case, case_beats, symbols_in_case, aborts_in_case, case_mismatches);
     if (stalled_stops > 0)
       $display("case %s: %0d credit stalls judged", current_case, stalled_stops);
+    $display("case %s: %0d tone_firsts judged at the pins, %0d of them overruns",
+             current_case, overruns_judged + taken_judged, overruns_judged);
+    if (victims_judged > 0)
+      $display("case %s: %0d tones below a boundary of an aborted symbol judged, %0d/%0d/%0d/%0d with 0/1/2/3 sources",
+               current_case, victims_judged, victims_by_sources[0], victims_by_sources[1],
+               victims_by_sources[2], victims_by_sources[3]);
     if (trickled(current_case)) begin
       $display("case %s: last symbol sent against %0d credits returned one at a time",
                current_case, trickle_steps);
@@ -1430,11 +1734,16 @@ module zaria_ult_tb;
   function automatic void cases_of(input string test, ref string names [$]);
     names.delete();
     case (test)
-      "workload", "mixed", "wide", "edge_ready", "timeout":
+      "workload", "mixed", "wide", "edge_ready", "abort_edges", "ready_hold":
         names.push_back(test);
+      "timeout": begin
+        names.push_back("timeout");
+        names.push_back("ready_hold");
+      end
       "next_alloc": begin
         names.push_back("next_alloc");
         names.push_back("abort");
+        names.push_back("abort_edges");
       end
       "errors": begin
         names.push_back("errors");
@@ -1683,6 +1992,137 @@ module zaria_ult_tb;
         $display("  delay %0d: %08h", i, outcome[i]);
     end
   endfunction
+
+  // -------------------------------------------------------------------------
+  // Buffer half run
+  // -------------------------------------------------------------------------
+  // The pool is six credits, returned again as beats leave, except from each
+  // PPDU's est_first until symbol C has been judged.
+  function automatic void half_receiver();
+    bit give;
+    if (out_link_up !== 1'b1 || !core_checked) begin
+      half_returned = 0;
+      out_credit <= 1'b0;
+    end else begin
+      give = (cycle + 1 == half_credit_cycle) || (!half_hold && half_returned - port_beats < HALF_POOL);
+      out_credit <= give;
+      if (give)
+        half_returned++;
+    end
+  endfunction
+
+  // Each PPDU starts from its own first expected beat, so that one wrong
+  // decision shows in its own PPDU only
+  function automatic void half_start_point();
+    int first;
+    half_hold = 1;
+    half_point++;
+    half_point_beats = case_beats;
+    half_symbols_played = 0;
+    half_delay = half_point;
+    half_extra_beats = 0;
+    mismatches_shown = 0;
+    first = 3 * (half_point - 1) < plan_count ? int'(plan[3 * (half_point - 1)][15:0]) : expect_count;
+    if (half_point > 1 && expect_index != first)
+      fail($sformatf("case %s: PPDU %0d ended at expected beat %0d, not %0d", current_case, half_point - 1,
+                     expect_index, first));
+    expect_index = first;
+    half_point_end = 3 * half_point < plan_count ? int'(plan[3 * half_point][15:0]) : expect_count;
+  endfunction
+
+  // Symbol A's six beats are out and its seventh waits. One credit is
+  // returned in cycle X, and C's tone_first is placed in cycle X + delay.
+  task automatic half_align();
+    int waited;
+    waited = 0;
+    while (!(case_beats - half_point_beats >= HALF_POOL && still_cycles >= 16 && !receiving)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 10000) begin
+        fail($sformatf("case %s: PPDU %0d: symbol A did not stop after %0d beats", current_case, half_point, HALF_POOL));
+        break;
+      end
+    end
+    if (case_beats - half_point_beats != HALF_POOL)
+      fail($sformatf("case %s: PPDU %0d: %0d beats of symbol A sent against a pool of %0d credits",
+                     current_case, half_point, case_beats - half_point_beats, HALF_POOL));
+    half_x = cycle + 2;
+    half_credit_cycle = half_x;
+    while (cycle + 1 < half_x + longint'(half_delay))
+      @(negedge clk);
+  endtask
+
+  // C's fate at the pins against OVERRUNS and STATUS bit 1, read once the
+  // block has taken its decision
+  task automatic half_judge();
+    logic [31:0] overruns;
+    logic [31:0] status;
+    int          fate;
+    int          index;
+    index = rx_plan_index;
+    fate = pins_fate;
+    repeat (HALF_SETTLE) @(negedge clk);
+    reg_read_value(ADDR_OVERRUNS, overruns);
+    reg_read_value(ADDR_STATUS, status);
+    if (fate == FATE_OPEN) begin
+      fate = overruns == 32'd1 ? FATE_OVERRUN : FATE_TAKEN;
+      if (fate == FATE_OVERRUN && index >= 0) begin
+        rx_fate = FATE_OVERRUN;
+        skip_symbol(index);
+      end
+    end
+    if (overruns != (fate == FATE_OVERRUN ? 32'd1 : 32'd0) || status[1] != (fate == FATE_OVERRUN))
+      fail($sformatf("case %s: PPDU %0d: C's tone_first in cycle X+%0d %s, but OVERRUNS reads %0d and STATUS %08h",
+                     current_case, half_point, half_delay,
+                     fate == FATE_OVERRUN ? "came while half A was being processed (A's last beat not yet sent), an overrun"
+                                          : "came after A's last beat, so C is taken",
+                     overruns, status));
+    half_fates.push_back(fate);
+    half_delays.push_back(half_delay);
+    half_freed_after.push_back(half_freed[0] > half_x ? int'(half_freed[0] - half_x) : -1);
+    reg_write_value(ADDR_OVERRUNS, '0);
+    reg_write_value(ADDR_STATUS, 32'h2);
+    half_hold = 0;
+  endtask
+
+  task automatic test_half_busy();
+    int overruns;
+    int taken;
+    credit_manual = 1;
+    half_busy_run = 1;
+    half_hold = 0;
+    half_point = 0;
+    half_credit_cycle = -1;
+    out_credit <= 1'b0;
+    core_reset_pulse();
+    core_registers_reset();
+    while (!(out_link_up === 1'b1 && half_returned == HALF_POOL))
+      @(negedge clk);
+    repeat (8) @(negedge clk);
+    play_case("half_busy");
+    overruns = 0;
+    taken = 0;
+    foreach (half_fates[i]) begin
+      $display("half_busy: C at X+%0d %s, A's last beat at X+%0d", half_delays[i],
+               half_fates[i] == FATE_OVERRUN ? "overrun" : "taken   ", half_freed_after[i]);
+      if (half_fates[i] == FATE_OVERRUN)
+        overruns++;
+      else
+        taken++;
+    end
+    if (half_fates.size() != half_point || overruns == 0 || taken == 0)
+      fail($sformatf("half_busy: %0d of %0d PPDUs judged, %0d overruns and %0d taken; both must be seen",
+                     half_fates.size(), half_point, overruns, taken));
+    half_busy_run = 0;
+    credit_manual = 0;
+  endtask
+
+  task automatic test_errors();
+    string names [$];
+    cases_of("errors", names);
+    play_cases(names);
+    test_half_busy();
+  endtask
 
   // -------------------------------------------------------------------------
   // Reset runs
@@ -2389,6 +2829,8 @@ module zaria_ult_tb;
       "side_resets":     test_side_resets();
       "reset_together":  test_resets_together();
       "credit_overflow": test_credit_overflow();
+      "errors":          test_errors();
+      "half_busy":       test_half_busy();
       default: begin
         cases_of(test_name, names);
         if (names.size() == 0)

@@ -35,6 +35,13 @@ Width over height                  2.0              2.0
 Middle third of the south edge     133 to 267       147.3 to 294.6
 =================================  ===============  ==================
 
+The outline derived for the frozen RTL is held for every later netlist,
+because chip integration places this die (441.936 x 221.670 um, 97,964
+um2). A later netlist fills the same core, and the floorplan stops when the
+formula's utilization would pass 63%, the margin of the floorplan check. The
+present netlist has 19,027 um2 of standard cells, from which the formula
+derives a core of 442.368 x 220.860 um, and fills the held core to 60.7%.
+
 The height leaves a central band of 45.6 um between the two macro rows. A
 28 um band (a core of 199.8 um) overflowed global routing by 220 to 321
 tracks where the read buses leave the macro field, and the 45.6 um band

@@ -37,14 +37,27 @@ set row_height 0.270
 set margin     1.080
 set tap_share  0.0045
 
-set core_area   [expr {($cell_area * $placement_growth + $macro_area) / ($target_utilization - $tap_share)}]
-set rows        [expr {int(round(sqrt($core_area / $outline_aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width / 8.0)) * 8}]
-set core_width  [expr {$sites * $site_width}]
+set core_area [expr {($cell_area * $placement_growth + $macro_area) / ($target_utilization - $tap_share)}]
+set derived_rows  [expr {int(round(sqrt($core_area / $outline_aspect) / $row_height))}]
+set derived_sites [expr {int(ceil($core_area / ($derived_rows * $row_height) / $site_width / 8.0)) * 8}]
 
-puts [format "Outline: cells %.1f um2 (x %.2f), macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $placement_growth $macro_area $core_width $core_height]
+# The outline derived for the frozen RTL is held, because integration
+# places this die; a later netlist fills the same core, and the floorplan
+# stops before its utilization would leave the margin of the floorplan check.
+set rows        813
+set sites       8144
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
+set expected_utilization [expr {($cell_area * $placement_growth + $macro_area) / ($core_width * $core_height) + $tap_share}]
+
+puts [format "Outline: cells %.1f um2 (x %.2f), macros %.1f um2, derived core %.3f x %.3f um, held core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $placement_growth $macro_area [expr {$derived_sites * $site_width}] [expr {$derived_rows * $row_height}] \
+  $core_width $core_height [expr {100.0 * $expected_utilization}]]
+set utilization_bound [expr {$target_utilization + $utilization_margin}]
+if {$expected_utilization > $utilization_bound} {
+  error [format "the netlist would fill %.1f%% of the held core, past %.0f%%" \
+    [expr {100.0 * $expected_utilization}] [expr {100.0 * $utilization_bound}]]
+}
 
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

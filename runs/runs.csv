@@ -132,5 +132,5 @@ canceller-synth-2,b020f54,1_synth,-2958.2,-1575094.0,,,,53732,126102,as cancelle
 bench-3,60ebe4c,rtl,,,,,,,,the 12 bench runs of make bench (built by hand at -j 3) on the RTL with the physical leakage tap: all pass with 0 beats different from the model; latency 37 cycles and full symbol 962 (wide 994 as before); the RTL of 5f9d2fa fails workload and mixed against the new cases (188 and 116 beats differ)
 flow-trial-11,e3da8f4,7_eco,3.1,0.0,9.4,0,0,,124936,make final and make east (4 threads) on the release 1.1 RTL in rtl/ before the repairs: a whole new layout rather than the ECO; base routes with no overflow and no marker; revision: incremental global route 33 tracks of overflow after the move, setup +5.6 ps, no marker
 flow-full-11,ff96238,7_eco,6.8,0.0,9.3,0,14,,129161,make final and make east (4 threads) on the repaired RTL: synthesis 129189 cells (53975 um2) gives a derived outline of 444.528 x 223.020 um (99138 um2, past the die goal of 98000 um2); 14 V6 cut-spacing markers on VDD at x 37 um by the north edge, where the grid's vias met the taller die's top; revision 10 tracks of overflow and the same 14 markers
-flow-full-12,f5ca1bd,7_eco,9.4,0.0,9.2,0,0,,129161,as flow-full-11 with the outline of the frozen RTL held (441.936 x 221.670 um): placement 60.7% by the formula; detailed route +15.6 ps setup before the routed repair and SLVT swap; no overflow and no marker; route gate passes
-east-5,f5ca1bd,east,5.9,0.0,9.2,6,0,,129161,revision of flow-full-12 (make east, 6 threads): 17 tracks of overflow after the move and 6 after the incremental reroute on 5 gcells; 67% utilization; no marker after detailed routing; route gate passes with east_route_overflow at 6
+flow-full-12,6f38fbe,7_eco,9.4,0.0,9.2,0,0,,129161,as flow-full-11 with the outline of the frozen RTL held (441.936 x 221.670 um): placement 60.7% by the formula; detailed route +15.6 ps setup before the routed repair and SLVT swap; no overflow and no marker; route gate passes
+east-5,6f38fbe,east,5.9,0.0,9.2,6,0,,129161,revision of flow-full-12 (make east, 6 threads): 17 tracks of overflow after the move and 6 after the incremental reroute on 5 gcells; 67% utilization; no marker after detailed routing; route gate passes with east_route_overflow at 6

@@ -9,6 +9,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import leakage  # noqa: E402
 import zaria_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -16,6 +17,9 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 SYMBOL_SPACING = 19584
 DRAIN_TIMEOUT = 50000
 ABORT_DELAYS = range(16, 34)
+LEAKAGE_SEEDS = range(1201, 1207)
+LEAKAGE_SYMBOLS = 20
+LEAKAGE_FIRST = 8
 CHANNEL_RMS = 900
 WIDE_RMS = 3000
 NOISE_STEP = 14
@@ -663,9 +667,119 @@ def case_abort():
     case.write_files()
 
 
+def victim_edges(beats, draws):
+    """Squared error of each draw's victim edge tones over the judged symbols.
+
+    Also gives the error left once the physical leakage of the source's
+    nearest three tones is subtracted from the same output."""
+    errors = [0] * len(draws)
+    perfect = [0] * len(draws)
+    seen = 0
+    for beat in beats:
+        draw = draws[min(seen // LEAKAGE_SYMBOLS, len(draws) - 1)]
+        if beat.user != draw.victim.user or not beat.first:
+            continue
+        place, symbol = divmod(seen, LEAKAGE_SYMBOLS)
+        seen += 1
+        if symbol < LEAKAGE_FIRST:
+            continue
+        for tone in range(model.EDGE_TONES):
+            samples = model.unpack_word(beat.data >> (128 * tone))
+            reference = draw.references[symbol][tone]
+            errors[place] += leakage.squared_error(samples, reference)
+            cancelled = [(i_part - n_i, q_part - n_q) for (i_part, q_part), (n_i, n_q)
+                         in zip(samples, draw.nearest[symbol][tone])]
+            perfect[place] += leakage.squared_error(cancelled, reference)
+    if seen != len(draws) * LEAKAGE_SYMBOLS:
+        raise SystemExit("leakage: %d victim symbols in the model's beats" % seen)
+    return errors, perfect
+
+
+def decibels(numerator, denominator):
+    return 10 * math.log10(numerator / denominator)
+
+
+def case_leakage():
+    case = Case("leakage", LEAKAGE_SEEDS[0], "Leakage from a carrier offset into the next unit")
+    draws = []
+    for seed in LEAKAGE_SEEDS:
+        draw = leakage.Draw(random.Random(seed), seed)
+        draws.append(draw)
+        case.allocate(draw.entries())
+        case.drain()
+        for index, word in enumerate(draw.estimate_words()):
+            case.emit(model.OP_ESTIMATE_FIRST if index == 0 else model.OP_ESTIMATE, word)
+            case.block.estimate(word, index == 0)
+        tracking = []
+        for symbol in range(LEAKAGE_SYMBOLS):
+            for index, word in enumerate(draw.symbol_words()):
+                case.emit(model.OP_TONE_FIRST if index == 0 else model.OP_TONE, word)
+                case.block.tone(word, index == 0)
+            case.tone_firsts += 1
+            case.busy = True
+            if symbol >= LEAKAGE_FIRST:
+                tracking.append(draw.tracking(case.block.states[draw.source.first_slot], symbol))
+        draw.tracking_range = (max(abs(error) for error, _ in tracking),
+                               min(rate for _, rate in tracking), max(rate for _, rate in tracking))
+        case.drain()
+        case.read(model.REG_STATUS)
+        case.read_and_clear(model.REG_SYMBOLS)
+
+    # the model's canceller is the one under test, so only its rotation is used
+    control_off = model.record_line(model.OP_WRITE, model.REG_CONTROL)
+    block_off, _ = model.replay([control_off] + case.lines + [model.record_line(model.OP_END, 0)])
+    rotated, perfect = victim_edges(block_off.beats, draws)
+
+    case.note("Six draws, each two adjacent HE 26-tone units of one 242-tone block: the lower")
+    case.note("unit is the source (MCS 3, 16-QAM) with a carrier offset eps of 0.003 to 0.006")
+    case.note("tone spacings in either sign, the upper unit the victim (MCS 1, QPSK) with none.")
+    case.note("Each draw is one PPDU of %d back-to-back data symbols after its allocation." % LEAKAGE_SYMBOLS)
+    case.note("The channel is flat across each unit, with amplitudes of 4,500 to 9,000 and a")
+    case.note("random phase per antenna, and the estimates equal it. Every received tone k is")
+    case.note("the sum over the source's tones j of H x_j S(j - k + eps), with")
+    case.note("S(d) = (1 - exp(j 2 pi eps)) / (N (1 - exp(j 2 pi d / N))) and N = 2,048, turned by")
+    case.note("the source's phase, which advances eps * 1.25 turn a symbol. The victim's own")
+    case.note("H x is added on its tones. There is no noise. Pilots carry the pilot value.")
+    case.note("")
+    case.note("reference.hex gives, for each draw, a header word and then H x of the victim's")
+    case.note("first three tones in symbols %d to %d, one tone word a line. The header holds" %
+              (LEAKAGE_FIRST, LEAKAGE_SYMBOLS - 1))
+    case.note("the victim's user in bits 11..0, the pass bar in 0.01 dB in bits 47..32 and the")
+    case.note("squared error of those tones with the canceller off in bits 111..64.")
+    case.note("")
+    case.note("Squared error of the victim's first three tones against H x, symbols %d to %d:" %
+              (LEAKAGE_FIRST, LEAKAGE_SYMBOLS - 1))
+    case.note("received is the error at the block's input and off the error at its output with")
+    case.note("the canceller off. Nearest is what is left of off once the physical leakage of")
+    case.note("the source's last three tones is subtracted, and gain is off over nearest. The")
+    case.note("bar is half of that gain. Over the same symbols, phase is the largest error of")
+    case.note("the source's correction at its last tone against the physical phase, and rate")
+    case.note("the range of its phase rate omega in percent of eps (N + N_GI) / N.")
+    case.note("")
+    case.note("draw  seed  slots   eps        received   off        nearest    gain dB  bar dB"
+              "  phase deg  rate %")
+    lines = []
+    for place, draw in enumerate(draws):
+        received = sum(draw.received_errors[LEAKAGE_FIRST:])
+        gain = decibels(rotated[place], perfect[place])
+        bar = round(50 * gain)
+        phase, low, high = draw.tracking_range
+        case.note("%-5d %-5d %2d, %2d  %+.6f  %-10d %-10d %-10d %-8.2f %-7.2f %-10s %d to %d" %
+                  (place + 1, draw.seed, draw.source.first_slot, draw.victim.first_slot,
+                   draw.offset / leakage.OFFSET_UNIT, received, rotated[place], perfect[place], gain, bar / 100,
+                   "%d.%d" % divmod(phase, 10), low, high))
+        lines.append("%032x" % (rotated[place] << 64 | bar << 32 | draw.victim.user))
+        for symbol in range(LEAKAGE_FIRST, LEAKAGE_SYMBOLS):
+            for samples in draw.references[symbol]:
+                lines.append("%032x" % model.pack_word(samples))
+    case.write_files()
+    with open(os.path.join(CASES, case.name, "reference.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 CASE_MAKERS = [case_workload, case_mixed, case_wide, case_errors, case_next_alloc,
                case_edge_ready, case_timeout, case_overrun, case_real_pilots,
-               case_abort]
+               case_abort, case_leakage]
 
 
 def main(arguments):

@@ -9,7 +9,7 @@ module zaria_ult_tb;
   // =========================================================================
   // Constants
   // =========================================================================
-  localparam int STIMULUS_DEPTH    = 1 << 17;
+  localparam int STIMULUS_DEPTH    = 1 << 19;
   localparam int EXPECT_DEPTH      = 1 << 15;
   localparam int TONES             = 2048;
   localparam int LONG_SYMBOL       = 23040;
@@ -31,6 +31,13 @@ module zaria_ult_tb;
   localparam int COUNTER_MAX       = 65535;
   localparam int SWEEP_DELAYS      = 32;
   localparam int PHASE_WAIT        = 1000;
+
+  // leakage case: draws, symbols judged and the reference lines of a draw
+  localparam int LEAK_DRAWS        = 6;
+  localparam int LEAK_SYMBOLS      = 20;
+  localparam int LEAK_FIRST        = 8;
+  localparam int LEAK_EDGE         = 3;
+  localparam int LEAK_LINES        = 1 + (LEAK_SYMBOLS - LEAK_FIRST) * LEAK_EDGE;
 
   localparam real TX_HALF_NS       = 0.52085;
   localparam real REG_HALF_NS      = 2.0;
@@ -276,6 +283,13 @@ module zaria_ult_tb;
   int           tone_firsts_in_case;
   string        current_case;
 
+  // leakage case: H x of the victim's edge tones, and the error sums by play
+  logic [127:0] leak_reference [LEAK_DRAWS * LEAK_LINES];
+  bit           leakage_mode;
+  int           leak_play;
+  longint       leak_error [2][LEAK_DRAWS];
+  int           leak_judged [2];
+
   task automatic load_case(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
@@ -300,6 +314,15 @@ module zaria_ult_tb;
       expect_count = 0;
     end
     current_case = name;
+    leakage_mode = (name == "leakage");
+    if (leakage_mode) begin
+      for (int i = 0; i < LEAK_DRAWS * LEAK_LINES; i++)
+        leak_reference[i] = '0;
+      $readmemh({folder, "reference.hex"}, leak_reference);
+      for (int draw = 0; draw < LEAK_DRAWS; draw++)
+        if (leak_reference[draw * LEAK_LINES][11:0] == 12'd0)
+          fail($sformatf("case %s: reference.hex has no header for draw %0d", name, draw + 1));
+    end
     $display("case %s: %0d expected beats", name, expect_count);
   endtask
 
@@ -411,9 +434,54 @@ module zaria_ult_tb;
       end
   endtask
 
+  function automatic longint tone_error(input logic [127:0] got, input logic [127:0] wanted);
+    longint total;
+    longint difference;
+    total = 0;
+    for (int part = 0; part < 8; part++) begin
+      difference = longint'($signed(got[16*part +: 16])) - longint'($signed(wanted[16*part +: 16]));
+      total += difference * difference;
+    end
+    return total;
+  endfunction
+
+  // In the leakage case the boundary's six edge tones are left out of the
+  // comparison, because the model's canceller is the one under test. The
+  // victim's first three tones are judged against H x instead.
+  task automatic leakage_beat(input logic [535:0] line, inout logic [511:0] compared, inout logic [511:0] wanted);
+    logic [127:0] header;
+    int           draw;
+    int           symbol;
+    int           count;
+    int           place;
+    bit           victim;
+    draw = (symbols_in_case - 1) / LEAK_SYMBOLS;
+    symbol = (symbols_in_case - 1) % LEAK_SYMBOLS;
+    if (draw < 0 || draw >= LEAK_DRAWS)
+      return;
+    header = leak_reference[draw * LEAK_LINES];
+    victim = (line[531:520] == header[11:0]);
+    count = unit_tone_count(int'(line[531:520]));
+    for (int i = 0; i < 4; i++) begin
+      place = 4 * beat_in_unit + i;
+      if (victim ? place < LEAK_EDGE : place >= count - LEAK_EDGE) begin
+        compared[128*i +: 128] = '0;
+        wanted[128*i +: 128] = '0;
+      end
+    end
+    if (victim && line[519] && leak_play >= 0 && symbol >= LEAK_FIRST) begin
+      for (int tone = 0; tone < LEAK_EDGE; tone++)
+        leak_error[leak_play][draw] += tone_error(out_data[128*tone +: 128],
+            leak_reference[draw * LEAK_LINES + 1 + (symbol - LEAK_FIRST) * LEAK_EDGE + tone]);
+      leak_judged[leak_play]++;
+    end
+  endtask
+
   task automatic check_beat();
     logic [535:0] line;
     logic [3:0]   flags;
+    logic [511:0] compared;
+    logic [511:0] wanted;
     case_beats++;
     beats_total++;
     if (!expect_open) begin
@@ -436,7 +504,11 @@ module zaria_ult_tb;
       beat_in_unit = 0;
     if (flags[3])
       symbols_in_case++;
-    if ({out_user, out_first, out_last, out_tones, out_data} !== {line[531:515], line[511:0]}) begin
+    compared = out_data;
+    wanted = line[511:0];
+    if (leakage_mode)
+      leakage_beat(line, compared, wanted);
+    if ({out_user, out_first, out_last, out_tones, compared} !== {line[531:515], wanted}) begin
       mismatches++;
       case_mismatches++;
       if (case_mismatches <= 3) begin
@@ -1430,7 +1502,7 @@ module zaria_ult_tb;
   function automatic void cases_of(input string test, ref string names [$]);
     names.delete();
     case (test)
-      "workload", "mixed", "wide", "edge_ready", "timeout":
+      "workload", "wide", "edge_ready", "timeout":
         names.push_back(test);
       "next_alloc": begin
         names.push_back("next_alloc");
@@ -2373,6 +2445,79 @@ module zaria_ult_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Leakage canceller against a physical model
+  // -------------------------------------------------------------------------
+  // Each draw is played once with the canceller off and once with it on.
+  // Figures are not taken from these plays.
+  task automatic test_leakage();
+    bit figures_before;
+    figures_before = figures_enabled;
+    figures_enabled = 0;
+    for (int play = 0; play < 2; play++) begin
+      leak_judged[play] = 0;
+      for (int draw = 0; draw < LEAK_DRAWS; draw++)
+        leak_error[play][draw] = 0;
+    end
+    for (int play = 0; play < 2; play++) begin
+      if (play > 0)
+        start_from_reset();
+      leak_play = play;
+      reg_write_value(ADDR_CONTROL, 32'(play));
+      reg_check(ADDR_CONTROL, 32'(play));
+      to_clk();
+      play_case("leakage");
+    end
+    leak_play = -1;
+    figures_enabled = figures_before;
+    report_leakage();
+  endtask
+
+  // The error must fall by the draw's bar, half of the gain that subtracting
+  // the physical leakage of the three nearest source tones gives
+  task automatic report_leakage();
+    logic [127:0] header;
+    real          ratio_db;
+    real          bar_db;
+    string        setting [2];
+    setting = '{"off", "on"};
+    for (int play = 0; play < 2; play++)
+      if (leak_judged[play] != LEAK_DRAWS * (LEAK_SYMBOLS - LEAK_FIRST))
+        fail($sformatf("leakage: %0d victim symbols judged with the canceller %s, expected %0d",
+                       leak_judged[play], setting[play], LEAK_DRAWS * (LEAK_SYMBOLS - LEAK_FIRST)));
+    for (int draw = 0; draw < LEAK_DRAWS; draw++) begin
+      header = leak_reference[draw * LEAK_LINES];
+      bar_db = real'(header[47:32]) / 100.0;
+      if (leak_error[0][draw] != longint'(header[111:64]))
+        fail($sformatf("leakage draw %0d: error %0d with the canceller off, the model's rotation gives %0d",
+                       draw + 1, leak_error[0][draw], header[111:64]));
+      if (leak_error[0][draw] <= 0) begin
+        fail($sformatf("leakage draw %0d: no error with the canceller off", draw + 1));
+        continue;
+      end
+      if (leak_error[1][draw] == 0) begin
+        $display("LEAKAGE draw %0d: error %0d off, 0 on", draw + 1, leak_error[0][draw]);
+        continue;
+      end
+      ratio_db = 10.0 * $log10(real'(leak_error[1][draw]) / real'(leak_error[0][draw]));
+      $display("LEAKAGE draw %0d: error %0d off, %0d on, %.2f dB with the canceller on, bar -%.2f dB",
+               draw + 1, leak_error[0][draw], leak_error[1][draw], ratio_db, bar_db);
+      if (ratio_db > -bar_db)
+        fail($sformatf("leakage draw %0d: the canceller changes the edge-tone error by %.2f dB, the bar is -%.2f dB",
+                       draw + 1, ratio_db, bar_db));
+    end
+  endtask
+
+  // The leakage checks run at the end of the mixed run, since the sign-off
+  // bench takes twelve runs at most
+  task automatic test_mixed_and_leakage();
+    string names [$];
+    names.push_back("mixed");
+    play_cases(names);
+    start_from_reset();
+    test_leakage();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run selection
   // -------------------------------------------------------------------------
   task automatic run_test();
@@ -2384,6 +2529,8 @@ module zaria_ult_tb;
     end
     case (test_name)
       "stalls":          test_stalls();
+      "mixed":           test_mixed_and_leakage();
+      "leakage":         test_leakage();
       "registers":       test_registers_and_credit_overflow();
       "resets":          test_core_resets();
       "side_resets":     test_side_resets();
@@ -2445,6 +2592,7 @@ module zaria_ult_tb;
     hold_credits = (test_name == "registers");
     credit_manual = (test_name == "credit_overflow");
     trickle = 0;
+    leak_play = -1;
     still_cycles = 0;
     stall_random = 32'h2545F491 ^ seed;
     test_random = 32'h9E3779B9 ^ (seed * 32'd747796405);

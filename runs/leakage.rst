@@ -89,9 +89,21 @@ leakage.
 4 Not run
 =========
 
-Neither run went through the sign-off command, so its bench, netlist
+The sign-off command's lock, design and bench checks ran on the release
+1.1 RTL of ``6e0614a`` with the pending row of the next commit (run
+``leakage-signoff-1``, 3 cores, 9 min): lock and design passed, and the bench
+check was open on ``run/test=mixed`` alone, which printed the six figures of
+``leakage-1``::
+
+   OPEN  bench        16 of 17 items passed, 516 s
+   SIGNOFF PARTIAL zaria_ult-base (not signed off): 2 passed; open: bench; ...
+
+An earlier try of the same run, with the row keyed ``bench:test=mixed``,
+failed because the check names its item ``run/test=mixed``. The netlist
 simulation, coverage and mutant checks were not run on either RTL, and no
-netlist was simulated. The four-state run of ``tests/four_state.sh`` passed
+netlist was simulated, so their rows in ``signoff/pending`` rest on the
+bench result alone. Nothing was run through sign-off on the repair's
+branch. The four-state run of ``tests/four_state.sh`` passed
 on the testbench of ``5c6ae4b``. The ``mixed`` run in the four-state
 simulator, on the release 1.1 RTL, printed the same six figures as
 ``leakage-1``.

@@ -129,3 +129,4 @@ signoff-east-credit-2,fbd4fd3,eco,8.4,,8.4,,0,89094,124936,revision's whole run 
 release-credit-1,fbd4fd3,eco,10.8,,8.5,,0,97964,124936,make release-credit SIGNOFF_FULL_CORES=4 in the clone of signoff-1.1-3 after signoff-credit-2 wrote its record (beside signoff-east-credit-2; oom score 1000) in 1 h 53 min: SIGNOFF PASS zaria_ult-credit with 30 passed (lock included); record 17 of 17; the project's own pending rows were not counted as open; DRC on the same 207 windows as the whole run
 leakage-1,5c6ae4b,bench,,,,,,,,bench of 5c6ae4b built by hand with -j 3 on the release 1.1 RTL: eleven sign-off runs pass and mixed fails on its leakage checks alone (+5.08 +3.95 +0.63 +1.71 +1.68 dB in draws 1 and 3 to 6 and -4.45 dB in draw 2 against bars of -0.93 to -3.49 dB); the twelve runs took 11.3 s; every canceller-off sum equals the model's
 leakage-2,b020f54,bench,,,,,,,,testbench and leakage case of 5c6ae4b on the canceller repair of another branch (b020f54) with that branch's cases: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB, so draws 4 and 5 miss their bars of -0.93 and -1.10 dB and mixed fails; the eleven other sign-off runs pass
+leakage-signoff-1,6e0614a,bench,,,,,,,,signoff run --only lock,design,bench -j 3 on the release 1.1 RTL with the pending key run/test=mixed: lock 2 of 2 and design 14 of 14 passed; bench open on run/test=mixed alone (16 of 17 items; its six leakage figures equal leakage-1's); SIGNOFF PARTIAL in 9 min; a first try with the key test=mixed failed on that key

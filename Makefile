@@ -39,6 +39,18 @@ bench:
 	  else echo "$$run: FAIL"; failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
 
+# The leakage run is outside the sign-off bench's twelve runs; its gate
+# reads each draw against its bar and the pending list
+LEAKAGE_DIR := build/leakage
+
+.PHONY: leakage
+leakage:
+	mkdir -p $(LEAKAGE_DIR)
+	$(LEAKAGE_SIM) +test=leakage +period_ns=0.694 > $(LEAKAGE_DIR)/leakage.log 2>&1 || true
+	$(PYTHON) scripts/check_leakage.py --log $(LEAKAGE_DIR)/leakage.log --pending signoff/pending
+	$(PYTHON) scripts/check_leakage.py --expect-fail --log tests/cases/leakage_log_bad.txt \
+	  --pending tests/cases/leakage_pending_bad
+
 model-check:
 	$(PYTHON) model/test_model.py
 
@@ -49,7 +61,8 @@ cases:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -q -x README.rst -x '*.def' -x 'route_*' -x '*.sha256' -x '*.patch' -x '*.sdc' tests/cases build/cases
+	diff -r -q -x README.rst -x '*.def' -x 'route_*' -x 'leakage_*_bad*' -x '*.sha256' -x '*.patch' -x '*.sdc' \
+	  tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -73,11 +86,11 @@ SIGNOFF_FULL_CORES ?= 3
 # extraction. make signoff rebuilds both revisions and judges them one
 # after the other, since two whole runs side by side do not fit in the
 # machine's memory. Each revision's scan shift follows its run, and the
-# four-state run of the RTL comes last. Every step runs, and any failure
-# fails the target.
+# four-state run and the leakage run of the RTL come last. Every step runs,
+# and any failure fails the target.
 signoff:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-east || status=1; \
-	  $(MAKE) four_state || status=1; exit $$status
+	  $(MAKE) four_state || status=1; $(MAKE) leakage || status=1; exit $$status
 
 signoff-base: $(RESULTS_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/full; \

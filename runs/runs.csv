@@ -134,3 +134,6 @@ flow-trial-11,e3da8f4,7_eco,3.1,0.0,9.4,0,0,,124936,make final and make east (4 
 flow-full-11,ff96238,7_eco,6.8,0.0,9.3,0,14,,129161,make final and make east (4 threads) on the repaired RTL: synthesis 129189 cells (53975 um2) gives a derived outline of 444.528 x 223.020 um (99138 um2, past the die goal of 98000 um2); 14 V6 cut-spacing markers on VDD at x 37 um by the north edge, where the grid's vias met the taller die's top; revision 10 tracks of overflow and the same 14 markers
 flow-full-12,6f38fbe,7_eco,9.4,0.0,9.2,0,0,,129161,as flow-full-11 with the outline of the frozen RTL held (441.936 x 221.670 um): placement 60.7% by the formula; detailed route +15.6 ps setup before the routed repair and SLVT swap; no overflow and no marker; route gate passes
 east-5,6f38fbe,east,5.9,0.0,9.2,6,0,,129161,revision of flow-full-12 (make east, 6 threads): 17 tracks of overflow after the move and 6 after the incremental reroute on 5 gcells; 67% utilization; no marker after detailed routing; route gate passes with east_route_overflow at 6
+leakage-1,5c6ae4b,bench,,,,,,,,bench of 5c6ae4b built by hand with -j 3 on the release 1.1 RTL: eleven sign-off runs pass and mixed fails on its leakage checks alone (+5.08 +3.95 +0.63 +1.71 +1.68 dB in draws 1 and 3 to 6 and -4.45 dB in draw 2 against bars of -0.93 to -3.49 dB); the twelve runs took 11.3 s; every canceller-off sum equals the model's
+leakage-2,b020f54,bench,,,,,,,,testbench and leakage case of 5c6ae4b on the canceller repair of another branch (b020f54) with that branch's cases: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB, so draws 4 and 5 miss their bars of -0.93 and -1.10 dB and mixed fails; the eleven other sign-off runs pass
+leakage-signoff-1,6e0614a,bench,,,,,,,,signoff run --only lock,design,bench -j 3 on the release 1.1 RTL with the pending key run/test=mixed: lock 2 of 2 and design 14 of 14 passed; bench open on run/test=mixed alone (16 of 17 items; its six leakage figures equal leakage-1's); SIGNOFF PARTIAL in 9 min; a first try with the key test=mixed failed on that key

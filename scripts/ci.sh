@@ -32,6 +32,7 @@ step model          make model-check
 step cases          make cases-check
 step signoff_bench  make signoff-bench
 step four_state     make four_state
+step leakage        make leakage
 step flow           make final
 step route_gate     make route-gate
 step equiv          make equiv

@@ -32,5 +32,11 @@ RANDOM_START_OPTIONS := --two-state=random:%s --two-state-module zaria_ult
 four_state:
 	SIM='$(FOUR_STATE_SIM)' SIM_RANDOM_START='$(RANDOM_START_OPTIONS)' sh tests/four_state.sh
 
+# --------------------------------------------------------------------------
+# Leakage run of the testbench
+# --------------------------------------------------------------------------
+LEAKAGE_SIM := $(SIM_TOOL) sim -f rtl/files.f -f tb/bench.f $(KIT_SEQUENTIAL_MODEL) \
+               --top zaria_ult_tb --timescale 1ns/1ps --seed 1 --build-threads 2 --threads 1
+
 include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/scan.mk

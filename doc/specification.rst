@@ -569,8 +569,9 @@ lane and 20,000 shared. The first synthesis gave 147,098 cells, mostly in the
 canceller's bit-exact slicer and leakage products. The canceller and the
 rotator lanes were then rebuilt for area with the same function (commit
 ``d4a6652``). The table below gives the count by unit from a synthesis that
-keeps the hierarchy. The flat synthesis that the flow places had 124,005
-cells, 22,718 of them registers.
+keeps the hierarchy, before the canceller's turned estimate. The flat
+synthesis that the flow places has 129,161 cells, 22,782 of them registers
+(run ``flow-full-12``).
 
 .. table:: Synthesized cells by unit at LANES = 2
 
@@ -591,15 +592,14 @@ The canceller's slicer and leakage arithmetic needs about 24 products of
 16 by 16 bits, 16 of 16 by 6 bits for the turned estimate and 24 of 10 by
 18 bits for one edge tone a cycle, and a multiplier of 16 by 16 bits takes
 470 to 700 cells here, so the canceller alone is more than twice its
-planned share. Every register also carries
-an inverter unless the stage after it takes the inverted value, because
-the scan flops have only an inverted output.
+planned share. Every register also carries an inverter unless the stage
+after it takes the inverted value, because the scan flops have only an
+inverted output.
 
 The size target is missed. The sign-off size check bounds the synthesized
-netlist at 1.5 times the planned size, 120,000 cells, and the flat synthesis
-has SIZE_FLAT cells (run SIZE_RUN), so the check fails. The miss stands in
-``signoff/pending`` as ``zaria_ult*:size``, and the design is not signed off
-while it is open. The turned estimate and the lane angles of section 6.3 add
+netlist at 1.5 times the planned size, 120,000 cells, so the flat synthesis
+fails it. The miss stands in ``signoff/pending`` as ``zaria_ult*:size``, and
+the design is not signed off while it is open. The turned estimate and the lane angles of section 6.3 add
 about 1,900 cells to the canceller, which has 54,287 in the synthesis that
 keeps the hierarchy (run ``canceller-synth-2``). At ``LANES`` = 1 the block
 would be about 100,000 cells and a full symbol would take 1,920 cycles, past

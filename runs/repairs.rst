@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. repairs.rst : canceller, buffer, estimate and ready repairs, new layout
+.. ===========================================================================
+
+==============================================================
+Run record: repairs of the canceller and three hazards, layout
+==============================================================
+
+1 Start
+=======
+
+Release 1.1 was checked at its ports against the interface and block
+specifications, and five faults were found: the leakage canceller made the
+edge tones worse, a buffer half was freed before its last reads, a new
+estimate set overwrote estimates that reads issued before an abort still
+needed, ``alloc_ready`` rose for one cycle while a symbol was received, and
+two project gates (the route gate and ``make signoff``) were weaker than
+the requirements. The RTL of release 1.1 was taken into ``rtl/`` from the
+patches of ``eco/`` (commit ``192a011``), the repairs were made on it, and
+both revisions were laid out again from a new synthesis instead of an ECO,
+so the design is laid out once. The ECO scripts and patches of release 1.1
+stay in ``eco/`` and run at commit ``fbd4fd3``.
+
+2 Faults, causes and mends
+==========================
+
+The table gives each fault with the test that shows it. Every test below
+fails on the release 1.1 RTL and passes on the repaired RTL, except the
+two leakage draws of section 3.
+
+.. table:: Faults and their tests
+
+   =============================  =================================  =====================================
+   fault                          mend                               test and what it showed before
+   =============================  =================================  =====================================
+   canceller adds leakage         real tap from the source unit's    ``make leakage``: error rose by 0.63
+                                  rate, turned by the boundary's     to 5.08 dB in five of six draws
+                                  relative phase (block spec. 6.3)   (``leakage-1``)
+   buffer half freed early        half busy until the symbol's last  ``errors`` run, buffer half checks:
+                                  beat has left, aborts included     C taken at X+1 to X+27, A's last beat
+                                                                     corrupted at X+5
+   estimate read overwritten      after an early estimate the set's  ``next_alloc`` run, ``abort_edges``:
+   after an abort                 tones -1024 to -1018, which no     victims that match no count of issued
+                                  unit holds, are not written        sources
+   ``alloc_ready`` high in T+2    the registered ``tone_first``      every run: ``alloc_ready high 2
+                                  holds the ready register low       cycles after a tone_first``
+   route gate excused any figure  a row excuses only the figure it   ``route_summary_figure_bad``: 5,000
+                                  records                            tracks passed before
+   ``make signoff`` left scripts  scan shift of both revisions, the  ``scan-shift-east`` simulated the
+   out                            four-state and leakage runs        revision's chains for the first time
+   =============================  =================================  =====================================
+
+The buffer half is freed by the end marker of its symbol leaving the link.
+Open symbols hold different halves and end in order, so the busy bits follow
+from the count of open symbols and the parity of the oldest, and a half is
+busy only while ``processing`` is high. For the estimate bank, the last read
+issued before an abort reaches the banks eight cycles after the registered
+``est_first``, and tone t of the new set is written t + 2 cycles after it,
+so seven tones are left unwritten. A directed probe with six tones left
+unwritten still saw the write of tone 6 meet a read. The count is tied to
+the read command delay and the abort delay by a comment only.
+
+3 Leakage draws
+===============
+
+The leakage run builds its received tones from the physics of a carrier
+offset (``model/leakage.py``), not from the block's formula. Its bar is half
+of the gain of an exact subtraction of the three nearest source tones. The
+table gives the change of the victim's edge-tone error with the canceller on
+(run ``leakage-3``, the simulator of ``tools/``, 8 s).
+
+.. table:: Leakage draws on the repaired RTL
+
+   ====  =============  ========  =========  ==================  ===========================
+   draw  source slots   bar dB    change dB  verdict             model probe, true rate dB
+   ====  =============  ========  =========  ==================  ===========================
+   1     30, 31         -2.52     -4.98      pass                -5.04
+   2     44, 45         -3.49     -5.45      pass                -7.00
+   3     33, 34         -3.45     -7.01      pass                -6.99
+   4     62, 63         -0.93     +1.34      miss, listed        +3.30
+   5     62, 63         -1.10     +0.05      miss, listed        -2.22
+   6     53, 54         -3.13     -4.05      pass                -6.11
+   ====  =============  ========  =========  ==================  ===========================
+
+The tap takes the source unit's phase rate ``omega``. In draws 4 and 5 the
+source sits at tones 690 to 715, where its loop's rate runs from -98% to
+117% and from -47% to 100% of the true rate over symbols 8 to 19, while its
+correction stays within 4.3 degrees of the physical phase. A probe that put
+each source's true rate into the model's tap (a copy of the model, not
+kept) brought draw 5 to the exact gain, so the rate is the cause there. In
+draw 4 the probe made the error rise by 3.30 dB, so the rate is not the
+whole cause, and the rest was not found. Both draws stand in
+``signoff/pending`` with their figures, and the gate of ``make leakage``
+fails if either gets worse or if another draw misses.
+
+4 Layout
+========
+
+The repaired RTL synthesizes to 129,189 cells (53,975 um2), against
+124,964 for the release 1.1 RTL in the same flow (run ``flow-trial-11``).
+The outline that the floorplan derived from that area was 444.528 x 223.020
+um, past the locked die goal of 98,000 um2, and its detailed route left 14
+V6 cut-spacing markers on VDD by the north edge (run ``flow-full-11``). The
+floorplan now holds the frozen RTL's outline (floorplan document, section 1),
+and the netlist fills 60.7% of it.
+
+.. table:: Layout runs
+
+   ===============  =============  ========  ========  ==========  =======
+   run              revision       setup ps  hold ps   overflow    markers
+   ===============  =============  ========  ========  ==========  =======
+   flow-trial-11    base, 1.1 RTL  +3.1      +9.4      0           0
+   flow-full-11     base           +6.8      +9.3      0           14
+   flow-full-12     base           +9.4      +9.2      0           0
+   east-5           revision       +5.9      +9.2      6 tracks    0
+   ===============  =============  ========  ========  ==========  =======
+
+5 Not done
+==========
+
+No whole sign-off run has been made of the repaired design yet. A partial
+run of the base (``pre-base-1``) is recorded in the run table.

@@ -240,6 +240,8 @@ stage is redone when the content of its inputs changes.
    check-targets-east       slew and the phase accumulators
    four_state               four-state run: no control output unknown after
                             reset
+   leakage                  the testbench's leakage run on physical leakage,
+                            each draw against its bar and the pending list
    scan-shift,              patterns through every chain of the routed
    scan-shift-east          netlist of each revision
    picture, picture-east    the layout pictures in ``doc/``
@@ -247,6 +249,7 @@ stage is redone when the content of its inputs changes.
    signoff-base,            one revision to GDS, its whole sign-off run
    signoff-east             (recorded), the target checks and the scan shift
    signoff                  signoff-base, then signoff-east, then four_state
+                            and leakage
    release                  the release bars on both revisions, after the
                             whole runs
    =======================  =====================================================

@@ -77,7 +77,7 @@ table gives the change of the victim's edge-tone error with the canceller on
    1     30, 31         -2.52     -4.98      pass                -5.04
    2     44, 45         -3.49     -5.45      pass                -7.00
    3     33, 34         -3.45     -7.01      pass                -6.99
-   4     62, 63         -0.93     +1.34      miss, listed        +3.30
+   4     62, 63         -0.93     +1.34      miss, listed        -1.85
    5     62, 63         -1.10     +0.05      miss, listed        -2.22
    6     53, 54         -3.13     -4.05      pass                -6.11
    ====  =============  ========  =========  ==================  ===========================
@@ -87,9 +87,10 @@ source sits at tones 690 to 715, where its loop's rate runs from -98% to
 117% and from -47% to 100% of the true rate over symbols 8 to 19, while its
 correction stays within 4.3 degrees of the physical phase. A probe that put
 each source's true rate into the model's tap (a copy of the model, not
-kept) brought draw 5 to the exact gain, so the rate is the cause there. In
-draw 4 the probe made the error rise by 3.30 dB, so the rate is not the
-whole cause, and the rest was not found. Both draws stand in
+kept, one PPDU a probe) brought every draw within 0.15 dB of the exact
+gain, so the rate is the cause of both misses. A first probe keyed the rate
+by the source's slot, which draws 4 and 5 share, so draw 4 took the rate
+of draw 5 and read +3.30 dB. Both draws stand in
 ``signoff/pending`` with their figures, and the gate of ``make leakage``
 fails if either gets worse or if another draw misses.
 

@@ -139,3 +139,4 @@ leakage-2,b020f54,bench,,,,,,,,testbench and leakage case of 5c6ae4b on the canc
 leakage-signoff-1,6e0614a,bench,,,,,,,,signoff run --only lock,design,bench -j 3 on the release 1.1 RTL with the pending key run/test=mixed: lock 2 of 2 and design 14 of 14 passed; bench open on run/test=mixed alone (16 of 17 items; its six leakage figures equal leakage-1's); SIGNOFF PARTIAL in 9 min; a first try with the key test=mixed failed on that key
 leakage-3,1a6e87b,bench,,,,,,,,make leakage (the simulator of tools/, 8 s) on the merged RTL: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB against bars of -2.52 -3.49 -3.45 -0.93 -1.10 -3.13 dB; draws 4 and 5 miss and are listed as leakage_draw_4 and leakage_draw_5; the gate passes with them listed and fails its hand-written case; a model probe with each source's true rate in the tap gave -5.04 -7.00 -6.99 -1.85 -2.22 -6.11 dB (one PPDU a probe; a first probe that keyed the rate by slot gave draw 4 the rate of draw 5, whose source has the same slot, and read +3.30 dB)
 pre-base-1,6f38fbe,final,,,,,,97964,129161,signoff run --only lock design size equiv rtl structure crossings placement macros grid routing antenna ir drc lvs corners parasitics slack clocks electrical sdc constrained exceptions at -j 4 on flow-full-12 in main's build: lock placement structure design grid crossings equiv lvs electrical parasitics slack (36 of 36) and corners pass; size open (1.2e+05 cells against 1.2e+05 with buffers and ties aside; pending); antenna N/A; stopped after about 15 min to free memory for the whole runs, so rtl macros routing ir drc clocks sdc constrained and exceptions gave no verdict
+bench-4,6b76603,rtl,,,,,,,,make bench (Verilator at -j 4; 25 min with the build) on the merged RTL with the buffer half checks and the abort_edges and ready_hold cases: all 12 runs pass; the same 12 runs in the simulator of tools/ also pass with 0 beats different, latency 37 cycles and full symbol 962

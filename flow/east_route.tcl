@@ -108,6 +108,11 @@ puts "Router markers after the routed repair: $markers"
 puts "Wiring faults: [count_wiring_faults]"
 
 # --------------------------------------------------------------------------
+# Threshold recovery
+# --------------------------------------------------------------------------
+source $::env(FLOW_DIR)/threshold.tcl
+
+# --------------------------------------------------------------------------
 # Fill and supply pins
 # --------------------------------------------------------------------------
 set physical_cells {}

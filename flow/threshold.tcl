@@ -1,0 +1,81 @@
+# ==========================================================================
+# threshold.tcl : SLVT cells with setup slack back to LVT, in place
+# ==========================================================================
+
+# Repairs reach for SLVT, and the specification allows it on 32% of the
+# cells at most: the repairs of run flow-full-8 left 32.8%, and the
+# revision's repair after the move 34.7% (run east-5). SLVT logic cells
+# with the most setup slack go to LVT in place, since the two flavours share
+# one layout and no wire changes. Each batch is timed on the extracted wires
+# and taken back if setup or hold falls under the repair's 5 ps margin or a
+# slew limit breaks.
+set slvt_aim      0.30
+set swap_batch    500
+set swap_slack    20.0
+set timing_margin 5.0
+extract_parasitics {*}[timing_extraction_options] {*}$rcx_args
+
+proc slew_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [regexp -all {VIOLATED} $text]
+}
+
+set logic_cells 0
+set slvt_total  0
+set slvt_cells  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr logic_cells
+  if {![string match *_ASAP7_75t_SL $name]} continue
+  incr slvt_total
+  if {[$inst isDoNotTouch]} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  if {!$clocked} { lappend slvt_cells $inst }
+}
+set excess [expr {$slvt_total - int($slvt_aim * $logic_cells)}]
+puts "SLVT cells: $slvt_total of $logic_cells, [llength $slvt_cells] off the clock trees; to swap for [expr {$slvt_aim * 100}]%: $excess"
+
+set db       [ord::get_db]
+set swapped  0
+set setup_floor [expr {min([sta::worst_slack -max], $timing_margin)}]
+set hold_floor  [expr {min([sta::worst_slack -min], $timing_margin)}]
+set slew_floor  [slew_violations]
+while {$swapped < $excess} {
+  set ranked {}
+  foreach inst $slvt_cells {
+    if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+    }
+    if {$slack >= $swap_slack && $slack < 1e9} { lappend ranked [list $inst $slack] }
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  set batch  [lrange $ranked 0 [expr {min($swap_batch, $excess - $swapped) - 1}]]
+  if {![llength $batch]} break
+  foreach entry $batch {
+    set inst [lindex $entry 0]
+    $inst swapMaster [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+  }
+  if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor
+      || [slew_violations] > $slew_floor} {
+    foreach entry $batch {
+      set inst [lindex $entry 0]
+      $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+    }
+    puts "A batch of [llength $batch] swaps broke the margins and was taken back"
+    set swap_batch [expr {$swap_batch / 2}]
+    if {$swap_batch < 50} break
+    continue
+  }
+  incr swapped [llength $batch]
+}
+puts "SLVT cells swapped to LVT: $swapped; setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"

@@ -140,3 +140,6 @@ leakage-signoff-1,6e0614a,bench,,,,,,,,signoff run --only lock,design,bench -j 3
 leakage-3,1a6e87b,bench,,,,,,,,make leakage (the simulator of tools/, 8 s) on the merged RTL: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB against bars of -2.52 -3.49 -3.45 -0.93 -1.10 -3.13 dB; draws 4 and 5 miss and are listed as leakage_draw_4 and leakage_draw_5; the gate passes with them listed and fails its hand-written case; a model probe with each source's true rate in the tap gave -5.04 -7.00 -6.99 -1.85 -2.22 -6.11 dB (one PPDU a probe; a first probe that keyed the rate by slot gave draw 4 the rate of draw 5, whose source has the same slot, and read +3.30 dB)
 pre-base-1,6f38fbe,final,,,,,,97964,129161,signoff run --only lock design size equiv rtl structure crossings placement macros grid routing antenna ir drc lvs corners parasitics slack clocks electrical sdc constrained exceptions at -j 4 on flow-full-12 in main's build: lock placement structure design grid crossings equiv lvs electrical parasitics slack (36 of 36) and corners pass; size open (1.2e+05 cells against 1.2e+05 with buffers and ties aside; pending); antenna N/A; stopped after about 15 min to free memory for the whole runs, so rtl macros routing ir drc clocks sdc constrained and exceptions gave no verdict
 bench-4,6b76603,rtl,,,,,,,,make bench (Verilator at -j 4; 25 min with the build) on the merged RTL with the buffer half checks and the abort_edges and ready_hold cases: all 12 runs pass; the same 12 runs in the simulator of tools/ also pass with 0 beats different, latency 37 cycles and full symbol 962
+east-6,dfd130e,east,5.9,0.0,9.2,6,0,,129161,make final and make east with flow/threshold.tcl after the revision's routed repair: 53108 SLVT cells of 153223 (34.7%) and 7142 to swap for 30%; batches of 500 250 125 and 62 swaps each broke the margins and were taken back, so none was swapped; both DEF files equal those of flow-full-12 and east-5 (sha256)
+targets-12,6b76603,final,,,,,,,129161,make check-targets on flow-full-12 with the SS extraction of the whole run signoff-full-8 (run by hand, since that run had not finished): utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
+targets-east-3,6b76603,east,,,,,,,129161,make check-targets-east on east-5 with the SS extraction of signoff-east-5 (by hand): utilization 67.2%; SLVT 34.7% FAILS against 32%; clock insertion clk 413.6 ps; clock slew 57.2 ps; phase accumulators +92.7 and +87.1 ps

@@ -143,3 +143,4 @@ bench-4,6b76603,rtl,,,,,,,,make bench (Verilator at -j 4; 25 min with the build)
 east-6,dfd130e,east,5.9,0.0,9.2,6,0,,129161,make final and make east with flow/threshold.tcl after the revision's routed repair: 53108 SLVT cells of 153223 (34.7%) and 7142 to swap for 30%; batches of 500 250 125 and 62 swaps each broke the margins and were taken back, so none was swapped; both DEF files equal those of flow-full-12 and east-5 (sha256)
 targets-12,6b76603,final,,,,,,,129161,make check-targets on flow-full-12 with the SS extraction of the whole run signoff-full-8 (run by hand, since that run had not finished): utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
 targets-east-3,6b76603,east,,,,,,,129161,make check-targets-east on east-5 with the SS extraction of signoff-east-5 (by hand): utilization 67.2%; SLVT 34.7% FAILS against 32%; clock insertion clk 413.6 ps; clock slew 57.2 ps; phase accumulators +92.7 and +87.1 ps
+scan-shift-12,886853f,final,,,,,,,,make scan-shift and make scan-shift-east on flow-full-12 and east-5: PASS on both with 16 chains and 22782 flops; the revision's chains simulated for the first time

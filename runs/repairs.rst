@@ -119,5 +119,13 @@ and the netlist fills 60.7% of it.
 5 Not done
 ==========
 
-No whole sign-off run has been made of the repaired design yet. A partial
-run of the base (``pre-base-1``) is recorded in the run table.
+The whole sign-off runs of both revisions (``signoff-full-8`` and
+``signoff-east-5``, commit ``6b76603``, side by side at three cores each)
+were stopped unfinished after about 3 h 17 min. By then the base had 23
+checks and the revision 24 with a verdict: every one passed, except size
+(open, pending) and the not-applicable antenna, rebuilt and (base only)
+frozen. The revision's frozen check passed 5 of 5, so the east pins keep
+the base's order. Clocks, sdc, constrained, exceptions, drc, mutants,
+levels, goals, faults and record gave no verdict; DRC had done about 47 of
+its 207 windows. Their folders were lost with the machine, so the figures
+above come from the run's live log and are not in the record file.

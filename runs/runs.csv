@@ -144,3 +144,5 @@ east-6,dfd130e,east,5.9,0.0,9.2,6,0,,129161,make final and make east with flow/t
 targets-12,6b76603,final,,,,,,,129161,make check-targets on flow-full-12 with the SS extraction of the whole run signoff-full-8 (run by hand, since that run had not finished): utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
 targets-east-3,6b76603,east,,,,,,,129161,make check-targets-east on east-5 with the SS extraction of signoff-east-5 (by hand): utilization 67.2%; SLVT 34.7% FAILS against 32%; clock insertion clk 413.6 ps; clock slew 57.2 ps; phase accumulators +92.7 and +87.1 ps
 scan-shift-12,886853f,final,,,,,,,,make scan-shift and make scan-shift-east on flow-full-12 and east-5: PASS on both with 16 chains and 22782 flops; the revision's chains simulated for the first time
+signoff-full-8,6b76603,final,,,,,,97964,129161,make signoff-base SIGNOFF_FULL_CORES=3 in a fresh clone with --record beside signoff-east-5: stopped unfinished after about 3 h 17 min to land; 23 checks with a verdict (lock design structure grid equiv crossings placement lvs electrical parasitics slack 36 of 36 corners rtl bench coverage macros power ir routing pass; size open; antenna frozen and rebuilt N/A); clocks sdc constrained exceptions drc (about 47 of 207 windows) mutants levels goals faults and record gave no verdict; its folder was lost
+signoff-east-5,6b76603,east,,,,,,89094,129161,make signoff-east SIGNOFF_FULL_CORES=3 in a second fresh clone beside signoff-full-8 (oom score 1000): stopped unfinished after about 3 h 17 min; 24 checks with a verdict, as signoff-full-8 with gatesim (24 of 24) and frozen (5 of 5) passing; the same checks gave no verdict; its folder was lost

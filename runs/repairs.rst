@@ -114,7 +114,20 @@ and the netlist fills 60.7% of it.
    flow-full-11     base           +6.8      +9.3      0           14
    flow-full-12     base           +9.4      +9.2      0           0
    east-5           revision       +5.9      +9.2      6 tracks    0
+   east-7           revision       +5.9      +9.2      6 tracks    0
    ===============  =============  ========  ========  ==========  =======
+
+The revision's repair after the move leaves 34.7% of its cells SLVT
+(``east-5``). The threshold recovery after its routed repair first took
+back every batch of swaps (``east-6``): the cells with the most setup slack
+drive the long write-data nets into banks 7 and 3, and in LVT they break
+the flow's 300 ps slew limit at the SRAM pins, with setup and hold
+unchanged (a probe on the routed revision: 4 pins over the limit after 62
+swaps, 9 after 500). The recovery now holds those drivers, and the drivers
+of their inputs, at SLVT and keeps the rest of the batch: 7,142 cells
+swapped, 7 held back, 30.0% SLVT (``east-7``), with the same flow slack and
+setup +3.0 ps, hold +9.1 ps at sign-off (``east-slack-1``). The base has no
+excess to swap, and its DEF is unchanged.
 
 5 Not done
 ==========

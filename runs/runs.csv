@@ -146,3 +146,5 @@ targets-east-3,6b76603,east,,,,,,,129161,make check-targets-east on east-5 with 
 scan-shift-12,886853f,final,,,,,,,,make scan-shift and make scan-shift-east on flow-full-12 and east-5: PASS on both with 16 chains and 22782 flops; the revision's chains simulated for the first time
 signoff-full-8,6b76603,final,,,,,,97964,129161,make signoff-base SIGNOFF_FULL_CORES=3 in a fresh clone with --record beside signoff-east-5: stopped unfinished after about 3 h 17 min to land; 23 checks with a verdict (lock design structure grid equiv crossings placement lvs electrical parasitics slack 36 of 36 corners rtl bench coverage macros power ir routing pass; size open; antenna frozen and rebuilt N/A); clocks sdc constrained exceptions drc (about 47 of 207 windows) mutants levels goals faults and record gave no verdict; its folder was lost
 signoff-east-5,6b76603,east,,,,,,89094,129161,make signoff-east SIGNOFF_FULL_CORES=3 in a second fresh clone beside signoff-full-8 (oom score 1000): stopped unfinished after about 3 h 17 min; 24 checks with a verdict, as signoff-full-8 with gatesim (24 of 24) and frozen (5 of 5) passing; the same checks gave no verdict; its folder was lost
+east-7,69f7720,east,5.9,0.0,9.2,6,0,89094,129161,make final east (4 threads) with the threshold recovery that holds back the drivers of pins over the slew limit: 7142 SLVT cells swapped to LVT (7 drivers of bank 7 and bank 3 write-data nets held back), SLVT 53108 -> 45966 of 153223 (30.0%); base DEF unchanged (sha256); check-targets-east on final.spef: utilization 67.2%, SLVT 30.0%, clk insertion 413.6 ps, clock slew 57.2 ps, accumulators +57.0 and +66.6 ps; route gate passes with east_route_overflow at 6
+east-slack-1,69f7720,east,3.0,,9.1,,,89094,129161,signoff run --only slack electrical -j 3 on east-7 (11 min): slack 36 of 36 and electrical 13 of 13 pass; setup +3.0 ps and hold +9.1 ps at sign-off

@@ -62,14 +62,29 @@ grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' in/findings.txt || true
 # --------------------------------------------------------------------------
 # Netlist without the scan outputs
 # --------------------------------------------------------------------------
+# A bit is either assigned from a net or driven straight by a cell (a hold
+# buffer at a chain's end), so the port becomes a wire of the same width and
+# every bit must be found once in one of the two forms.
 awk -v port="$scan_outputs" '
   $0 ~ "^ *" port ",$"                                       { ports++; next }
-  $0 ~ "^ *output \\[[0-9]+:0\\] " port ";$"                 { range = $2; gsub(/[^0-9:]/, "", range); split(range, bounds, ":"); width = bounds[1] + 1; declarations++; next }
-  $0 ~ "^ *assign " port "\\[[0-9]+\\] = [^;]*;$"            { assigns++; next }
-  { print }
+  $0 ~ "^ *output \\[[0-9]+:0\\] " port ";$"               { range = $2; gsub(/[^0-9:]/, "", range); split(range, bounds, ":"); width = bounds[1] + 1; declarations++; sub(/output/, "wire"); print; next }
+  $0 ~ "^ *assign " port "\\[[0-9]+\\] = [^;]*;$"          { bit = $2; sub(/^[^[]*\[/, "", bit); sub(/\].*/, "", bit); found[bit]++; next }
+  {
+    line = $0
+    while (match(line, port "\\[[0-9]+\\]")) {
+      bit = substr(line, RSTART + length(port) + 1, RLENGTH - length(port) - 2)
+      found[bit]++
+      line = substr(line, RSTART + RLENGTH)
+    }
+    print
+  }
   END {
-    if (ports != 1 || declarations != 1 || assigns != width) {
-      printf "equiv: %s found %d, %d and %d times in the netlist\n", port, ports, declarations, assigns > "/dev/stderr"
+    names = 0
+    for (bit in found) names++
+    bits = 0
+    for (bit = 0; bit < width; bit++) if (found[bit] == 1) bits++
+    if (ports != 1 || declarations != 1 || bits != width || names != width) {
+      printf "equiv: %s found %d and %d times in the port list and declarations, and %d of its %d bits once each\n", port, ports, declarations, bits, width > "/dev/stderr"
       exit 1
     }
   }' "$NETLIST" > in/netlist.v

@@ -5,6 +5,8 @@
 # files' dates: a stage's .inputs stamp is rewritten only on a new sum.
 
 ROOT         ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 include $(ROOT)/tools/tools.mk
 
 FLOW_DIR     := $(ROOT)/flow

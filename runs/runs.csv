@@ -149,3 +149,4 @@ signoff-east-5,6b76603,east,,,,,,89094,129161,make signoff-east SIGNOFF_FULL_COR
 east-7,69f7720,east,5.9,0.0,9.2,6,0,89094,129161,make final east (4 threads) with the threshold recovery that holds back the drivers of pins over the slew limit: 7142 SLVT cells swapped to LVT (7 drivers of bank 7 and bank 3 write-data nets held back), SLVT 53108 -> 45966 of 153223 (30.0%); base DEF unchanged (sha256); check-targets-east on final.spef: utilization 67.2%, SLVT 30.0%, clk insertion 413.6 ps, clock slew 57.2 ps, accumulators +57.0 and +66.6 ps; route gate passes with east_route_overflow at 6
 east-slack-1,69f7720,east,3.0,,9.1,,,89094,129161,signoff run --only slack electrical -j 3 on east-7 (11 min): slack 36 of 36 and electrical 13 of 13 pass; setup +3.0 ps and hold +9.1 ps at sign-off
 ci-14,6ae3556,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 49 min: 11 of 16 steps pass; four_state leakage scan_shift and scan_shift_east failed because FLOW_HOME was unset and the simulator's cell models were looked for under /platforms; equiv failed before the proof because a hold buffer drives scan_out[0] with no assign (15 assigns for 16 bits); both mended in 630802d and bc386da, and make equiv then gave EQUIVALENT in 71 s
+ci-15,bc386da,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 45 min: 16 of 16 steps pass (model cases signoff_bench four_state leakage flow route_gate equiv scan_shift east route_gate_east equiv_east scan_shift_east early floorplan targets)

@@ -94,6 +94,20 @@ of draw 5 and read +3.30 dB. Both draws stand in
 ``signoff/pending`` with their figures, and the gate of ``make leakage``
 fails if either gets worse or if another draw misses.
 
+A later probe printed the source loop's state in every symbol of draws 1
+and 4 (a scratch copy of the case maker, not kept). In draw 4 the true rate
+is -1,569 in omega's units, and omega climbs to +2,047, its saturation, in
+symbols 5 and 6 before it turns negative at symbol 14. The loop's common
+phase is referenced at tone 0, about 700 tones from the unit, and its slope
+rate rho runs from -665 to +221, so rho times the unit's tone index moves
+the unit's predicted phase by up to four times the true rate a symbol.
+Neither omega, nor omega with that slope term (-5.24 to +2.69 dB over the
+six draws, worse in five), nor the step of the unit's corrected phase from
+one symbol to the next carries the source's offset there within 20
+symbols. A tap that reaches the exact gain there needs a rate that the
+slope loop does not disturb, such as one referenced at the unit's own
+tones, which is a change of the loop.
+
 4 Layout
 ========
 

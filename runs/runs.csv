@@ -150,3 +150,6 @@ east-7,69f7720,east,5.9,0.0,9.2,6,0,89094,129161,make final east (4 threads) wit
 east-slack-1,69f7720,east,3.0,,9.1,,,89094,129161,signoff run --only slack electrical -j 3 on east-7 (11 min): slack 36 of 36 and electrical 13 of 13 pass; setup +3.0 ps and hold +9.1 ps at sign-off
 ci-14,6ae3556,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 49 min: 11 of 16 steps pass; four_state leakage scan_shift and scan_shift_east failed because FLOW_HOME was unset and the simulator's cell models were looked for under /platforms; equiv failed before the proof because a hold buffer drives scan_out[0] with no assign (15 assigns for 16 bits); both mended in 630802d and bc386da, and make equiv then gave EQUIVALENT in 71 s
 ci-15,bc386da,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 45 min: 16 of 16 steps pass (model cases signoff_bench four_state leakage flow route_gate equiv scan_shift east route_gate_east equiv_east scan_shift_east early floorplan targets)
+signoff-full-9,805d533,final,9.6,,9.0,,0,97964,129161,make signoff-base SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-east-6 and the local CI runs) in 3 h 17 min with make exit 0: flow rebuilt with the figures of flow-full-12 (DEF sha256 c0076991..., equal to the DEF of the local builds of 69f7720); SIGNOFF OPEN zaria_ult-base with 27 passed and size open (128590 cells against 120000; pending); slack 36 of 36; gatesim 24 of 24; bench 17 of 17 (latency 37 and full symbol 962 cycles); mutants 2 of 2 with survivors 93 and 109 (control); DRC on 207 of 1035 windows; power 220.75 mW; runs/signoff.csv rewritten by --record
+targets-13,805d533,final,,,,,,,129161,make check-targets after signoff-full-9 with its SS extraction: utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
+scan-shift-13,805d533,final,,,,,,,,make scan-shift after signoff-full-9: PASS with 16 chains and 22782 flops

@@ -1,19 +1,19 @@
 name,figure,value
 zaria_ult-base,bench_latency_cycles,37
 zaria_ult-base,bench_symbol_cycles,962
-zaria_ult-base,cell_area_um2,22240.3
+zaria_ult-base,cell_area_um2,22935.6
 zaria_ult-base,core_area_um2,96535.2
 zaria_ult-base,die_area_um2,97964
-zaria_ult-base,excepted_endpoints,712
+zaria_ult-base,excepted_endpoints,780
 zaria_ult-base,exceptions,14
-zaria_ult-base,hold_slack_ns,0.00851
+zaria_ult-base,hold_slack_ns,0.009017
 zaria_ult-base,max_delays_ns,0.694
 zaria_ult-base,period_ns,0.694
-zaria_ult-base,power_mw,220.103
-zaria_ult-base,setup_slack_ns,0.008093
-zaria_ult-base,synth_cells,123977
-zaria_ult-base,timed_endpoints,102292
-zaria_ult-base,wire_length_um,1.42033e+06
+zaria_ult-base,power_mw,220.754
+zaria_ult-base,setup_slack_ns,0.009593
+zaria_ult-base,synth_cells,129161
+zaria_ult-base,timed_endpoints,102580
+zaria_ult-base,wire_length_um,1.46388e+06
 zaria_ult-credit,bench_latency_cycles,37
 zaria_ult-credit,bench_symbol_cycles,962
 zaria_ult-credit,cell_area_um2,22264.2

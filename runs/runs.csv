@@ -153,3 +153,4 @@ ci-15,bc386da,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare e
 signoff-full-9,805d533,final,9.6,,9.0,,0,97964,129161,make signoff-base SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-east-6 and the local CI runs) in 3 h 17 min with make exit 0: flow rebuilt with the figures of flow-full-12 (DEF sha256 c0076991..., equal to the DEF of the local builds of 69f7720); SIGNOFF OPEN zaria_ult-base with 27 passed and size open (128590 cells against 120000; pending); slack 36 of 36; gatesim 24 of 24; bench 17 of 17 (latency 37 and full symbol 962 cycles); mutants 2 of 2 with survivors 93 and 109 (control); DRC on 207 of 1035 windows; power 220.75 mW; runs/signoff.csv rewritten by --record
 targets-13,805d533,final,,,,,,,129161,make check-targets after signoff-full-9 with its SS extraction: utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
 scan-shift-13,805d533,final,,,,,,,,make scan-shift after signoff-full-9: PASS with 16 chains and 22782 flops
+views-3,422351d,views,,,,,,,,make final east views views-east (4 threads) in a working clone: both revisions rebuild to the DEFs of flow-full-12 and east-7 (sha256 c0076991... and ad505a9e...), and each writes its GDS, LEF, Liberty and SPEF at SS TT and FF, its SDC per mode and corner and its pin list (1557 ports) in 14 min; make picture-east draws doc/layout_east.png byte for byte as committed

@@ -97,7 +97,8 @@ signoff-base: $(RESULTS_DIR)/final.gds
 	  status=$$?; $(MAKE) check-targets ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef || status=1; \
 	  $(MAKE) scan-shift || status=1; exit $$status
 
-signoff-east: $(EAST_DIR)/final.gds
+# The revision's frozen check compares it with the base's routed DEF
+signoff-east: $(EAST_DIR)/final.gds $(RESULTS_DIR)/final.gds
 	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --record --out $(SIGNOFF_OUT)/east; \
 	  status=$$?; $(MAKE) check-targets-east ACCUMULATOR_SPEF=$(SIGNOFF_OUT)/east/parasitics/SS.spef || status=1; \
 	  $(MAKE) scan-shift-east || status=1; exit $$status
@@ -111,7 +112,7 @@ release:
 release-base: $(RESULTS_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-base
 
-release-east: $(EAST_DIR)/final.gds
+release-east: $(EAST_DIR)/final.gds $(RESULTS_DIR)/final.gds
 	signoff run signoff/zaria_ult_east.toml -j $(SIGNOFF_FULL_CORES) --release --out $(SIGNOFF_OUT)/release-east
 
 ci:

@@ -154,3 +154,7 @@ signoff-full-9,805d533,final,9.6,,9.0,,0,97964,129161,make signoff-base SIGNOFF_
 targets-13,805d533,final,,,,,,,129161,make check-targets after signoff-full-9 with its SS extraction: utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
 scan-shift-13,805d533,final,,,,,,,,make scan-shift after signoff-full-9: PASS with 16 chains and 22782 flops
 views-3,422351d,views,,,,,,,,make final east views views-east (4 threads) in a working clone: both revisions rebuild to the DEFs of flow-full-12 and east-7 (sha256 c0076991... and ad505a9e...), and each writes its GDS, LEF, Liberty and SPEF at SS TT and FF, its SDC per mode and corner and its pin list (1557 ports) in 14 min; make picture-east draws doc/layout_east.png byte for byte as committed
+signoff-east-6,69f7720,east,3.0,,9.1,,0,89094,129161,make signoff-east SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-full-9 and the local CI runs; oom score 500) in 3 h 16 min with make exit 2: revision rebuilt to the DEF of east-7 (sha256 ad505a9e...); SIGNOFF FAIL zaria_ult-east with 27 passed, size open (pending) and frozen failed because build/flow/final.def had not been built in that clone (make signoff-east did not ask for it; mended in 101d52c); slack 36 of 36 (setup +3.0 ps at alloc_data[28]); gatesim 24 of 24; bench 17 of 17; mutants 2 of 2 with survivors 93 and 109; DRC on 189 of 943 windows; IR drop 1.24% VDD and 0.90% VSS; power 220.84 mW; runs/signoff.csv rows of zaria_ult-east rewritten by --record
+targets-east-4,69f7720,east,,,,,,,129161,make check-targets-east after signoff-east-6 with its SS extraction: utilization 67.2%; SLVT 30.0%; clock insertion clk 413.6 tx_clk 212.9 reg_clk 185.3 ps; clock slew 57.2 ps; phase accumulators +62.2 and +71.8 ps; all pass
+scan-shift-east-2,69f7720,east,,,,,,,,make scan-shift-east after signoff-east-6: PASS with 16 chains and 22782 flops
+east-frozen-1,101d52c,east,,,,,,89094,129161,signoff run signoff/zaria_ult_east.toml --only frozen -j 4 in the clone of signoff-east-6 after its base DEF was built (sha256 c0076991..., the DEF of signoff-full-9) on the same revision DEF: frozen 5 of 5 passed with the 532 east pin changes excepted, so the east pins keep the base's order; SIGNOFF PARTIAL in 3 min

@@ -31,19 +31,19 @@ zaria_ult-credit,timed_endpoints,102364
 zaria_ult-credit,wire_length_um,1.42559e+06
 zaria_ult-east,bench_latency_cycles,37
 zaria_ult-east,bench_symbol_cycles,962
-zaria_ult-east,cell_area_um2,22307.1
+zaria_ult-east,cell_area_um2,22950.1
 zaria_ult-east,core_area_um2,87751.8
 zaria_ult-east,die_area_um2,89094
-zaria_ult-east,excepted_endpoints,712
+zaria_ult-east,excepted_endpoints,780
 zaria_ult-east,exceptions,14
-zaria_ult-east,hold_slack_ns,0.008388
+zaria_ult-east,hold_slack_ns,0.009083
 zaria_ult-east,max_delays_ns,0.694
 zaria_ult-east,period_ns,0.694
-zaria_ult-east,power_mw,220.35
-zaria_ult-east,setup_slack_ns,0.00732
-zaria_ult-east,synth_cells,123977
-zaria_ult-east,timed_endpoints,102292
-zaria_ult-east,wire_length_um,1.46435e+06
+zaria_ult-east,power_mw,220.842
+zaria_ult-east,setup_slack_ns,0.003006
+zaria_ult-east,synth_cells,129161
+zaria_ult-east,timed_endpoints,102580
+zaria_ult-east,wire_length_um,1.48608e+06
 zaria_ult-east-credit,bench_latency_cycles,37
 zaria_ult-east-credit,bench_symbol_cycles,962
 zaria_ult-east-credit,cell_area_um2,22332.1

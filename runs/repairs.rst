@@ -143,16 +143,70 @@ swapped, 7 held back, 30.0% SLVT (``east-7``), with the same flow slack and
 setup +3.0 ps, hold +9.1 ps at sign-off (``east-slack-1``). The base has no
 excess to swap, and its DEF is unchanged.
 
-5 Not done
-==========
+5 Whole runs
+============
 
-The whole sign-off runs of both revisions (``signoff-full-8`` and
+The first whole runs of both revisions (``signoff-full-8`` and
 ``signoff-east-5``, commit ``6b76603``, side by side at three cores each)
-were stopped unfinished after about 3 h 17 min. By then the base had 23
-checks and the revision 24 with a verdict: every one passed, except size
-(open, pending) and the not-applicable antenna, rebuilt and (base only)
-frozen. The revision's frozen check passed 5 of 5, so the east pins keep
-the base's order. Clocks, sdc, constrained, exceptions, drc, mutants,
-levels, goals, faults and record gave no verdict; DRC had done about 47 of
-its 207 windows. Their folders were lost with the machine, so the figures
-above come from the run's live log and are not in the record file.
+were stopped unfinished after about 3 h 17 min, with 23 and 24 checks
+judged, every one passing but size. Their folders were lost with the
+machine.
+
+``make signoff-base`` (``signoff-full-9``, commit ``805d533``) and
+``make signoff-east`` (``signoff-east-6``, commit ``69f7720``) then ran side
+by side at four cores each, each in a fresh clone with an empty build
+folder, and took 3 h 17 min and 3 h 16 min. Each rebuilt its layout from
+the RTL: the base to the figures of ``flow-full-12`` and the revision to the
+DEF of ``east-7``. The lines below are from their logs.
+
+.. code-block:: text
+
+   base      SIGNOFF OPEN zaria_ult-base (not signed off): 27 passed; open: size;
+             not applicable: frozen, antenna, rebuilt, levels, faults, record
+   revision  ERROR frozen       0 of 1 items passed, 0 s
+                     error run: frozen.start: there is no file build/flow/final.def
+             SIGNOFF FAIL zaria_ult-east (not signed off): 27 passed; failed: frozen;
+             open: size; not applicable: antenna, rebuilt, levels, faults, record
+   both      OPEN  size  fail cells: 1.2859e+05 cells (at most 1.2e+05), buffers and
+             ties aside; 80000 planned
+
+The revision's frozen check compares its pins with the base's routed DEF,
+which ``make signoff-east`` did not build; ``make signoff`` builds the base
+first and never met it. The target now asks for that DEF. Run alone on the
+same two layouts (``east-frozen-1``), frozen passes 5 of 5 with the 532
+east pin changes excepted, so the east pins keep the base's order. No
+other check of the revision was run again.
+
+Figures of the two runs, and the target checks and scan shift that
+followed each, are given in the table below.
+
+.. table:: Whole runs of the repaired design
+
+   ============================  ====================  ====================
+   figure                        base                  revision
+   ============================  ====================  ====================
+   checks passed                 27                    27 (and frozen alone)
+   setup, worst at SS            +9.6 ps               +3.0 ps
+   hold, worst at FF             +9.0 ps               +9.1 ps
+   IR drop, VDD and VSS          1.24% and 0.90%       1.24% and 0.90%
+   power at TT (workload)        220.8 mW              220.8 mW
+   DRC windows                   207 of 1,035          189 of 943
+   mutants caught, all/control   100% and 90%          100% and 90%
+   line and branch coverage      99.6% and 99.0%       99.6% and 99.0%
+   SLVT share                    28.9%                 30.0%
+   phase accumulators at SS      +106.1, +87.6 ps      +62.2, +71.8 ps
+   clock slew, worst             55.7 ps               57.2 ps
+   scan shift, 16 chains         pass                  pass
+   ============================  ====================  ====================
+
+The two surviving control mutants are the ones of release 1.1 (now
+numbered 93 and 109): an inverted ``read_issued`` in the pilot combiner's
+clock gate enable, and ``out_first`` taken with no tone held. The
+testbench notes give why neither can change an output. The revision's
+worst setup path starts at the allocation port (``alloc_data[28]``); its
+threshold recovery took the accumulator paths from +92.7 and +87.1 ps to
++62.2 and +71.8 ps.
+
+The release runs were not made. A release allows nothing open, so neither
+revision can pass one while size is open, and each takes about as long as
+a whole run.

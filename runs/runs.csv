@@ -158,3 +158,4 @@ signoff-east-6,69f7720,east,3.0,,9.1,,0,89094,129161,make signoff-east SIGNOFF_F
 targets-east-4,69f7720,east,,,,,,,129161,make check-targets-east after signoff-east-6 with its SS extraction: utilization 67.2%; SLVT 30.0%; clock insertion clk 413.6 tx_clk 212.9 reg_clk 185.3 ps; clock slew 57.2 ps; phase accumulators +62.2 and +71.8 ps; all pass
 scan-shift-east-2,69f7720,east,,,,,,,,make scan-shift-east after signoff-east-6: PASS with 16 chains and 22782 flops
 east-frozen-1,101d52c,east,,,,,,89094,129161,signoff run signoff/zaria_ult_east.toml --only frozen -j 4 in the clone of signoff-east-6 after its base DEF was built (sha256 c0076991..., the DEF of signoff-full-9) on the same revision DEF: frozen 5 of 5 passed with the 532 east pin changes excepted, so the east pins keep the base's order; SIGNOFF PARTIAL in 3 min
+ci-16,37d46a7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) with nothing beside it, 44 min: 16 of 16 steps pass; both DEFs equal those of signoff-full-9 and east-7 (sha256 c0076991... and ad505a9e...)

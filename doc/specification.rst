@@ -235,8 +235,14 @@ For the first symbol of a unit (as in 4.4) ``theta_p = 0``, ``tau_p = 0``,
 ``omega = 0`` and ``rho = 0``. For a later symbol ``n``, from the entry of
 parity ``n - 1`` and the rates stored after symbol ``n - 1``:
 
-* ``theta_p = wrap24(stored_theta * 2^8 + omega * 2^6)``
+* ``theta_p = wrap24(stored_theta * 2^8 + omega * 2^6 - rho * k1)``
 * ``tau_p = sat_16(stored_tau + rho)``
+
+with ``k1`` the tone of the unit's first pilot. The rates are referenced at
+that pilot, so a step of the slope rate leaves the predicted phase there
+unchanged, and ``omega`` is the phase rate at the unit's own tones. Referenced
+at tone 0, a unit some 700 tones away would see each change of ``rho`` move
+its phase by 700 times as much, and ``omega`` would absorb it.
 
 A symbol dropped for an overrun leaves every unit's state as it was, and the
 next symbol predicts from the last processed one. A tone-count error clears

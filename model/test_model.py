@@ -181,6 +181,15 @@ def check_loop():
     # theta_p = 3906 * 256 = 999936; C0 = 65600; theta_c = 999936 + 32800
     if (later.theta, later.omega) != ((999936 + 32800) >> 8, 65600 >> 9):
         failures.append("second symbol %s" % vars(later))
+    # rates at the first pilot: theta_p takes -rho * k1, so rho moves no phase there
+    moving = model.LoopState()
+    moving.first = False
+    moving.theta, moving.tau, moving.omega, moving.rho = 1000, 50, 10, 7
+    theta_p, tau_p = model.predict(moving, -1006)
+    if (theta_p, tau_p) != (256000 + 640 + 7042, 57):
+        failures.append("prediction %s" % ((theta_p, tau_p),))
+    if model.wrap(theta_p + tau_p * -1006, 24) != model.wrap(256000 + 640 + 50 * -1006, 24):
+        failures.append("phase at the first pilot moves with rho")
     return failures
 
 

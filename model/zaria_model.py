@@ -398,10 +398,11 @@ def loop_gains(loop_gain):
     return phase_p, phase_i, slope_p, slope_i
 
 
-def predict(state):
+def predict(state, first_pilot):
+    # the rates are referenced at the unit's first pilot, not at tone 0
     if state.first:
         return 0, 0
-    theta_p = wrap(state.theta * 256 + state.omega * 64, 24)
+    theta_p = wrap(state.theta * 256 + state.omega * 64 - state.rho * first_pilot, 24)
     tau_p = sat(state.tau + state.rho, 16)
     return theta_p, tau_p
 
@@ -422,7 +423,7 @@ def pilot_errors(size, tones, angles, theta_p, tau_p):
 
 def loop_update(state, size, tones, angles, loop_gain):
     phase_p, phase_i, slope_p, slope_i = loop_gains(loop_gain)
-    theta_p, tau_p = predict(state)
+    theta_p, tau_p = predict(state, tones[0])
     e0, e1, c0 = pilot_errors(size, tones, angles, theta_p, tau_p)
     result = LoopState()
     result.first = False

@@ -127,15 +127,18 @@ module loop_update
   logic [1:0][6:0]  load_slot;
   logic [1:0][2:0]  load_size;
   logic [1:0]       load_tag;
+  logic [1:0][10:0] load_k;
 
   always_ff @(posedge clk) begin
     load_slot <= {load_slot[0], pilot_slot};
     load_size <= {load_size[0], pilot_size};
     load_tag  <= {load_tag[0], pilot_tag};
+    load_k    <= {load_k[0], pilot_k};
   end
 
   logic [73:0]      history;
   logic [1:0][23:0] context_theta;
+  logic [1:0][23:0] context_offset;
   logic [1:0][15:0] context_tau;
   logic [1:0][11:0] context_omega;
   logic [1:0][11:0] context_rho;
@@ -156,6 +159,7 @@ module loop_update
   logic [23:0]        theta_predicted;
   logic signed [16:0] tau_sum;
   logic [15:0]        tau_predicted;
+  logic signed [22:0] rate_offset;
 
   assign history_padded = {54'd0, history};
   assign unit_first     = ~history_padded[load_slot[1]];
@@ -167,6 +171,11 @@ module loop_update
   assign theta_predicted = {stored_theta, 8'd0} + {{6{stored_omega[11]}}, stored_omega, 6'd0};
   assign tau_sum         = 17'(stored_tau) + 17'(stored_rho);
   assign tau_predicted   = saturate_16(tau_sum);
+
+  // The rates are referenced at the unit's first pilot k1, so theta_p takes
+  // -rho * k1. A slope rate then moves no phase at the unit's own tones, and
+  // omega stays the unit's phase rate, which the leakage taps scale by.
+  assign rate_offset = stored_rho * $signed(load_k[1]);
 
   function automatic logic [15:0] saturate_16(input logic signed [16:0] value);
     if (value > 17'sd32767)
@@ -203,6 +212,7 @@ module loop_update
   always_ff @(posedge clk) begin
     if (own_ready) begin
       context_theta[load_tag[1]]  <= unit_first ? 24'd0 : theta_predicted;
+      context_offset[load_tag[1]] <= unit_first ? 24'd0 : 24'(rate_offset);
       context_tau[load_tag[1]]    <= unit_first ? 16'd0 : tau_predicted;
       context_omega[load_tag[1]]  <= unit_first ? 12'd0 : stored_omega;
       context_rho[load_tag[1]]    <= unit_first ? 12'd0 : stored_rho;
@@ -258,7 +268,7 @@ module loop_update
     if (predict_valid[2]) begin
       product_low   <= slope * $signed({1'b0, k_low});
       product_high  <= slope * k_high;
-      product_theta <= context_theta[predict_tag[2]];
+      product_theta <= context_theta[predict_tag[2]] - context_offset[predict_tag[2]];
     end
   end
 
@@ -397,7 +407,7 @@ module loop_update
       slope_step    <= part_slope >>> part_gain[15:12];
       update_first  <= part_first;
       phase_p       <= part_first ? 4'd0 : part_gain[3:0];
-      update_theta  <= context_theta[part_tag];
+      update_theta  <= context_theta[part_tag] - context_offset[part_tag];
       update_tau    <= context_tau[part_tag];
       update_omega  <= context_omega[part_tag];
       update_rho    <= context_rho[part_tag];

@@ -86,7 +86,8 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_extracted_timing 5.0 5.0 $rcx_args
+set setup_margin 12.0
+repair_extracted_timing $setup_margin 5.0 $rcx_args
 
 set added   0
 set resized 0

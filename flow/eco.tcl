@@ -127,12 +127,15 @@ puts "Wiring faults: [count_wiring_faults]"
 # unbuffered to its register, and sign-off's extraction read 13 data pins
 # over the 320 ps slew limit where the flow's read two. The routed repair
 # times the extracted wires, buffers and sizes, routes again and keeps a
-# round only where it gains. The flow asks 300 ps of slew and 5 ps of setup
-# for the difference between the two extractions.
+# round only where it gains. The flow asks 300 ps of slew and 12 ps of
+# setup for the difference between the two extractions: sign-off's puts
+# the mean clock arrival, which the port budgets reference, about 15 ps
+# later, and read the allocation port paths 9.2 ps worse than the flow.
 set flow_slew_limit 300.0
 set_max_transition $flow_slew_limit [current_design]
 set rcx_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_extracted_timing 5.0 5.0 $rcx_args
+set setup_margin 12.0
+repair_extracted_timing $setup_margin 5.0 $rcx_args
 drt::check_drc -output_file $reports/eco_check_drc.rpt
 set channel [open $reports/eco_check_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $channel]]]

@@ -11,11 +11,12 @@
 # the limit go back to SLVT and stay there (on the revision these drive the
 # long write-data nets into the SRAMs); if a margin is still broken, the
 # whole batch is taken back and the next one is halved. A batch is taken
-# back if setup or hold falls under the repair's 5 ps margin.
+# back if setup or hold falls under the repair's margin for it
+# (setup_margin, set by the stage, and 5 ps of hold).
 set slvt_aim      0.30
 set swap_batch    500
 set swap_slack    20.0
-set timing_margin 5.0
+set hold_margin   5.0
 extract_parasitics {*}[timing_extraction_options] {*}$rcx_args
 
 proc slew_violations {} {
@@ -87,8 +88,8 @@ puts "SLVT cells: $slvt_total of $logic_cells, [llength $slvt_cells] off the clo
 
 set db       [ord::get_db]
 set swapped  0
-set setup_floor [expr {min([sta::worst_slack -max], $timing_margin)}]
-set hold_floor  [expr {min([sta::worst_slack -min], $timing_margin)}]
+set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
+set hold_floor  [expr {min([sta::worst_slack -min], $hold_margin)}]
 set slew_floor  [slew_violations]
 set held        [dict create]
 while {$swapped < $excess} {

@@ -65,48 +65,56 @@ the read command delay and the abort delay by a comment only.
 
 The leakage run builds its received tones from the physics of a carrier
 offset (``model/leakage.py``), not from the block's formula. Its bar is half
-of the gain of an exact subtraction of the three nearest source tones. The
-table gives the change of the victim's edge-tone error with the canceller on
-(run ``leakage-3``, the simulator of ``tools/``, 8 s).
-
-.. table:: Leakage draws on the repaired RTL
-
-   ====  =============  ========  =========  ==================  ===========================
-   draw  source slots   bar dB    change dB  verdict             model probe, true rate dB
-   ====  =============  ========  =========  ==================  ===========================
-   1     30, 31         -2.52     -4.98      pass                -5.04
-   2     44, 45         -3.49     -5.45      pass                -7.00
-   3     33, 34         -3.45     -7.01      pass                -6.99
-   4     62, 63         -0.93     +1.34      miss, listed        -1.85
-   5     62, 63         -1.10     +0.05      miss, listed        -2.22
-   6     53, 54         -3.13     -4.05      pass                -6.11
-   ====  =============  ========  =========  ==================  ===========================
+of the gain of an exact subtraction of the three nearest source tones. With
+the real tap of section 2 alone, draws 4 and 5 still missed (run
+``leakage-3``, the simulator of ``tools/``, 8 s).
 
 The tap takes the source unit's phase rate ``omega``. In draws 4 and 5 the
-source sits at tones 690 to 715, where its loop's rate runs from -98% to
+source sits at tones 690 to 715, where its loop's rate ran from -98% to
 117% and from -47% to 100% of the true rate over symbols 8 to 19, while its
-correction stays within 4.3 degrees of the physical phase. A probe that put
-each source's true rate into the model's tap (a copy of the model, not
-kept, one PPDU a probe) brought every draw within 0.15 dB of the exact
-gain, so the rate is the cause of both misses. A first probe keyed the rate
-by the source's slot, which draws 4 and 5 share, so draw 4 took the rate
-of draw 5 and read +3.30 dB. Both draws stand in
-``signoff/pending`` with their figures, and the gate of ``make leakage``
-fails if either gets worse or if another draw misses.
+correction stayed within 4.3 degrees of the physical phase. A probe that
+put each source's true rate into the model's tap (a copy of the model, not
+kept) brought every draw within 0.15 dB of the exact gain, so the rate was
+the cause. A second probe printed the loop's state in every symbol: in
+draw 4 the true rate is -1,569 in omega's units, and omega climbed to
++2,047, its saturation, in symbols 5 and 6. The loop's common phase was
+referenced at tone 0, and its slope rate ``rho`` ran from -665 to +221, so
+each step of ``rho`` moved the predicted phase at the unit by about 700
+times as much, and omega absorbed it.
 
-A later probe printed the source loop's state in every symbol of draws 1
-and 4 (a scratch copy of the case maker, not kept). In draw 4 the true rate
-is -1,569 in omega's units, and omega climbs to +2,047, its saturation, in
-symbols 5 and 6 before it turns negative at symbol 14. The loop's common
-phase is referenced at tone 0, about 700 tones from the unit, and its slope
-rate rho runs from -665 to +221, so rho times the unit's tone index moves
-the unit's predicted phase by up to four times the true rate a symbol.
-Neither omega, nor omega with that slope term (-5.24 to +2.69 dB over the
-six draws, worse in five), nor the step of the unit's corrected phase from
-one symbol to the next carries the source's offset there within 20
-symbols. A tap that reaches the exact gain there needs a rate that the
-slope loop does not disturb, such as one referenced at the unit's own
-tones, which is a change of the loop.
+The rates are now referenced at the unit's first pilot: the predicted
+phase at tone 0 takes ``-rho * k1`` (block specification, section 4.5), so
+a step of the slope rate moves no phase at the unit's own tones. A model
+probe (``loopref.py``, scratch, not kept) gave the same verdicts with the
+reference at the first pilot and at the pilots' mean, and the first pilot
+was taken, since its tone is at hand when the unit's context is loaded.
+The case was then regenerated, and its bars change with it, because the
+canceller-off error of each draw falls with the better correction.
+
+.. table:: Leakage draws before and after the loop reference
+
+   ====  ============  ===============  ===============  ================  ================
+   draw  source slots  before: change   before: bar      after: change     after: bar
+   ====  ============  ===============  ===============  ================  ================
+   1     30, 31        -4.98 dB         -2.52 dB         -5.71 dB          -2.83 dB
+   2     44, 45        -5.45 dB         -3.49 dB         -8.27 dB          -4.11 dB
+   3     33, 34        -7.01 dB         -3.45 dB         -8.14 dB          -4.10 dB
+   4     62, 63        +1.34 dB, miss   -0.93 dB         -2.20 dB          -1.09 dB
+   5     62, 63        +0.05 dB, miss   -1.10 dB         -3.63 dB          -1.86 dB
+   6     53, 54        -4.05 dB         -3.13 dB         -6.59 dB          -3.29 dB
+   ====  ============  ===============  ===============  ================  ================
+
+Before is run ``leakage-3`` on the earlier case; after is run ``leakage-4``
+(``make leakage``) on the regenerated case, with the gate passing and
+0 beats different from the model. Over symbols 8 to 19 the source's rate
+now stays within 90% to 104% of the true rate in every draw (it ran from
+-98% to 142%), and its correction within 0.8 degrees of the physical phase
+(4.3 before). The regenerated case on the earlier RTL fails (run
+``leakage-5``): draws 4 and 5 read +1.34 and +0.05 dB against -1.09 and
+-1.86 dB, 2,766 of its 3,360 beats differ from the model, and the canceller-off sums of every draw differ from the
+model's. The twelve bench runs pass on the new RTL with 0 beats different,
+latency 37 cycles and a full symbol in 962 cycles (``make bench``, run
+``bench-5``), and the four-state run passes (``four-state-1``).
 
 4 Layout
 ========

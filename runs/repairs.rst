@@ -218,3 +218,85 @@ threshold recovery took the accumulator paths from +92.7 and +87.1 ps to
 The release runs were not made. A release allows nothing open, so neither
 revision can pass one while size is open, and each takes about as long as
 a whole run.
+
+6 Layout and whole runs with the loop reference
+===============================================
+
+The loop change of section 3 adds a 12 by 11 product and two 24-bit
+offsets to the loop updater, and the flat synthesis came to 128,470
+standard cells (run ``flow-full-13``), against 129,161 before. On that
+layout the sign-off slack check failed both revisions on the allocation
+port paths into ``u_alloc_in.in_entry``, which the flow had read at +8.4 ps
+(runs ``base-slack-1`` and ``east-slack-2``):
+
+.. code-block:: text
+
+   base      fail setup/func/SS: -0.000812 ns (at least 0), alloc_data[6] to
+             u_alloc_in.in_entry[6]$_DFF_P_/D; 1 of 50569 endpoints miss
+   revision  fail setup/func/SS: -0.003533 ns (at least 0), alloc_data[14] to
+             u_alloc_in.in_entry[14]$_DFF_P_/D; 5 of 50569 endpoints miss
+
+Each of these paths carries six hold buffers, and its budget references the
+mean clock arrival at the registers. Sign-off's extraction puts the
+reference register's clock 394.5 ps after the edge at SS, where the flow's
+puts it at 379.1 ps, and the capture register's only 5.5 ps later, so the
+path reads 9.2 ps worse at sign-off. The routed repair now asks 12 ps of
+setup instead of 5, on both revisions, and the threshold recovery takes a
+batch back under the same margin. Hold was left at 5 ps, since sign-off
+reads these paths' hold 38 ps clear at FF.
+
+.. table:: Layout runs with the loop reference
+
+   ===============  ========  ==============  ==============  ========  =========
+   run              revision  flow setup ps   sign-off setup  hold ps   overflow
+   ===============  ========  ==============  ==============  ========  =========
+   flow-full-13     base      +5.5            -0.8            +8.8      0
+   east-8           revision  +4.5            -3.5            +9.6      14 tracks
+   flow-full-14     base      +6.0            +6.7            +8.8      0
+   east-9           revision  +5.6            +3.3            +9.2      18 tracks
+   ===============  ========  ==============  ==============  ========  =========
+
+``make signoff-base`` (``signoff-full-10``) and ``make signoff-east``
+(``signoff-east-7``) then ran side by side at commit ``1183f6b``, each in a
+fresh clone with an empty build folder, in 3 h 7 min and 2 h 56 min, and
+rebuilt the DEFs of ``flow-full-14`` and ``east-9`` byte for byte. The
+lines below are from their logs.
+
+.. code-block:: text
+
+   base      SIGNOFF OPEN zaria_ult-base (not signed off): 27 passed; open: size;
+             not applicable: frozen, antenna, rebuilt, levels, faults, record
+   revision  PASS  frozen       5 of 5 items passed, 273 s
+             SIGNOFF OPEN zaria_ult-east (not signed off): 28 passed; open: size;
+             not applicable: antenna, rebuilt, levels, faults, record
+   both      OPEN  size  fail cells: 1.2776e+05 cells (at most 1.2e+05), buffers and
+             ties aside; 80000 planned
+
+.. table:: Whole runs with the loop reference
+
+   ============================  ====================  ====================
+   figure                        base                  revision
+   ============================  ====================  ====================
+   checks passed                 27                    28 (frozen included)
+   setup, worst at SS            +6.7 ps               +3.3 ps
+   hold, worst at FF             +8.8 ps               +9.2 ps
+   IR drop, VDD and VSS          0.96% and 0.88%       0.96% and 0.88%
+   power at TT (workload)        220.7 mW              220.8 mW
+   DRC windows                   207 of 1,035          189 of 943
+   mutants caught, all/control   100% and 90%          100% and 90%
+   line and branch coverage      99.6% and 99.0%       99.6% and 99.0%
+   SLVT share                    30.8%                 30.6%
+   phase accumulators at SS      +83.5, +21.4 ps       +83.2, +26.1 ps
+   clock slew, worst             55.6 ps               55.6 ps
+   scan shift, 16 chains         pass                  pass
+   ============================  ====================  ====================
+
+The surviving control mutants are 93 and 109 of section 5. Lane 1's phase
+accumulator has 21.4 ps at SS on the base, against 87.6 ps in
+``signoff-full-9``, and the revision's setup is thin at +3.3 ps. The
+base's ``out_credit`` net runs on M5 along the east edge of the die for
+about 30 um, its wire edge 24 nm inside the die's, from its pin at y 217.5 um to its buffer at
+y 187.6 um. The router warns of it for a block that abuts, and
+the sign-off routing check passes it, but a neighbour abutting the east
+edge would need spacing there. The flow was not changed for it. The
+release runs were not made, for the reason of section 5.

@@ -130,32 +130,56 @@ release-credit-1,fbd4fd3,eco,10.8,,8.5,,0,97964,124936,make release-credit SIGNO
 canceller-synth-1,5f9d2fa,1_synth,-3126.3,-1760061.0,,,,53444,124964,synthesis by a copy of tools/synth.tcl that sets 3 threads instead of 8 (flat and units views) on the RTL before the physical leakage tap: 22736 registers; leak_cancel 52409 cells in the units view; slacks by ideal clocks before any repair (worst at the user table's write mask); canceller ends from -448.1 ps (level_sum) to -217.9 ps
 canceller-synth-2,b020f54,1_synth,-2958.2,-1575094.0,,,,53732,126102,as canceller-synth-1 with the physical leakage tap and the turned estimate: 22782 registers; leak_cancel 54287 cells in the units view (+1878); bank_read -210 and read_seq -65; canceller ends from -309.0 ps (level_sum) to -188.1 ps with the turned estimate at -193.1 ps; no placement or routing made
 bench-3,60ebe4c,rtl,,,,,,,,the 12 bench runs of make bench (built by hand at -j 3) on the RTL with the physical leakage tap: all pass with 0 beats different from the model; latency 37 cycles and full symbol 962 (wide 994 as before); the RTL of 5f9d2fa fails workload and mixed against the new cases (188 and 116 beats differ)
-flow-trial-11,e3da8f4,7_eco,3.1,0.0,9.4,0,0,,124936,make final and make east (4 threads) on the release 1.1 RTL in rtl/ before the repairs: a whole new layout rather than the ECO; base routes with no overflow and no marker; revision: incremental global route 33 tracks of overflow after the move, setup +5.6 ps, no marker
-flow-full-11,ff96238,7_eco,6.8,0.0,9.3,0,14,,129161,make final and make east (4 threads) on the repaired RTL: synthesis 129189 cells (53975 um2) gives a derived outline of 444.528 x 223.020 um (99138 um2, past the die goal of 98000 um2); 14 V6 cut-spacing markers on VDD at x 37 um by the north edge, where the grid's vias met the taller die's top; revision 10 tracks of overflow and the same 14 markers
+flow-trial-11,e3da8f4,7_eco,3.1,0.0,9.4,0,0,,124936,"make final and make east (4 threads) on the release 1.1 RTL in rtl/ before the repairs: a whole new layout rather than the ECO; base routes with no overflow and no marker; revision: incremental global route 33 tracks of overflow after the move, setup +5.6 ps, no marker"
+flow-full-11,ff96238,7_eco,6.8,0.0,9.3,0,14,,129161,"make final and make east (4 threads) on the repaired RTL: synthesis 129189 cells (53975 um2) gives a derived outline of 444.528 x 223.020 um (99138 um2, past the die goal of 98000 um2); 14 V6 cut-spacing markers on VDD at x 37 um by the north edge, where the grid's vias met the taller die's top; revision 10 tracks of overflow and the same 14 markers"
 flow-full-12,6f38fbe,7_eco,9.4,0.0,9.2,0,0,,129161,as flow-full-11 with the outline of the frozen RTL held (441.936 x 221.670 um): placement 60.7% by the formula; detailed route +15.6 ps setup before the routed repair and SLVT swap; no overflow and no marker; route gate passes
-east-5,6f38fbe,east,5.9,0.0,9.2,6,0,,129161,revision of flow-full-12 (make east, 6 threads): 17 tracks of overflow after the move and 6 after the incremental reroute on 5 gcells; 67% utilization; no marker after detailed routing; route gate passes with east_route_overflow at 6
+east-5,6f38fbe,east,5.9,0.0,9.2,6,0,,129161,"revision of flow-full-12 (make east, 6 threads): 17 tracks of overflow after the move and 6 after the incremental reroute on 5 gcells; 67% utilization; no marker after detailed routing; route gate passes with east_route_overflow at 6"
 leakage-1,5c6ae4b,bench,,,,,,,,bench of 5c6ae4b built by hand with -j 3 on the release 1.1 RTL: eleven sign-off runs pass and mixed fails on its leakage checks alone (+5.08 +3.95 +0.63 +1.71 +1.68 dB in draws 1 and 3 to 6 and -4.45 dB in draw 2 against bars of -0.93 to -3.49 dB); the twelve runs took 11.3 s; every canceller-off sum equals the model's
-leakage-2,b020f54,bench,,,,,,,,testbench and leakage case of 5c6ae4b on the canceller repair of another branch (b020f54) with that branch's cases: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB, so draws 4 and 5 miss their bars of -0.93 and -1.10 dB and mixed fails; the eleven other sign-off runs pass
-leakage-signoff-1,6e0614a,bench,,,,,,,,signoff run --only lock,design,bench -j 3 on the release 1.1 RTL with the pending key run/test=mixed: lock 2 of 2 and design 14 of 14 passed; bench open on run/test=mixed alone (16 of 17 items; its six leakage figures equal leakage-1's); SIGNOFF PARTIAL in 9 min; a first try with the key test=mixed failed on that key
-leakage-3,1a6e87b,bench,,,,,,,,make leakage (the simulator of tools/, 8 s) on the merged RTL: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB against bars of -2.52 -3.49 -3.45 -0.93 -1.10 -3.13 dB; draws 4 and 5 miss and are listed as leakage_draw_4 and leakage_draw_5; the gate passes with them listed and fails its hand-written case; a model probe with each source's true rate in the tap gave -5.04 -7.00 -6.99 -1.85 -2.22 -6.11 dB (one PPDU a probe; a first probe that keyed the rate by slot gave draw 4 the rate of draw 5, whose source has the same slot, and read +3.30 dB)
-pre-base-1,6f38fbe,final,,,,,,97964,129161,signoff run --only lock design size equiv rtl structure crossings placement macros grid routing antenna ir drc lvs corners parasitics slack clocks electrical sdc constrained exceptions at -j 4 on flow-full-12 in main's build: lock placement structure design grid crossings equiv lvs electrical parasitics slack (36 of 36) and corners pass; size open (1.2e+05 cells against 1.2e+05 with buffers and ties aside; pending); antenna N/A; stopped after about 15 min to free memory for the whole runs, so rtl macros routing ir drc clocks sdc constrained and exceptions gave no verdict
-bench-4,6b76603,rtl,,,,,,,,make bench (Verilator at -j 4; 25 min with the build) on the merged RTL with the buffer half checks and the abort_edges and ready_hold cases: all 12 runs pass; the same 12 runs in the simulator of tools/ also pass with 0 beats different, latency 37 cycles and full symbol 962
-east-6,dfd130e,east,5.9,0.0,9.2,6,0,,129161,make final and make east with flow/threshold.tcl after the revision's routed repair: 53108 SLVT cells of 153223 (34.7%) and 7142 to swap for 30%; batches of 500 250 125 and 62 swaps each broke the margins and were taken back, so none was swapped; both DEF files equal those of flow-full-12 and east-5 (sha256)
-targets-12,6b76603,final,,,,,,,129161,make check-targets on flow-full-12 with the SS extraction of the whole run signoff-full-8 (run by hand, since that run had not finished): utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
+leakage-2,b020f54,bench,,,,,,,,"testbench and leakage case of 5c6ae4b on the canceller repair of another branch (b020f54) with that branch's cases: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB, so draws 4 and 5 miss their bars of -0.93 and -1.10 dB and mixed fails; the eleven other sign-off runs pass"
+leakage-signoff-1,6e0614a,bench,,,,,,,,"signoff run --only lock,design,bench -j 3 on the release 1.1 RTL with the pending key run/test=mixed: lock 2 of 2 and design 14 of 14 passed; bench open on run/test=mixed alone (16 of 17 items; its six leakage figures equal leakage-1's); SIGNOFF PARTIAL in 9 min; a first try with the key test=mixed failed on that key"
+leakage-3,1a6e87b,bench,,,,,,,,"make leakage (the simulator of tools/, 8 s) on the merged RTL: -4.98 -5.45 -7.01 +1.34 +0.05 -4.05 dB against bars of -2.52 -3.49 -3.45 -0.93 -1.10 -3.13 dB; draws 4 and 5 miss and are listed as leakage_draw_4 and leakage_draw_5; the gate passes with them listed and fails its hand-written case; a model probe with each source's true rate in the tap gave -5.04 -7.00 -6.99 -1.85 -2.22 -6.11 dB (one PPDU a probe; a first probe that keyed the rate by slot gave draw 4 the rate of draw 5, whose source has the same slot, and read +3.30 dB)"
+pre-base-1,6f38fbe,final,,,,,,97964,129161,"signoff run --only lock design size equiv rtl structure crossings placement macros grid routing antenna ir drc lvs corners parasitics slack clocks electrical sdc constrained exceptions at -j 4 on flow-full-12 in main's build: lock placement structure design grid crossings equiv lvs electrical parasitics slack (36 of 36) and corners pass; size open (1.2e+05 cells against 1.2e+05 with buffers and ties aside; pending); antenna N/A; stopped after about 15 min to free memory for the whole runs, so rtl macros routing ir drc clocks sdc constrained and exceptions gave no verdict"
+bench-4,6b76603,rtl,,,,,,,,"make bench (Verilator at -j 4; 25 min with the build) on the merged RTL with the buffer half checks and the abort_edges and ready_hold cases: all 12 runs pass; the same 12 runs in the simulator of tools/ also pass with 0 beats different, latency 37 cycles and full symbol 962"
+east-6,dfd130e,east,5.9,0.0,9.2,6,0,,129161,"make final and make east with flow/threshold.tcl after the revision's routed repair: 53108 SLVT cells of 153223 (34.7%) and 7142 to swap for 30%; batches of 500 250 125 and 62 swaps each broke the margins and were taken back, so none was swapped; both DEF files equal those of flow-full-12 and east-5 (sha256)"
+targets-12,6b76603,final,,,,,,,129161,"make check-targets on flow-full-12 with the SS extraction of the whole run signoff-full-8 (run by hand, since that run had not finished): utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass"
 targets-east-3,6b76603,east,,,,,,,129161,make check-targets-east on east-5 with the SS extraction of signoff-east-5 (by hand): utilization 67.2%; SLVT 34.7% FAILS against 32%; clock insertion clk 413.6 ps; clock slew 57.2 ps; phase accumulators +92.7 and +87.1 ps
 scan-shift-12,886853f,final,,,,,,,,make scan-shift and make scan-shift-east on flow-full-12 and east-5: PASS on both with 16 chains and 22782 flops; the revision's chains simulated for the first time
 signoff-full-8,6b76603,final,,,,,,97964,129161,make signoff-base SIGNOFF_FULL_CORES=3 in a fresh clone with --record beside signoff-east-5: stopped unfinished after about 3 h 17 min to land; 23 checks with a verdict (lock design structure grid equiv crossings placement lvs electrical parasitics slack 36 of 36 corners rtl bench coverage macros power ir routing pass; size open; antenna frozen and rebuilt N/A); clocks sdc constrained exceptions drc (about 47 of 207 windows) mutants levels goals faults and record gave no verdict; its folder was lost
-signoff-east-5,6b76603,east,,,,,,89094,129161,make signoff-east SIGNOFF_FULL_CORES=3 in a second fresh clone beside signoff-full-8 (oom score 1000): stopped unfinished after about 3 h 17 min; 24 checks with a verdict, as signoff-full-8 with gatesim (24 of 24) and frozen (5 of 5) passing; the same checks gave no verdict; its folder was lost
-east-7,69f7720,east,5.9,0.0,9.2,6,0,89094,129161,make final east (4 threads) with the threshold recovery that holds back the drivers of pins over the slew limit: 7142 SLVT cells swapped to LVT (7 drivers of bank 7 and bank 3 write-data nets held back), SLVT 53108 -> 45966 of 153223 (30.0%); base DEF unchanged (sha256); check-targets-east on final.spef: utilization 67.2%, SLVT 30.0%, clk insertion 413.6 ps, clock slew 57.2 ps, accumulators +57.0 and +66.6 ps; route gate passes with east_route_overflow at 6
+signoff-east-5,6b76603,east,,,,,,89094,129161,"make signoff-east SIGNOFF_FULL_CORES=3 in a second fresh clone beside signoff-full-8 (oom score 1000): stopped unfinished after about 3 h 17 min; 24 checks with a verdict, as signoff-full-8 with gatesim (24 of 24) and frozen (5 of 5) passing; the same checks gave no verdict; its folder was lost"
+east-7,69f7720,east,5.9,0.0,9.2,6,0,89094,129161,"make final east (4 threads) with the threshold recovery that holds back the drivers of pins over the slew limit: 7142 SLVT cells swapped to LVT (7 drivers of bank 7 and bank 3 write-data nets held back), SLVT 53108 -> 45966 of 153223 (30.0%); base DEF unchanged (sha256); check-targets-east on final.spef: utilization 67.2%, SLVT 30.0%, clk insertion 413.6 ps, clock slew 57.2 ps, accumulators +57.0 and +66.6 ps; route gate passes with east_route_overflow at 6"
 east-slack-1,69f7720,east,3.0,,9.1,,,89094,129161,signoff run --only slack electrical -j 3 on east-7 (11 min): slack 36 of 36 and electrical 13 of 13 pass; setup +3.0 ps and hold +9.1 ps at sign-off
-ci-14,6ae3556,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 49 min: 11 of 16 steps pass; four_state leakage scan_shift and scan_shift_east failed because FLOW_HOME was unset and the simulator's cell models were looked for under /platforms; equiv failed before the proof because a hold buffer drives scan_out[0] with no assign (15 assigns for 16 bits); both mended in 630802d and bc386da, and make equiv then gave EQUIVALENT in 71 s
-ci-15,bc386da,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 45 min: 16 of 16 steps pass (model cases signoff_bench four_state leakage flow route_gate equiv scan_shift east route_gate_east equiv_east scan_shift_east early floorplan targets)
-signoff-full-9,805d533,final,9.6,,9.0,,0,97964,129161,make signoff-base SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-east-6 and the local CI runs) in 3 h 17 min with make exit 0: flow rebuilt with the figures of flow-full-12 (DEF sha256 c0076991..., equal to the DEF of the local builds of 69f7720); SIGNOFF OPEN zaria_ult-base with 27 passed and size open (128590 cells against 120000; pending); slack 36 of 36; gatesim 24 of 24; bench 17 of 17 (latency 37 and full symbol 962 cycles); mutants 2 of 2 with survivors 93 and 109 (control); DRC on 207 of 1035 windows; power 220.75 mW; runs/signoff.csv rewritten by --record
+ci-14,6ae3556,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 49 min: 11 of 16 steps pass; four_state leakage scan_shift and scan_shift_east failed because FLOW_HOME was unset and the simulator's cell models were looked for under /platforms; equiv failed before the proof because a hold buffer drives scan_out[0] with no assign (15 assigns for 16 bits); both mended in 630802d and bc386da, and make equiv then gave EQUIVALENT in 71 s"
+ci-15,bc386da,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) beside both whole runs, 45 min: 16 of 16 steps pass (model cases signoff_bench four_state leakage flow route_gate equiv scan_shift east route_gate_east equiv_east scan_shift_east early floorplan targets)"
+signoff-full-9,805d533,final,9.6,,9.0,,0,97964,129161,"make signoff-base SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-east-6 and the local CI runs) in 3 h 17 min with make exit 0: flow rebuilt with the figures of flow-full-12 (DEF sha256 c0076991..., equal to the DEF of the local builds of 69f7720); SIGNOFF OPEN zaria_ult-base with 27 passed and size open (128590 cells against 120000; pending); slack 36 of 36; gatesim 24 of 24; bench 17 of 17 (latency 37 and full symbol 962 cycles); mutants 2 of 2 with survivors 93 and 109 (control); DRC on 207 of 1035 windows; power 220.75 mW; runs/signoff.csv rewritten by --record"
 targets-13,805d533,final,,,,,,,129161,make check-targets after signoff-full-9 with its SS extraction: utilization 61.1%; SLVT 28.9%; clock insertion clk 406.7 tx_clk 212.8 reg_clk 185.1 ps; clock slew 55.7 ps; phase accumulators +106.1 and +87.6 ps; all pass
 scan-shift-13,805d533,final,,,,,,,,make scan-shift after signoff-full-9: PASS with 16 chains and 22782 flops
-views-3,422351d,views,,,,,,,,make final east views views-east (4 threads) in a working clone: both revisions rebuild to the DEFs of flow-full-12 and east-7 (sha256 c0076991... and ad505a9e...), and each writes its GDS, LEF, Liberty and SPEF at SS TT and FF, its SDC per mode and corner and its pin list (1557 ports) in 14 min; make picture-east draws doc/layout_east.png byte for byte as committed
-signoff-east-6,69f7720,east,3.0,,9.1,,0,89094,129161,make signoff-east SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-full-9 and the local CI runs; oom score 500) in 3 h 16 min with make exit 2: revision rebuilt to the DEF of east-7 (sha256 ad505a9e...); SIGNOFF FAIL zaria_ult-east with 27 passed, size open (pending) and frozen failed because build/flow/final.def had not been built in that clone (make signoff-east did not ask for it; mended in 101d52c); slack 36 of 36 (setup +3.0 ps at alloc_data[28]); gatesim 24 of 24; bench 17 of 17; mutants 2 of 2 with survivors 93 and 109; DRC on 189 of 943 windows; IR drop 1.24% VDD and 0.90% VSS; power 220.84 mW; runs/signoff.csv rows of zaria_ult-east rewritten by --record
+views-3,422351d,views,,,,,,,,"make final east views views-east (4 threads) in a working clone: both revisions rebuild to the DEFs of flow-full-12 and east-7 (sha256 c0076991... and ad505a9e...), and each writes its GDS, LEF, Liberty and SPEF at SS TT and FF, its SDC per mode and corner and its pin list (1557 ports) in 14 min; make picture-east draws doc/layout_east.png byte for byte as committed"
+signoff-east-6,69f7720,east,3.0,,9.1,,0,89094,129161,"make signoff-east SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-full-9 and the local CI runs; oom score 500) in 3 h 16 min with make exit 2: revision rebuilt to the DEF of east-7 (sha256 ad505a9e...); SIGNOFF FAIL zaria_ult-east with 27 passed, size open (pending) and frozen failed because build/flow/final.def had not been built in that clone (make signoff-east did not ask for it; mended in 101d52c); slack 36 of 36 (setup +3.0 ps at alloc_data[28]); gatesim 24 of 24; bench 17 of 17; mutants 2 of 2 with survivors 93 and 109; DRC on 189 of 943 windows; IR drop 1.24% VDD and 0.90% VSS; power 220.84 mW; runs/signoff.csv rows of zaria_ult-east rewritten by --record"
 targets-east-4,69f7720,east,,,,,,,129161,make check-targets-east after signoff-east-6 with its SS extraction: utilization 67.2%; SLVT 30.0%; clock insertion clk 413.6 tx_clk 212.9 reg_clk 185.3 ps; clock slew 57.2 ps; phase accumulators +62.2 and +71.8 ps; all pass
 scan-shift-east-2,69f7720,east,,,,,,,,make scan-shift-east after signoff-east-6: PASS with 16 chains and 22782 flops
-east-frozen-1,101d52c,east,,,,,,89094,129161,signoff run signoff/zaria_ult_east.toml --only frozen -j 4 in the clone of signoff-east-6 after its base DEF was built (sha256 c0076991..., the DEF of signoff-full-9) on the same revision DEF: frozen 5 of 5 passed with the 532 east pin changes excepted, so the east pins keep the base's order; SIGNOFF PARTIAL in 3 min
-ci-16,37d46a7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) with nothing beside it, 44 min: 16 of 16 steps pass; both DEFs equal those of signoff-full-9 and east-7 (sha256 c0076991... and ad505a9e...)
+east-frozen-1,101d52c,east,,,,,,89094,129161,"signoff run signoff/zaria_ult_east.toml --only frozen -j 4 in the clone of signoff-east-6 after its base DEF was built (sha256 c0076991..., the DEF of signoff-full-9) on the same revision DEF: frozen 5 of 5 passed with the 532 east pin changes excepted, so the east pins keep the base's order; SIGNOFF PARTIAL in 3 min"
+ci-16,37d46a7,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) with nothing beside it, 44 min: 16 of 16 steps pass; both DEFs equal those of signoff-full-9 and east-7 (sha256 c0076991... and ad505a9e...)"
+bench-5,8155b61,rtl,,,,,,,,make bench (Verilator at -j 4; 24 min with the build) on the RTL with the loop's rates referenced at the first pilot and the regenerated cases: all 12 runs pass with 0 beats different; latency 37 cycles and full symbol 962 cycles
+leakage-4,8155b61,bench,,,,,,,,make leakage (the simulator of tools/) on the loop-reference RTL and the regenerated case: -5.71 -8.27 -8.14 -2.20 -3.63 -6.59 dB against bars of -2.83 -4.11 -4.10 -1.09 -1.86 -3.29 dB; all six pass with 0 beats different; the gate passes once leakage_draw_4 and leakage_draw_5 leave the pending list (it fails while they stand)
+leakage-5,fb17d30,bench,,,,,,,,make leakage on the previous RTL (fb17d30) with the regenerated case of 8155b61 in a scratch clone: draws 4 and 5 read +1.34 and +0.05 dB against -1.09 and -1.86 dB; 2766 of 3360 beats differ from the model and every draw's canceller-off sum differs; gate FAIL
+four-state-1,8155b61,rtl,,,,,,,,make four_state on the loop-reference RTL: PASS (its failure case without reset is caught)
+flow-full-13,8155b61,7_eco,5.5,0.0,8.9,0,0,,128470,make final (6 threads) on the loop-reference RTL: synthesis 128498 cells with 28 macros and 22852 registers; no overflow and no marker; flow setup +5.5 ps at the routed repair's 5 ps margin
+east-8,8155b61,east,4.5,0.0,9.9,14,0,,128470,make east on flow-full-13: 52 tracks of overflow after the move and 14 after the incremental reroute; no marker after detailed routing
+base-slack-1,8155b61,final,-0.8,,8.8,,,,128470,"signoff run --only slack electrical -j 4 on flow-full-13 (10 min): setup/func/SS fails by 0.8 ps on alloc_data[6] to u_alloc_in.in_entry[6] (six hold buffers; reference register's clock arrival 394.5 ps at sign-off against 379.1 in the flow, which read the path +8.4 ps); electrical 13 of 13 pass"
+east-slack-2,8155b61,east,-3.5,,9.6,,,,128470,"signoff run --only slack electrical -j 4 on east-8 (10 min): setup/func/SS fails on 5 allocation port paths into u_alloc_in.in_entry, worst -3.5 ps at alloc_data[14]; electrical 13 of 13 pass"
+flow-full-14,5ad4202,7_eco,6.0,0.0,8.9,0,0,,128470,make final with the routed repair at 12 ps of setup margin (threshold recovery floor the same): round 1 kept at +6.0 ps; the allocation port paths read 12 ps or more; 2748 SLVT cells swapped to LVT (30.8% SLVT); DEF sha256 dfa25ac7...
+east-9,5ad4202,east,5.6,0.0,9.3,18,0,,128470,make east on flow-full-14: 54 tracks of overflow after the move and 18 after the incremental reroute (east_route_overflow at 18); no marker; 2060 SLVT cells swapped to LVT (30.6%); DEF sha256 39d06eff...
+base-slack-2,5ad4202,final,6.7,,8.8,,,,128470,signoff run --only slack electrical -j 4 on flow-full-14 (10 min): slack 36 of 36 and electrical 13 of 13 pass; setup +6.7 ps and hold +8.8 ps
+east-slack-3,5ad4202,east,3.3,,9.2,,,,128470,signoff run --only slack electrical -j 4 on east-9 (10 min): slack 36 of 36 and electrical 13 of 13 pass; setup +3.3 ps and hold +9.2 ps
+equiv-4,5ad4202,final,,,,,,,128470,make equiv and make equiv-east on flow-full-14 and east-9: both EQUIVALENT (exit 0) with scan_en held at 0
+scan-shift-14,5ad4202,final,,,,,,,,make scan-shift and make scan-shift-east on flow-full-14 and east-9: PASS on both with 16 chains and 22852 flops
+targets-14,5ad4202,final,,,,,,,128470,make check-targets on flow-full-14 with the SS extraction of base-slack-2: utilization 61.1%; SLVT 30.8%; clock insertion clk 406.4 tx_clk 189.6 reg_clk 192.0 ps; clock slew 55.6 ps; phase accumulators +83.5 and +21.4 ps; all pass
+targets-east-5,5ad4202,east,,,,,,,128470,make check-targets-east on east-9 with the SS extraction of east-slack-3: utilization 67.2%; SLVT 30.6%; clock insertion clk 405.9 ps; clock slew 55.6 ps; phase accumulators +83.2 and +26.1 ps; all pass
+views-4,5ad4202,views,,,,,,,,"make views and make views-east (working checkout) on flow-full-14 and east-9: LEF, Liberty and SPEF at SS, TT and FF, one corner a session, view SDCs and pin lists of both revisions build (10 min for both)"
+ci-17,1183f6b,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and a bare environment beside the two whole runs: stopped by its process group after 25 min in its third step (model and cases passed), because memory had reached 46.3 GB of 47 at one minute; not judged"
+signoff-full-10,1183f6b,final,6.7,,8.8,,0,97964,128470,make signoff-base SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-east-7) in 3 h 7 min with make exit 0: flow rebuilt to the DEF of flow-full-14 (sha256 dfa25ac7...); SIGNOFF OPEN zaria_ult-base with 27 passed and size open (127760 cells against 120000 buffers and ties aside; pending); slack 36 of 36 (setup +6.7 ps and hold +8.8 ps); gatesim 24 of 24; bench 17 of 17 (latency 37 and full symbol 962 cycles); mutants 100% and 90% with survivors 93 and 109 (control); line and branch coverage 99.6% and 99.0%; IR drop 0.96% VDD and 0.88% VSS; DRC on 207 of 1035 windows; power 220.70 mW; runs/signoff.csv rewritten by --record
+targets-15,1183f6b,final,,,,,,,128470,make check-targets after signoff-full-10 with its SS extraction: utilization 61.1%; SLVT 30.8%; clock insertion clk 406.4 ps; clock slew 55.6 ps; phase accumulators +83.5 and +21.4 ps; all pass
+scan-shift-15,1183f6b,final,,,,,,,,make scan-shift after signoff-full-10: PASS with 16 chains and 22852 flops
+signoff-east-7,1183f6b,east,3.3,,9.2,,0,89094,128470,make signoff-east SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-full-10; oom score 500) in 2 h 56 min with make exit 0: base rebuilt to the DEF of flow-full-14 and the revision to the DEF of east-9 (sha256 39d06eff...); SIGNOFF OPEN zaria_ult-east with 28 passed and size open (pending); frozen 5 of 5; slack 36 of 36 (setup +3.3 ps and hold +9.2 ps); gatesim 24 of 24; bench 17 of 17; mutants 100% and 90% with survivors 93 and 109; IR drop 0.96% VDD and 0.88% VSS; DRC on 189 of 943 windows; power 220.77 mW; its records written into runs/signoff.csv
+targets-east-6,1183f6b,east,,,,,,,128470,make check-targets-east after signoff-east-7 with its SS extraction: utilization 67.2%; SLVT 30.6%; clock insertion clk 405.9 ps; clock slew 55.6 ps; phase accumulators +83.2 and +26.1 ps; all pass
+scan-shift-east-3,1183f6b,east,,,,,,,,make scan-shift-east after signoff-east-7: PASS with 16 chains and 22852 flops

@@ -183,3 +183,4 @@ scan-shift-15,1183f6b,final,,,,,,,,make scan-shift after signoff-full-10: PASS w
 signoff-east-7,1183f6b,east,3.3,,9.2,,0,89094,128470,make signoff-east SIGNOFF_FULL_CORES=4 in a fresh clone with an empty build folder (beside signoff-full-10; oom score 500) in 2 h 56 min with make exit 0: base rebuilt to the DEF of flow-full-14 and the revision to the DEF of east-9 (sha256 39d06eff...); SIGNOFF OPEN zaria_ult-east with 28 passed and size open (pending); frozen 5 of 5; slack 36 of 36 (setup +3.3 ps and hold +9.2 ps); gatesim 24 of 24; bench 17 of 17; mutants 100% and 90% with survivors 93 and 109; IR drop 0.96% VDD and 0.88% VSS; DRC on 189 of 943 windows; power 220.77 mW; its records written into runs/signoff.csv
 targets-east-6,1183f6b,east,,,,,,,128470,make check-targets-east after signoff-east-7 with its SS extraction: utilization 67.2%; SLVT 30.6%; clock insertion clk 405.9 ps; clock slew 55.6 ps; phase accumulators +83.2 and +26.1 ps; all pass
 scan-shift-east-3,1183f6b,east,,,,,,,,make scan-shift-east after signoff-east-7: PASS with 16 chains and 22852 flops
+ci-18,1183f6b,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and a bare environment (env -i with PATH alone) after the two whole runs, 48 min: 16 of 16 steps pass; both DEFs equal those of flow-full-14 and east-9 (sha256 dfa25ac7... and 39d06eff...)"

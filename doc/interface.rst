@@ -94,8 +94,8 @@ order, the last with ``alloc_last`` high. ``alloc_ready`` is high only while
 the core is out of reset and no symbol is being received or processed. It is
 low from the cycle after a ``tone_first`` until that symbol's processing has
 ended, or until its reception has ended if it is dropped. ``alloc_ready`` is
-low for five cycles after each entry, so entries are taken at most every
-sixth cycle.
+low for four cycles after each entry, so entries are taken at most every
+fifth cycle.
 
 .. table:: Allocation entry
 
@@ -292,8 +292,7 @@ count ``n`` of the pilot polarity advances at every ``tone_first``,
 for a dropped symbol too. A timeout lets ``alloc_ready`` rise, so a short last
 symbol never holds the block. When an aborted unit's last beat was already
 complete, a beat with ``out_tones`` 0 and ``out_last`` high closes it. That
-beat needs a credit like any other. An aborted symbol is being processed until
-its closing beat has been sent.
+beat needs a credit like any other.
 
 7 Resets
 ========

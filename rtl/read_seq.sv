@@ -14,6 +14,8 @@ module read_seq
   // symbol and PPDU events
   input  logic                    symbol_complete,
   input  logic                    symbol_complete_parity,
+  input  logic                    last_tone_taken,
+  input  logic                    last_tone_parity,
   /* verilator lint_off SYMRSVDWORD */
   input  logic                    abort,
   /* verilator lint_on SYMRSVDWORD */
@@ -248,10 +250,12 @@ module read_seq
     end
   end
 
-  // a symbol is open from its completion until its end marker leaves the link
+  // A symbol is open from the cycle its last tone is taken until its end
+  // marker leaves the link. The count leads symbol_complete by the two
+  // buffer-write registers, so the half is held for the whole processing.
   logic [1:0] open_next;
 
-  assign open_next = open_symbols + 2'(symbol_complete) - 2'(symbol_done);
+  assign open_next = open_symbols + 2'(last_tone_taken) - 2'(symbol_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -273,7 +277,7 @@ module read_seq
     if (reset)
       oldest_parity <= 1'b0;
     else if (open_symbols == 2'd0 || (open_symbols == 2'd1 && symbol_done))
-      oldest_parity <= symbol_complete_parity;
+      oldest_parity <= last_tone_parity;
     else if (symbol_done)
       oldest_parity <= !oldest_parity;
   end

@@ -31,6 +31,8 @@ module tone_in
   output logic [127:0] sym_write_data,
   output logic         symbol_complete,
   output logic         symbol_complete_parity,
+  output logic         last_tone_taken,
+  output logic         last_tone_parity,
 
   // symbol state for the pilot path and the allocation intake
   output logic         tone_first_registered,
@@ -123,6 +125,10 @@ module tone_in
   assign take_first = first & ~overrun;
   assign take_tone  = tone & active & ~dropping & ~estimate_start & ~timeout;
   assign last_tone  = take_tone & (count == 11'd2047);
+
+  // last tone, for the half hold
+  assign last_tone_taken  = last_tone;
+  assign last_tone_parity = current_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -100,6 +100,8 @@ module zaria_ult
   logic [127:0]       sym_write_data;
   logic               symbol_complete;
   logic               symbol_complete_parity;
+  logic               last_tone_taken;
+  logic               last_tone_parity;
   logic               tone_first_registered;
   logic               receiving;
   logic               symbol_start;
@@ -166,6 +168,8 @@ module zaria_ult
     .sym_write_data         (sym_write_data),
     .symbol_complete        (symbol_complete),
     .symbol_complete_parity (symbol_complete_parity),
+    .last_tone_taken        (last_tone_taken),
+    .last_tone_parity       (last_tone_parity),
     .tone_first_registered  (tone_first_registered),
     .receiving              (receiving),
     .symbol_start           (symbol_start),
@@ -405,6 +409,8 @@ module zaria_ult
     .reset                  (core_reset),
     .symbol_complete        (symbol_complete),
     .symbol_complete_parity (symbol_complete_parity),
+    .last_tone_taken        (last_tone_taken),
+    .last_tone_parity       (last_tone_parity),
     .abort                  (abort),
     .ppdu_start             (ppdu_start),
     .cancel_enable          (cancel_enable),

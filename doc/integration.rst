@@ -222,7 +222,8 @@ stage is redone when the content of its inputs changes.
    cases                    regenerates the cases in ``tests/cases``
    place                    synthesis to placement, in ``build/flow``
    cts, groute, route       clock tree, global route, detailed route
-   eco                      port buffers, reroute of marked nets, routed repair
+   eco                      surplus hold buffers out, port buffers, reroute of
+                            marked nets, routed repair
    final                    final DEF, netlist, SPEF and GDS
    views                    hand-off views of the base (section 7)
    east, views-east         the east-strip revision from the base's routed

@@ -22,7 +22,7 @@ endef
 # pdn.tcl is read too: the revision rebuilds the base's grid from it
 EAST_GROUTE_INPUTS := $(RESULTS_DIR)/7_eco.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/pdn.tcl \
                       $(FLOW_DIR)/east.tcl $(SDC_FILE)
-EAST_FINAL_INPUTS  := $(EAST_DIR)/1_groute.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/east_route.tcl $(FLOW_DIR)/threshold.tcl \
+EAST_FINAL_INPUTS  := $(EAST_DIR)/1_groute.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/east_route.tcl $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/threshold.tcl \
                       $(FLOW_DIR)/stream.py $(SDC_FILE)
 
 .PHONY: east east-groute views-east check-targets-east

@@ -67,6 +67,20 @@ if {$markers > 0} {
 }
 
 # --------------------------------------------------------------------------
+# Surplus hold buffers
+# --------------------------------------------------------------------------
+set setup_margin 12.0
+set hold_margin  5.0
+global_route -start_incremental
+source $::env(FLOW_DIR)/hold_trim.tcl
+global_route -end_incremental
+if {$trimmed > 0} {
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  puts "Router markers after the trim: $markers"
+}
+
+# --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so
@@ -86,8 +100,7 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set setup_margin 12.0
-repair_extracted_timing $setup_margin 5.0 $rcx_args
+repair_extracted_timing $setup_margin $hold_margin $rcx_args
 
 set added   0
 set resized 0

@@ -30,6 +30,13 @@ remove_fillers
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
+# Surplus hold buffers
+# --------------------------------------------------------------------------
+set setup_margin 12.0
+set hold_margin  5.0
+source $::env(FLOW_DIR)/hold_trim.tcl
+
+# --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
 # A port that switches meets a buffer, an inverter or a macro first. Repair
@@ -134,8 +141,7 @@ puts "Wiring faults: [count_wiring_faults]"
 set flow_slew_limit 300.0
 set_max_transition $flow_slew_limit [current_design]
 set rcx_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-set setup_margin 12.0
-repair_extracted_timing $setup_margin 5.0 $rcx_args
+repair_extracted_timing $setup_margin $hold_margin $rcx_args
 drt::check_drc -output_file $reports/eco_check_drc.rpt
 set channel [open $reports/eco_check_drc.rpt]
 set markers [llength [regexp -all -inline {violation type:} [read $channel]]]

@@ -95,7 +95,7 @@ PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CTS_INPUTS    := $(RESULTS_DIR)/4_place.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/cts.tcl $(SDC_FILE)
 GROUTE_INPUTS := $(RESULTS_DIR)/5_cts.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/route.tcl $(SDC_FILE)
 ROUTE_INPUTS  := $(RESULTS_DIR)/6_groute.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/route.tcl $(SDC_FILE)
-ECO_INPUTS    := $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/threshold.tcl
+ECO_INPUTS    := $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_trim.tcl $(FLOW_DIR)/threshold.tcl
 FINAL_INPUTS  := $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(FLOW_DIR)/setup.tcl $(LAYOUT_HOOKS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream.py
 PICTURE_DEF   ?= $(RESULTS_DIR)/final.def
 

@@ -19,6 +19,7 @@ DRAIN_TIMEOUT = 50000
 ABORT_DELAYS = range(16, 34)
 EDGE_ABORT_DELAYS = range(30, 91)
 HALF_BUSY_POINTS = 34
+EMPTY_PROCESSING = 33
 LEAKAGE_SEEDS = range(1201, 1207)
 LEAKAGE_SYMBOLS = 20
 LEAKAGE_FIRST = 8
@@ -780,6 +781,67 @@ def case_half_busy():
     case.write_files()
 
 
+def completion_point(case, gap):
+    """Symbols Z and A, then B's tone_first alone, and C gap cycles after B.
+
+    B has Z's parity and C has A's. With a unit, Z still owes its seventh beat
+    and A all of its beats, so B and C are overruns. With none, A's processing
+    ends EMPTY_PROCESSING cycles after its last tone, and C is an overrun
+    while it lasts.
+    """
+    case.start_ppdu()
+    with_unit = bool(case.block.current.units)
+    case.read(model.REG_ALLOCATION)
+    case.symbol()
+    case.symbol()
+    case.symbol(tones=1, overrun=with_unit)
+    if gap:
+        case.idle(gap)
+    case.symbol(overrun=with_unit or 2 + gap < EMPTY_PROCESSING)
+    case.drain()
+    case.read_and_clear(model.REG_OVERRUNS)
+    case.read_and_clear(model.REG_TONE_ERRORS)
+    case.read_and_clear(model.REG_SYMBOLS)
+    case.read_and_clear(model.REG_STATUS)
+
+
+def cycle_list(gaps):
+    cycles = ["L+%d" % (2 + gap) for gap in gaps]
+    return " and ".join([", ".join(cycles[:-1]), cycles[-1]]) if len(cycles) > 1 else cycles[0]
+
+
+def case_half_completion():
+    case = Case("half_completion", 1414, "Buffer half busy from the symbol's last tone")
+    he = model.HE
+    empty_gaps = (1, 0, EMPTY_PROCESSING - 1)
+    unit_gaps = (1, 0)
+    for gap in empty_gaps:
+        completion_point(case, gap)
+    case.allocate([entry(0x3C7, 4, model.SIZE_26, he, slot_start(he, 0))])
+    for gap in unit_gaps:
+        completion_point(case, gap)
+    case.note("Each PPDU holds symbols Z and A back to back, then the tone_first of symbol B")
+    case.note("alone and then symbol C. A's last tone is in a cycle L and B's tone_first in L+1.")
+    case.note("B has Z's parity and C has A's. The first %d PPDUs run with no unit allocated"
+              % len(empty_gaps))
+    case.note("(the allocation in effect after a core reset), so A's processing ends %d cycles"
+              % EMPTY_PROCESSING)
+    case.note("after its last tone. Their C starts in %s, and it is" % cycle_list(empty_gaps))
+    case.note("an overrun in the first two and taken in the third. The last %d PPDUs have one"
+              % len(unit_gaps))
+    case.note("HE 26-tone unit at start -1011, so every symbol has seven beats, and their C")
+    case.note("starts in %s. The run holds the receiver's pool at 6 credits and returns"
+              % cycle_list(unit_gaps))
+    case.note("none from the estimate set until the drain after C, so Z's seventh beat and all")
+    case.note("of A's wait. B and C are then overruns, and B is cut short, a tone-count error as")
+    case.note("well. The model is told of every overrun (line below) and drops those symbols")
+    case.note("whole. ALLOCATION is read after each estimate set, and OVERRUNS, TONE_ERRORS,")
+    case.note("SYMBOLS and STATUS are read and cleared at the end of each PPDU. C in L+3 comes")
+    case.note("before C in L+2 in both groups, because a block that takes C in L+2 need not")
+    case.note("recover before the next PPDU.")
+    case.write_files()
+
+
 def case_ready_hold():
     case = Case("ready_hold", 1313, "Allocation entry offered while a symbol is received")
     he = model.HE
@@ -924,7 +986,8 @@ def case_leakage():
 
 CASE_MAKERS = [case_workload, case_mixed, case_wide, case_errors, case_next_alloc,
                case_edge_ready, case_timeout, case_overrun, case_real_pilots,
-               case_abort, case_abort_edges, case_half_busy, case_ready_hold, case_leakage]
+               case_abort, case_abort_edges, case_half_busy, case_half_completion, case_ready_hold,
+               case_leakage]
 
 
 def main(arguments):

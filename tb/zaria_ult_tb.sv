@@ -35,6 +35,7 @@ module zaria_ult_tb;
   localparam int EDGE_TONES        = 3;
   localparam int HALF_POOL         = 6;
   localparam int HALF_SETTLE       = 48;
+  localparam int EMPTY_PROCESSING  = 33;
 
   // leakage case: draws, symbols judged and the reference lines of a draw
   localparam int LEAK_DRAWS        = 6;
@@ -481,9 +482,11 @@ module zaria_ult_tb;
   bit     user_format [4096];
 
   // Buffer halves at the pins. A processed symbol holds the half of its
-  // parity from its 2,048th tone to the edge that samples its last beat.
+  // parity from its 2,048th tone to the edge that samples its last beat, or
+  // for EMPTY_PROCESSING cycles when its allocation holds no unit.
   int     half_queue [$];
   longint half_freed [2];
+  longint half_empty_end [2];
   bit     half_unknown;
   int     ppdu_tone_firsts;
   int     plan_index;
@@ -519,6 +522,15 @@ module zaria_ult_tb;
   int     half_fates [$];
   int     half_delays [$];
   int     half_freed_after [$];
+  int     half_ppdu_symbols;
+
+  // completion checks: C's cycle after A's last tone, its fate at the pins,
+  // A's unit and the PPDU's beats sent by then
+  bit     completion_run;
+  int     completion_offsets [$];
+  int     completion_fates [$];
+  bit     completion_units [$];
+  int     completion_beats [$];
 
   // figures
   longint symbol_first_cycle;
@@ -809,6 +821,7 @@ module zaria_ult_tb;
 
   function automatic void clear_halves();
     half_queue.delete();
+    half_empty_end = '{0, 0};
     half_unknown = 0;
     ppdu_tone_firsts = 0;
     skip_first.delete();
@@ -840,7 +853,7 @@ module zaria_ult_tb;
     plan_index++;
     if (half_unknown || abort_active)
       fate = FATE_OPEN;
-    else if (half_held(rx_parity))
+    else if (half_held(rx_parity) || cycle < half_empty_end[rx_parity])
       fate = FATE_OVERRUN;
     else if (half_freed[rx_parity] == cycle)
       fate = FATE_OPEN;
@@ -864,13 +877,28 @@ module zaria_ult_tb;
       skip_symbol(rx_plan_index);
   endfunction
 
-  // a processed symbol with beats holds its half
+  // A processed symbol with beats holds its half until its last beat. One
+  // with no unit owes no beat and holds its half until its processing ends,
+  // and the tone_first of that cycle is not judged either.
   function automatic void complete_half();
     if (rx_fate == FATE_OVERRUN)
       return;
+    if (rx_plan_index >= 0 && plan[rx_plan_index][27:16] == 12'd0) begin
+      half_empty_end[rx_parity] = cycle + EMPTY_PROCESSING;
+      half_freed[rx_parity] = cycle + EMPTY_PROCESSING;
+      return;
+    end
     completed_in_case++;
-    if (rx_plan_index >= 0 && plan[rx_plan_index][27:16] != 12'd0)
+    if (rx_plan_index >= 0)
       half_queue.push_back(rx_parity);
+  endfunction
+
+  // symbol C of a completion PPDU, counted from A's 2,048th tone
+  function automatic void note_completion_point();
+    completion_offsets.push_back(int'(cycle - completion_cycle));
+    completion_fates.push_back(pins_fate);
+    completion_units.push_back(rx_plan_index >= 2 && plan[rx_plan_index - 2][27:16] != 12'd0);
+    completion_beats.push_back(case_beats - half_point_beats);
   endfunction
 
   // the aborted symbol has sent all that it will
@@ -1212,6 +1240,7 @@ module zaria_ult_tb;
       if (est_valid === 1'b1 && est_first === 1'b1) begin
         receiving = 0;
         ppdu_tone_firsts = 0;
+        half_empty_end = '{0, 0};
         if (half_queue.size() > 0) begin
           half_queue.delete();
           half_unknown = 1;
@@ -1223,6 +1252,8 @@ module zaria_ult_tb;
           tone_count = 1;
           tone_first_cycle = cycle;
           judge_tone_first();
+          if (completion_run && ppdu_tone_firsts == 4)
+            note_completion_point();
         end else if (receiving)
           tone_count++;
         if (receiving && tone_count == TONES) begin
@@ -1652,7 +1683,7 @@ module zaria_ult_tb;
             tone_firsts_played++;
             if (trickled(name) && tone_firsts_played == tone_firsts_in_case)
               trickle = 1;
-            if (half_busy_run && half_symbols_played == 2)
+            if (half_busy_run && !completion_run && half_symbols_played == 2)
               half_align();
             half_symbols_played++;
           end
@@ -1660,7 +1691,7 @@ module zaria_ult_tb;
           tone_first <= (op == OP_TONE_FIRST);
           tone_data <= payload;
           @(negedge clk);
-          if (op == OP_TONE_FIRST && half_busy_run && half_symbols_played == 3)
+          if (op == OP_TONE_FIRST && half_busy_run && !completion_run && half_symbols_played == 3)
             fork
               half_judge();
             join_none
@@ -1685,8 +1716,12 @@ module zaria_ult_tb;
                            name, index - 1, payload[15:0], data, payload[63:32], mask));
           to_clk();
         end
-        OP_DRAIN:
+        OP_DRAIN: begin
+          // the completion checks return credits from the drain after C on
+          if (completion_run)
+            half_hold = 0;
           drain(payload[31:0]);
+        end
         OP_END:
           break;
         default: begin
@@ -2093,12 +2128,14 @@ module zaria_ult_tb;
     half_delay = half_point;
     half_extra_beats = 0;
     mismatches_shown = 0;
-    first = 3 * (half_point - 1) < plan_count ? int'(plan[3 * (half_point - 1)][15:0]) : expect_count;
+    first = half_ppdu_symbols * (half_point - 1) < plan_count
+          ? int'(plan[half_ppdu_symbols * (half_point - 1)][15:0]) : expect_count;
     if (half_point > 1 && expect_index != first)
       fail($sformatf("case %s: PPDU %0d ended at expected beat %0d, not %0d", current_case, half_point - 1,
                      expect_index, first));
     expect_index = first;
-    half_point_end = 3 * half_point < plan_count ? int'(plan[3 * half_point][15:0]) : expect_count;
+    half_point_end = half_ppdu_symbols * half_point < plan_count
+                   ? int'(plan[half_ppdu_symbols * half_point][15:0]) : expect_count;
   endfunction
 
   // Symbol A's six beats are out and its seventh waits. One credit is
@@ -2161,6 +2198,7 @@ module zaria_ult_tb;
     int taken;
     credit_manual = 1;
     half_busy_run = 1;
+    half_ppdu_symbols = 3;
     half_hold = 0;
     half_point = 0;
     half_credit_cycle = -1;
@@ -2188,11 +2226,58 @@ module zaria_ult_tb;
     credit_manual = 0;
   endtask
 
+  // Symbol C comes two or three cycles after symbol A's 2,048th tone, while
+  // A waits for credits or, with no unit allocated, is still processed. The
+  // case's own reads give OVERRUNS and STATUS, and a beat of C fails.
+  task automatic test_half_completion();
+    string unit_name;
+    string fate_name;
+    bit    seen [2];
+    credit_manual = 1;
+    half_busy_run = 1;
+    completion_run = 1;
+    half_ppdu_symbols = 4;
+    half_hold = 0;
+    half_point = 0;
+    half_credit_cycle = -1;
+    out_credit <= 1'b0;
+    core_reset_pulse();
+    core_registers_reset();
+    while (!(out_link_up === 1'b1 && half_returned == HALF_POOL))
+      @(negedge clk);
+    repeat (8) @(negedge clk);
+    play_case("half_completion");
+
+    seen = '{0, 0};
+    foreach (completion_offsets[i]) begin
+      unit_name = completion_units[i] ? "one unit" : "no unit ";
+      case (completion_fates[i])
+        FATE_OVERRUN: fate_name = "overrun";
+        FATE_TAKEN:   fate_name = "taken";
+        default:      fate_name = "not judged";
+      endcase
+      $display("half_completion: PPDU %0d, %s, C at L+%0d %s, %0d beats sent by then", i + 1, unit_name,
+               completion_offsets[i], fate_name, completion_beats[i]);
+      if (completion_beats[i] != (completion_units[i] ? HALF_POOL : 0))
+        fail($sformatf("half_completion: PPDU %0d: %0d beats sent before C, not %0d", i + 1, completion_beats[i],
+                       completion_units[i] ? HALF_POOL : 0));
+      if (completion_offsets[i] == 2 && completion_fates[i] == FATE_OVERRUN)
+        seen[completion_units[i]] = 1;
+    end
+    if (completion_offsets.size() != half_point || !seen[0] || !seen[1])
+      fail($sformatf("half_completion: %0d of %0d PPDUs judged; C at L+2 must be an overrun with a unit and with none",
+                     completion_offsets.size(), half_point));
+    completion_run = 0;
+    half_busy_run = 0;
+    credit_manual = 0;
+  endtask
+
   task automatic test_errors();
     string names [$];
     cases_of("errors", names);
     play_cases(names);
     test_half_busy();
+    test_half_completion();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2966,6 +3051,7 @@ module zaria_ult_tb;
       "credit_overflow": test_credit_overflow();
       "errors":          test_errors();
       "half_busy":       test_half_busy();
+      "half_completion": test_half_completion();
       default: begin
         cases_of(test_name, names);
         if (names.size() == 0)

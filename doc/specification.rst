@@ -576,8 +576,8 @@ canceller's bit-exact slicer and leakage products. The canceller and the
 rotator lanes were then rebuilt for area with the same function (commit
 ``d4a6652``). The table below gives the count by unit from a synthesis that
 keeps the hierarchy, before the canceller's turned estimate. The flat
-synthesis that the flow places has 128,470 cells, 22,852 of them registers
-(run ``flow-full-13``).
+synthesis that the flow places has 130,110 cells, 22,852 of them registers
+(run ``flow-full-16``).
 
 .. table:: Synthesized cells by unit at LANES = 2
 
